@@ -25,7 +25,7 @@ clock arrival at the block's registers. Every input is driven by
    adc_valid             in     1       south     clk_smp     sample valid; max 20 ns, min 1.5 ns
    chirp_start           in     1       north     clk_smp     one-cycle chirp strobe; max 22 ns, min 0 ns
    chirp_index           in     16      north     clk_smp     index of the chirp, valid with the strobe
-   corr_data             out    96      north     clk_core    {nu, sigma, tau}; max 5.6 ns, min -0.3 ns
+   corr_data             out    96      north     clk_core    {nu, sigma, tau-target}; max 5.6 ns, min -0.3 ns
    corr_valid            out    1       north     clk_core    one-cycle pulse with each new word
    host_req              in     1       north     clk_host    request, held until host_ack; max 9 ns, min 0 ns
    host_we               in     1       north     clk_host    1 for a write, held with host_req
@@ -81,6 +81,7 @@ read-only registers are ignored. Reads have no side effects.
    0x008    GAIN_SP          RW    G_sp
    0x009    GAIN_NF          RW    G_nf
    0x00A    GAIN_NP          RW    G_np
+   0x00B    TAU_TARGET       RW    start-time offset that the correction word leaves in place, 32 bits
    0x00C    STATE_TAU        RW    tau; writes only while stopped
    0x00D    STATE_SIGMA      RW    sigma; writes only while stopped
    0x00E    STATE_NU         RW    nu; writes only while stopped
@@ -109,21 +110,30 @@ Write data bits beyond a field are ignored and read as zero.
 Where two requests can meet on one address or resource, the outcome is as
 given below.
 
-.. table:: Collisions
+.. list-table:: Collisions
+   :header-rows: 1
 
-   ==========================================  ===================================================================================
-   Requests                                    Outcome
-   ==========================================  ===================================================================================
-   bin write and host read, history port 0     the write goes first; the host read waits and returns the new value when it reads the same word
-   bin write and peak read, history port 0     the write goes first; the peak read waits
-   peak read and host read, history port 0     the peak read goes first; the host read waits, at most one pass dump and one peak search
-   host access to the table while running      not performed; a read returns zero, and ERROR[0] is set
-   host write to a tracker state while running not performed; ERROR[1] is set
-   host write to CTRL during a chirp            takes effect at once; clearing enable lets the chirp in processing finish
-   host access during a reset                   not accepted while either side is in reset; a request already in clk_core completes with its own address and data (section 2.3 of the specification)
-   chirp strobe with no free bank               dropped, DROP_COUNT + 1
-   chirp strobe during an open chirp            the open chirp is aborted, ABORT_COUNT + 1, and the new chirp fills the same bank
-   rst_smp_n during an open chirp               the chirp is aborted, ABORT_COUNT + 1
-   ==========================================  ===================================================================================
+   * - Requests
+     - Outcome
+   * - bin write and host read, history port 0
+     - the write goes first; the host read waits and returns the new value when it reads the same word
+   * - bin write and peak read, history port 0
+     - the write goes first; the peak read waits
+   * - peak read and host read, history port 0
+     - the peak read goes first; the host read waits, at most one pass dump and one peak search
+   * - host access to the table while running
+     - not performed; a read returns zero, and ERROR[0] is set
+   * - host write to a tracker state while running
+     - not performed; ERROR[1] is set
+   * - host write to CTRL during a chirp
+     - takes effect at once; clearing enable lets the chirp in processing finish
+   * - host access during a reset
+     - not accepted while either side is in reset; a request already in clk_core completes with its own address and data (section 2.3 of the specification)
+   * - chirp strobe with no free bank
+     - dropped, DROP_COUNT + 1
+   * - chirp strobe during an open chirp
+     - the open chirp is aborted, ABORT_COUNT + 1, and the new chirp fills the same bank
+   * - rst_smp_n during an open chirp
+     - the chirp is aborted, ABORT_COUNT + 1
 
 Counters stop at their largest value.

@@ -387,8 +387,11 @@ phase zero at sample 512, because ``phi(512) = phi0 + 512 f0 + 130816 g``.
 8.5 Applied correction
 ----------------------
 
-The correction word is absolute: it holds the tracker states. The DSP
-applies a word from its first chirp strobe after ``corr_valid``. When a bank
+The correction word is absolute. Its slope and carrier fields are the
+tracker states, and its start-time field is ``tau - TAU_TARGET``, so that the
+DSP holds the partner's chirp at the target offset and the beat stays clear
+of the DC notch of the front end. The DSP applies a word from its first chirp
+strobe after ``corr_valid``. When a bank
 starts filling, it records the last word sent as the chirp's applied
 correction if ``CTRL.loop`` is 1, and zero otherwise. The NCO and the
 measurement of that chirp therefore already include the corrections that
@@ -421,8 +424,8 @@ frequency, since the NCO frequency at mid-chirp is the prediction, and
 8.7 Correction word
 -------------------
 
-After the update, ``corr_data`` is ``{nu, sigma, tau}`` with tau in bits
-31..0, and ``corr_valid`` is 1 for one clk_core cycle. ``corr_data`` holds its
+After the update, ``corr_data`` is ``{nu, sigma, tau - TAU_TARGET}`` with the
+start-time field in bits 31..0, and ``corr_valid`` is 1 for one clk_core cycle. ``corr_data`` holds its
 value until the next word.
 
 9 Sequence and throughput
