@@ -120,7 +120,7 @@ local to the lane.
    clk, rst_n        in     1      gated clk_core, reset
    start             in     1      pulse: search the chirp in ``slot``
    slot              in     4      history slot
-   bins              in     5      B, the number of bins (4 x LANES)
+   bin_count         in     5      B, the number of bins (4 x LANES)
    rd_req            out    1      history read request, held until rd_grant
    rd_addr           out    8      history word (16 slot + b)
    rd_grant          in     1      the request is taken in this cycle
@@ -131,6 +131,9 @@ local to the lane.
    peak_frac         out    16     d
    peak_phase        out    16     z_p
    ================  =====  =====  ===========================================================
+
+The peak unit reads the B words of the slot and then the peak word once
+more for its phase, so a search makes B + 1 requests.
 
 3.4 csu_tracker
 ---------------

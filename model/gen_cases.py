@@ -150,7 +150,7 @@ def run_case(name, lanes, verbose):
     setup = [(REG_TABLE + i, word) for i, word in enumerate(table)]
     setup.append((REG_FE_CONFIG, fe_config))
     setup.append((REG_CHIRP_RATE, CHIRP_RATE))
-    setup.append((REG_TAU_TARGET, tau_target))
+    setup.append((REG_TAU_TARGET, field(tau_target, 32)))
     setup += [(REG_GAIN[g], field(gains[g], 32)) for g in GAIN_NAMES]
     setup += [(REG_STATE[s], field(v, 32)) for s, v in zip(("tau", "sigma", "nu"), start)]
     setup.append((REG_CTRL, 1 | case["loop"] << 1))
