@@ -134,8 +134,8 @@ of 8 removes it within one chirp.
 =======
 
 ``python3 model/gen_cases.py`` writes the cases into ``tests/cases/`` in the
-shared vector format and prints a table of each run. Every case uses 4
-lanes, the default table, an interval of 1,280 clk_smp cycles and initial
+shared vector format and prints a table of each run. Every case uses 3
+lanes (the design's ``LANES``), the default table, an interval of 1,280 clk_smp cycles and initial
 tracker states written before ``CTRL``. The cases are listed below.
 
 .. table:: Cases
@@ -143,8 +143,8 @@ tracker states written before ``CTRL``. The cases are listed below.
    ==========  ======  ====  =========  ===========  ===========  ==============================================
    Case        Chirps  Loop  FE_CONFIG  First index  Start error  Use
    ==========  ======  ====  =========  ===========  ===========  ==============================================
-   workload    8       1     0xB48      0x0100       +3.3 bins    closed loop pulls the tone in from bin 11
-   drift       8       0     0xB48      0x2A00       +0.21 bin    tone crosses from bin 8 to 9, phase continuity
+   workload    8       1     0xB48      0x0100       +3.3 bins    closed loop pulls the tone in from bin 9
+   drift       8       0     0xB48      0x2A00       +0.21 bin    tone crosses from bin 6 to 7, phase continuity
    history     18      1     0xB48      0xFFF8       -2.6 bins    16 history slots after wrap-around, index wrap
    short       3       0     0xB48      0x7FFE       +1.6 bins    reset and register tests
    ==========  ======  ====  =========  ===========  ===========  ==============================================
@@ -164,19 +164,19 @@ ADC stream.
    =====  ===  =======  =====  ========  ========  =========  ========
    Chirp  k_p  d (bin)  z_p    e_f/bin   e_p/turn  error/bin  tone/bin
    =====  ===  =======  =====  ========  ========  =========  ========
-   0      11   +0.4114  19848  +3.4114   0         +3.4415    +96.613
-   1      9    -0.2681  23522  +0.7319   +0.0490   +0.6723    +96.593
-   2      8    +0.0385  27338  +0.0385   +0.0228   +0.0502    +97.110
-   3      8    -0.0027  29110  -0.0027   +0.0106   -0.0043    +96.495
-   4      8    -0.0242  29802  -0.0242   +0.0029   -0.0321    +96.432
-   5      8    -0.0206  29998  -0.0206   +0.0009   -0.0274    +96.419
-   6      8    -0.0239  30060  -0.0239   +0.0003   -0.0319    +96.417
-   7      8    -0.0314  30068  -0.0314   -0.0001   -0.0417    +96.405
+   0      9    +0.4114  19848  +3.4114   0         +3.4415    +96.613
+   1      7    -0.2681  23522  +0.7319   +0.0490   +0.6723    +96.593
+   2      6    +0.0385  27338  +0.0385   +0.0228   +0.0502    +97.110
+   3      6    -0.0027  29110  -0.0027   +0.0106   -0.0043    +96.495
+   4      6    -0.0242  29802  -0.0242   +0.0029   -0.0321    +96.432
+   5      6    -0.0206  29998  -0.0206   +0.0009   -0.0274    +96.419
+   6      6    -0.0239  30060  -0.0239   +0.0003   -0.0319    +96.417
+   7      6    -0.0314  30068  -0.0314   -0.0001   -0.0417    +96.405
    =====  ===  =======  =====  ========  ========  =========  ========
 
 The remaining error of about 0.03 bin is the lag of a random-walk filter
 behind the constant drift of the start time. In the drift case ``k_p``
-changes from 8 to 9 at chirp 2, and the step of ``z_p`` less the carrier
+changes from 6 to 7 at chirp 2, and the step of ``z_p`` less the carrier
 advance is +11 LSB there and between -9 and -3 LSB elsewhere. The generator
 stops with an error if that step exceeds 2,048 LSB.
 

@@ -274,7 +274,7 @@ def check(names, lanes):
 def main():
     parser = argparse.ArgumentParser(description="Write the test vectors of tests/cases.")
     parser.add_argument("cases", nargs="*", default=list(CASES), help="cases to write")
-    parser.add_argument("--lanes", type=int, default=4, choices=(3, 4))
+    parser.add_argument("--lanes", type=int, default=3, choices=(3, 4))
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a scratch folder and compare with tests/cases")
     arguments = parser.parse_args()

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module hawkweed_csu #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk_core,
   input  logic        clk_smp,
