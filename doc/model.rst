@@ -146,7 +146,7 @@ tracker states written before ``CTRL``. The cases are listed below.
    workload    8       1     0xB48      0x0100       +3.3 bins    closed loop pulls the tone in from bin 9
    drift       8       0     0xB48      0x2A00       +0.21 bin    tone crosses from bin 6 to 7, phase continuity
    history     18      1     0xB48      0xFFF8       -2.6 bins    16 history slots after wrap-around, index wrap
-   short       3       0     0xB48      0x7FFE       +1.6 bins    reset and register tests
+   short       3       0     0xB48      0x7FFE       +1.6 bins    weak tone (6% amplitude), reset and register tests
    ==========  ======  ====  =========  ===========  ===========  ==============================================
 
 The drift case loads zero frequency gains so that the prediction stays

@@ -120,7 +120,8 @@ CASES = {
         chirps=3, loop=0, dc_shift=8, first_index=0x7FFE, seed=41,
         truth=TRUTH, drift=(0.002 * TAU_SCALE, 40.0, 0.0), walk=(60.0, 200.0, 0.0002 * BIN),
         start=(TRUTH[0] + tau_for_bins(-1.6), 0.0, TRUTH[2] + 0.03 * BIN),
-        offsets=((40, -25), (-33, 18), (21, 37), (-12, -45)), frequency_gains=True),
+        offsets=((40, -25), (-33, 18), (21, 37), (-12, -45)), frequency_gains=True,
+        amplitude=0.06),
 }
 
 AMPLITUDE = (480, 455, 500, 470)
@@ -139,7 +140,8 @@ def run_case(name, lanes, verbose):
 
     partner = Partner(*case["truth"], drift=case["drift"], walk=case["walk"],
                       carrier_phase=0.3, seed=case["seed"])
-    receiver = Receiver(AMPLITUDE, ROTATION, SKEW, case["offsets"], NOISE, seed=case["seed"] + 1)
+    amplitude = [round(a * case.get("amplitude", 1.0)) for a in AMPLITUDE]
+    receiver = Receiver(amplitude, ROTATION, SKEW, case["offsets"], NOISE, seed=case["seed"] + 1)
     fe_config = receiver.fe_rotate_field() << 4 | case["dc_shift"]
     start = [wrap(int(round(value)), 32) for value in case["start"]]
     table = default_table()

@@ -59,3 +59,13 @@ reason   = "held bus of the register port, taken only after the synchronized req
 scheme = "synchroniser"
 from   = ["u_core_reset.stage2", "u_smp_reset.stage2"]
 reason = "reset state of clk_core into clk_smp and clk_host, and of clk_smp into clk_core"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are stitched by the flow after synthesis; scan_out is tied low in the RTL"
