@@ -80,7 +80,7 @@
       "+test=reset_smp",
       "+test=reset_core",
       "+test=reset_host",
-      "+test=reset_all",
+      "+test=reset_all +verilator+rand+reset+2",
       "+test=drift",
       "+test=history"
     ]

@@ -643,7 +643,7 @@ module hawkweed_csu_tb;
   endtask
 
   // A case from its first strobe. host_checks = 0 leaves the register port
-  // to another thread; bins_from is the first chirp whose slot is watched.
+  // to another thread; watch_from is the first chirp whose slot is watched.
   task automatic run_vectors(input bit host_checks, input bit read_bins, input int watch_from, input int count_base);
     int first_word;
     first_word = word_count;

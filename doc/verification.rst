@@ -1,0 +1,219 @@
+.. ============================================================================
+.. verification.rst        Testbench runs and their cover
+.. ============================================================================
+
+=====================================
+Hawkweed-CSU verification
+=====================================
+
+1 Testbench
+===========
+
+The self-checking testbench ``hawkweed_csu_tb`` holds one instance of
+``hawkweed_csu``, named ``dut``, and works only through its ports. It was
+written from the functional specification and the ports and registers
+document, not from the RTL. Each run is chosen by the plusarg ``+test=NAME``,
+and ``+seed=N`` changes the clk_host phase and every random choice (without
+it the seed is drawn from the test name). A run ends with ``BENCH PASS`` or
+with ``BENCH FAIL`` after the first eight errors. A watchdog ends every run
+that overstays its time.
+
+The expected values come from the cases in ``tests/cases``, which the
+reference model writes (see the Hawkweed-CSU reference model document). A
+case gives the setup writes, the ADC samples and chirp indices, and for every
+chirp the correction word, the peak, the phase and the history bins. After the
+setup writes the bench sends a strobe every interval with 1,024 valid samples
+from the strobe's cycle, and idle samples in between.
+
+1.1 Clocks and drivers
+----------------------
+
+The clocks and the timing of the bench's drivers and samplers are listed
+below. Times count from the rising edge of the named clock.
+
+.. table:: Clocks and drivers
+
+   ===================  =============================================================================
+   Item                 Timing
+   ===================  =============================================================================
+   clk_core             ``+period_ns`` (12.5 ns), first rising edge at one period
+   clk_smp              four clk_core periods, rising with every fourth clk_core rising edge
+   clk_host             20.001 to 20.010 ns, first edge 0.2 to 19.6 ns, both chosen by the seed
+   clk_scan, scan_*     held at 0
+   ADC and chirp pins   driven 2 ns after clk_smp, inside the 1.5 ns hold and 20 ns setup budgets
+   host request         driven 1 ns after clk_host, ``host_ack`` sampled there
+   monitors             corr port sampled 1 ns after clk_core, host port 0.5 ns after clk_host
+   ===================  =============================================================================
+
+The clk_host period is slightly off 20 ns, so its phase walks across
+clk_core during a run. Reset pins change at random points within the cycle
+that a test names. Every run starts with all three resets low for about
+1 us.
+
+1.2 Checks in every run
+-----------------------
+
+The monitors below run in every run from 600 ns, after the power-up reset
+has acted.
+
+.. table:: Monitors
+
+   ===============================  ==========================================================================
+   Monitor                          Error when
+   ===============================  ==========================================================================
+   corr port edges                  ``corr_valid`` or ``corr_data`` changes other than at a clk_core rising edge
+   corr_valid                       it is high for two cycles, or unknown
+   corr_data                        it changes in a cycle without ``corr_valid``
+   host_ack                         it is high at an edge where ``host_req`` is low, except in the two edges after ``rst_host_n`` falls
+   host_rdata                       it changes after a read's acknowledge and before the next acknowledge
+   host access                      no acknowledge within 1,500 clk_host cycles
+   ===============================  ==========================================================================
+
+After each correction word the vector runs read ``PEAK``, ``PHASE``,
+``CHIRP_COUNT``, ``LAST_INDEX``, ``STATUS[8:4]``, ``INTERVAL`` (from the
+second chirp) and ``CYCLES``. The chirp cycles in ``CYCLES`` must lie
+between 4,096 and the time from the chirp's last sample at the pins to its
+``corr_valid``, and the tracker cycles between 1 and the chirp cycles less
+4,095. With ``CTRL.loop`` set, the word of chirp ``k`` must come between the
+strobes of chirps ``k+1`` and ``k+2``, which is what the vectors assume.
+
+2 Runs
+======
+
+The runs are listed below with the plusargs that select them, what each one
+checks, and the part of the contract that it covers. Section numbers refer to
+the functional specification (S) and to the ports and registers document (P).
+R1 to R14 are the findings of the design review.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+     - Checks
+     - Covers
+   * - workload
+     - ``+test=workload``
+     - Case ``workload``: 8 chirps with the loop closed at the shortest interval (1,280 clk_smp cycles). Every word, peak, phase and history bin of every chirp, read after the chirp's word. ``DROP_COUNT`` and ``ABORT_COUNT`` zero and equal to strobes less words, ``CYCLES_MAX`` equal to the largest ``CYCLES`` seen. Prints the throughput figures.
+     - S3 to S9, P2.2
+   * - regs
+     - ``+test=regs``
+     - Reset values of every register, ``LANES``, unlisted addresses read zero after a write, read-write fields and bits beyond them, read-only registers and history ignore writes, ``ERROR`` write-one-to-clear. Table written and read while stopped. While enabled, a table read returns zero and a table write is not performed (``ERROR[0]``), a state write is not performed (``ERROR[1]``). States written while stopped read back.
+     - P2.2, P3
+   * - collisions
+     - ``+test=collisions``
+     - Case ``short`` with every slot read continuously while its bins are written: each read returns the old word or the new one, never the old after the new, and the new one after the word. A 300-sample gap at 5,000-cycle intervals aborts one chirp (``ABORT_COUNT`` = 1, two words). Four back-to-back chirps drop at least one strobe, and words + drops + aborts = strobes. ``STATUS`` shows the second chirp of each burst waiting full, and a second burst of two, with both banks free, puts it in the other bank than the first burst did. Clearing ``CTRL.enable`` lets the chirp in processing finish, a strobe with enable clear is not taken, and setting enable clears ``STATUS[8]``.
+     - S4.2, S7, P3, R8, R13
+   * - reset_smp
+     - ``+test=reset_smp``
+     - ``rst_smp_n`` for 400 ns in mid-chirp at each of the four clk_core phases of a sample, with more samples than a chirp after it. Each chirp is aborted (``ABORT_COUNT`` read in the first clk_host cycle after), never completes and gives no word. ``STATUS[1]`` during a longer reset. Then case ``short`` in full, and a strobe in the first clk_smp cycle after a reset, which must give no word or one complete chirp.
+     - S2.3, P3, R6
+   * - reset_core
+     - ``+test=reset_core``
+     - Fourteen chirps of zero samples, each from a fresh core. The first finds the offset of ``corr_valid`` from the strobe. In the others ``rst_core_n`` falls at 0 to 12 ns after the edge that raises ``corr_valid``, in 1 ns steps. The corr port monitors watch every step. ``corr_valid`` must come at its place, a read made during the reset is acknowledged only after it, a read in the first clk_host cycle after it completes, and the registers read their reset values.
+     - S2.3, S8.7, R7
+   * - reset_host
+     - ``+test=reset_host``
+     - ``rst_host_n`` for 420 ns in each cycle of a table write (engine stopped) and of two register reads (during case ``short``). The host drops its request at the reset and puts a write of another register on the bus. A cut write leaves the old or the new value, the new one when acknowledged, and the other register unchanged. A cut read is acknowledged with the right data or not at all. A read in the first cycle after each reset returns ``LANES``. The case passes.
+     - S2.3, P2.1, R5
+   * - reset_all
+     - ``+test=reset_all``
+     - Random samples, strobes and register traffic with the engine running, then all three resets together for 400 ns, falling in each of the four clk_core cycles of a clk_smp cycle. A read in the first cycle after each reset returns the reset value, and no count survives. Then case ``short`` in full.
+     - S2.3, R5, R6, R7
+   * - drift
+     - ``+test=drift``
+     - Case ``drift``, open loop, with the tone crossing a bin boundary: every word, peak, phase and history bin.
+     - S5 to S8
+   * - history
+     - ``+test=history``
+     - Case ``history``: 18 chirps with the loop closed. Every slot is read while its bins are written, as in ``collisions``. After the last chirp all 16 slots are read back and hold chirps 2 to 17.
+     - S7, R4, R13
+
+3 Figures and run time
+======================
+
+The workload run reads ``CYCLES_MAX`` and ``DROP_COUNT`` and
+``ABORT_COUNT`` at its end and prints the three throughput figures that the
+sign-off limits bound. They are given below for the RTL as built at three
+lanes.
+
+.. table:: Throughput figures of the workload run
+
+   ==================  ======  =======  ===========================================================
+   Figure              Limit   RTL      Source
+   ==================  ======  =======  ===========================================================
+   chirp_cycles        5,120   4,178    ``CYCLES_MAX[15:0]``
+   tracker_cycles      960     58       ``CYCLES_MAX[31:16]``
+   dropped_chirps      0       0        ``DROP_COUNT`` + ``ABORT_COUNT``, equal to strobes less words
+   ==================  ======  =======  ===========================================================
+
+The runs were measured with Verilator 5.046 on the RTL. The simulated time
+and the processor time of each run are given below.
+
+.. table:: Run time on the RTL
+
+   ===========  ==============  ============
+   Run          Simulated       Processor
+   ===========  ==============  ============
+   workload     0.67 ms         0.78 s
+   regs         0.04 ms         0.05 s
+   collisions   1.32 ms         1.50 s
+   reset_smp    0.69 ms         0.74 s
+   reset_core   1.62 ms         1.78 s
+   reset_host   0.37 ms         0.40 s
+   reset_all    0.82 ms         0.71 s
+   drift        0.66 ms         0.46 s
+   history      1.46 ms         1.46 s
+   all          7.7 ms          7.9 s
+   ===========  ==============  ============
+
+The sign-off checks of the bench itself were run on the RTL with
+``signoff run signoff/hawkweed_csu.toml --only bench,coverage,mutants``.
+Their results are given below.
+
+.. table:: Bench checks of sign-off
+
+   ================================  ============  ==========
+   Check                             Bar           RTL
+   ================================  ============  ==========
+   bench runs passing                all           9 of 9
+   line coverage                     90%           99.7%
+   branch coverage                   90%           98.9%
+   mutants caught, all modules       26 of 30      24 of 30
+   mutants caught, control logic     14 of 20      19 of 20
+   ================================  ============  ==========
+
+None of the survivors changes a port in any run. In all modules, two add
+port-1 reads of a sample buffer macro that no output uses, one holds a lane's
+clock gate open, one holds a lane's valid flag high (passes stream without
+gaps, so no invalid cycle falls inside a pass), one clears a quotient bit of
+the peak divider after its result is taken, and one changes the CORDIC's
+``x`` by less than one step of ``y``. In control logic the survivor inverts the
+sequencer's ``pass_seen`` flag, which holds back the next pass start, without
+a change that any run shows.
+
+4 Limits
+========
+
+The bench reads the history in the 3- and 4-lane format only, and stops with
+an error on a case at 5 lanes.
+
+In ``collisions`` a host read meets a bin write only when the random pauses
+between reads place it in a pass dump, so that run misses some faults of the
+history arbitration for some seeds. The ``history`` run watches 18 chirps
+(72 pass dumps) the same way, and caught an arbitration that let a host read into a bin-write cycle in each of twelve seeds.
+
+The hold of the front end's configuration during a core reset is checked only
+through ``FE_CONFIG`` reading its reset value. Its effect on the samples is
+not seen at the ports, because the steps of ``reset_core`` send zero samples.
+
+The specification does not say which bank the first chirp after a reset
+takes, so the bench checks the bank choice only between two bursts of
+chirps later in ``collisions``. A strobe in the first clk_smp cycle after
+``rst_smp_n`` rises falls within the synchronizer latency, and the bench
+accepts it taken or not taken, as long as it is not half taken. Counters are
+not driven to their largest value.
+
+The ``reset_all`` run starts from a random state only where its plusargs hold
+``+verilator+rand+reset+2``, or in the gate-level runs of sign-off, which
+start every run from random states.
