@@ -170,6 +170,7 @@ module csu_peak (
   // ==========================================================================
 
   logic        running;
+  logic        step;
   logic        finish;
   logic [3:0]  iteration;
   logic        interior;
@@ -181,19 +182,26 @@ module csu_peak (
   logic [14:0] quotient;
   logic [15:0] angle;
 
+  // Each iteration takes two cycles, because the CORDIC registers its
+  // shifted operands before the add.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running   <= 1'b0;
+      step      <= 1'b0;
       finish    <= 1'b0;
       iteration <= 4'd0;
     end else begin
-      finish <= running && iteration == 4'd14;
+      finish <= running && step && iteration == 4'd14;
       if (load) begin
         running   <= 1'b1;
+        step      <= 1'b0;
         iteration <= 4'd0;
       end else if (running) begin
-        running   <= iteration != 4'd14;
-        iteration <= iteration + 4'd1;
+        step <= !step;
+        if (step) begin
+          running   <= iteration != 4'd14;
+          iteration <= iteration + 4'd1;
+        end
       end
     end
   end
@@ -215,7 +223,7 @@ module csu_peak (
   csu_peak_divider divider (
     .clk      (clk),
     .load     (load),
-    .run      (running),
+    .run      (running && step),
     .dividend (spread),
     .divisor  (curvature),
     .quotient (quotient)
@@ -225,6 +233,7 @@ module csu_peak (
     .clk       (clk),
     .load      (load),
     .run       (running),
+    .step      (step),
     .iteration (iteration),
     .x_start   ({3'd0, abs_i}),
     .y_start   ({{2{abs_q[32]}}, abs_q}),

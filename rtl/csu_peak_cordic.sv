@@ -6,6 +6,7 @@ module csu_peak_cordic (
   input  logic               clk,
   input  logic               load,
   input  logic               run,
+  input  logic               step,
   input  logic [3:0]         iteration,
   input  logic signed [34:0] x_start,
   input  logic signed [34:0] y_start,
@@ -18,9 +19,18 @@ module csu_peak_cordic (
   logic signed [34:0] x_shifted;
   logic signed [34:0] y_shifted;
   logic [15:0]        arctan;
+  logic [15:0]        arctan_held;
 
-  assign x_shifted = x >>> iteration;
-  assign y_shifted = y >>> iteration;
+  // Shifted operands
+  // The barrel shift and the 35-bit add do not fit one cycle at ss, so the
+  // shifted operands are registered first.
+  always_ff @(posedge clk) begin
+    if (run && !step) begin
+      x_shifted   <= x >>> iteration;
+      y_shifted   <= y >>> iteration;
+      arctan_held <= arctan;
+    end
+  end
 
   // Arctangent table, 2**16 per turn
   always_comb begin
@@ -52,15 +62,15 @@ module csu_peak_cordic (
       x     <= x_start;
       y     <= y_start;
       angle <= z_start;
-    end else if (run) begin
+    end else if (run && step) begin
       if (!y[34]) begin
         x     <= x + y_shifted;
         y     <= y - x_shifted;
-        angle <= angle + arctan;
+        angle <= angle + arctan_held;
       end else begin
         x     <= x - y_shifted;
         y     <= y + x_shifted;
-        angle <= angle - arctan;
+        angle <= angle - arctan_held;
       end
     end
   end
