@@ -1,0 +1,85 @@
+# ============================================================================
+# layout_picture.py      PNG of the placed design, coloured by unit
+# ============================================================================
+
+import csv
+import struct
+import sys
+import zlib
+
+import numpy
+
+UNITS = [
+    ("lane[0]", (230, 90, 60)),
+    ("lane[1]", (240, 140, 60)),
+    ("lane[2]", (240, 190, 70)),
+    ("lane[3]", (220, 220, 90)),
+    ("lane[4]", (200, 230, 120)),
+    ("u_center", (80, 170, 240)),
+    ("u_peak", (170, 110, 230)),
+    ("u_tracker", (230, 90, 200)),
+    ("u_frontend", (90, 210, 120)),
+    ("u_writer", (60, 160, 90)),
+    ("u_history", (120, 200, 200)),
+    ("u_buffer", (100, 140, 140)),
+    ("u_regs", (200, 200, 200)),
+    ("u_sequencer", (160, 160, 220)),
+    ("u_host_bridge", (250, 250, 250)),
+]
+OTHER = (110, 110, 110)
+MACRO = (70, 80, 95)
+BACKGROUND = (15, 15, 20)
+
+
+def colour(name):
+    name = name.replace("\\", "")
+    for prefix, rgb in UNITS:
+        if name.startswith(prefix + ".") or name.startswith(prefix + "/"):
+            return rgb
+    return OTHER
+
+
+def write_png(path, image):
+    height, width, _ = image.shape
+    rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", header))
+        handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+def main(csv_path, png_path, width=1400):
+    with open(csv_path) as handle:
+        rows = list(csv.reader(handle))
+    x0, y0, x1, y1 = (float(value) for value in rows[0][1:5])
+    scale = width / (x1 - x0)
+    height = int(round((y1 - y0) * scale)) + 1
+    image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
+    image[:, :] = BACKGROUND
+
+    def box(left, bottom, right, top):
+        column0 = int((left - x0) * scale)
+        column1 = max(column0 + 1, int((right - x0) * scale))
+        row0 = height - 1 - int((top - y0) * scale)
+        row1 = max(row0 + 1, height - 1 - int((bottom - y0) * scale))
+        return slice(max(row0, 0), min(row1, height)), slice(max(column0, 0), min(column1, width))
+
+    for row in rows[1:]:
+        if row[0] == "macro":
+            image[box(*(float(value) for value in row[1:5]))] = MACRO
+    for row in rows[1:]:
+        if row[0] == "cell":
+            image[box(*(float(value) for value in row[1:5]))] = colour(row[5])
+
+    write_png(png_path, image)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1], sys.argv[2])
