@@ -1,0 +1,236 @@
+.. ============================================================================
+.. floorplan.rst           Hawkweed-CSU floorplan, pins and power grid
+.. ============================================================================
+
+=====================================
+Hawkweed-CSU floorplan
+=====================================
+
+1 Outline
+=========
+
+The block is a 5:1 strip between the ADC block on the south and the DSP
+subsystem on the north. Its core is sized for a utilization of 46%, counted as
+the standard-cell area of the synthesized netlist plus the area of the seven
+SRAM macros. The die adds a margin of at least 10 um on each side. The flow
+derives the outline from the synthesized netlist (``flow/outline.tcl``) until
+the outline is frozen at RTL freeze, after which it is given as ``DIE_AREA``
+and ``CORE_AREA`` in ``flow/config.mk``.
+
+The derivation for the current netlist is given below.
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value
+   * - Standard cells
+     - synthesized netlist (``1_synth.odb``)
+     - 578,467 um2
+   * - Macros
+     - 5 x 683.10 x 416.54 um + 2 x 479.78 x 397.50 um
+     - 1,804,117 um2
+   * - Core area
+     - (cells + macros) / 0.46
+     - 5,179,532 um2
+   * - Margins
+     - 10 um rounded up to whole sites (0.46 um) and rows (2.72 um)
+     - 10.12 um west and east, 10.88 um south and north
+   * - Die height
+     - (5 H - 2 x 10.12) (H - 2 x 10.88) = core area
+     - 1,030.9 um
+   * - Core height
+     - whole rows of 2.72 um
+     - 371 rows, 1,009.12 um
+   * - Core width
+     - core area / core height, whole sites
+     - 11,159 sites, 5,133.14 um
+   * - Die
+     - core + margins
+     - 5,153.38 x 1,030.88 um (4.999:1)
+
+The floorplan check (``scripts/check_floorplan.tcl``) holds the utilization to
+46% within 0.5 points and the die aspect to 5:1 within 1%.
+
+2 Macro row
+===========
+
+The seven macros stand in one row in the order ``sb0 sb1 table sb2 sb3 hist_i
+hist_q`` from west to east. The 512x32 macros are placed R0, so that port 0
+faces the ADC side on the south and port 1 faces the processing side on the
+north. The 256x32 history macros are placed MX, which turns their port 0 to
+the north. Each 512x32 macro has port-0 control on its west face and port-1
+address and select on its east face, so a channel lies on both sides of every
+one of them. The seven channels share the width that the macros leave, and
+``hist_q`` closes the row at the east core edge.
+
+The row is sized as follows.
+
+.. list-table:: Row dimensions
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value
+   * - Macro width
+     - 5 x 683.10 + 2 x 479.78 um
+     - 4,375.06 um
+   * - Channel
+     - (core width - macro width) / 7, whole sites, at least 40 um
+     - 108.10 um (108.44 um west of ``hist_q``)
+   * - Halo
+     - rows removed around each macro
+     - 10 um
+   * - South band
+     - core edge to the 512x32 macros, holds the ADC side
+     - 152.98 um
+   * - Macro top edge
+     - 6.9 um grid + 0.8 um
+     - 580.40 um (512x32), 559.70 um (256x32)
+   * - North band
+     - 512x32 top edge to the core edge
+     - 439.60 um
+
+The macro top edges lie 0.8 um above a multiple of 6.9 um, which routed clean
+over the macro edges on sky130hd where other offsets overflowed. The south band
+is set to 150 um and then moved up by that rule. The channels carry soft
+placement blockages over the height of the row, so that global placement
+leaves them to the signals that cross between the bands, while repair buffers
+may still be placed there.
+
+3 Bands and crossings
+=====================
+
+The south band holds the ADC side: the front end (``u_frontend``), the sample
+writer (``u_writer``) and the port-0 logic of the table. They write into
+port 0 of the four sample buffers, which therefore act as the bridge between
+the bands. The north band holds the processing side: the center stage above
+the table, the lanes above ``sb1`` to ``sb3``, the peak search and the tracker
+above the history, and the register file and the host bridge next to the
+clock pins. The channels are named C0 (west of ``sb0``) to C6 (between
+``hist_i`` and ``hist_q``).
+
+Every signal group that crosses between the bands is listed below with its
+channel.
+
+.. list-table:: Band crossings
+   :header-rows: 1
+
+   * - Signals
+     - Bits
+     - Direction
+     - Channel
+   * - ``chirp_start``, ``chirp_index`` (pins to the front end)
+     - 17
+     - south
+     - C3
+   * - ``fe_config`` (front-end configuration)
+     - 12
+     - south
+     - C2
+   * - ``ctrl_enable``, ``ctrl_loop``, ``corr_sent``, ``corr_data`` (applied correction)
+     - 99
+     - south
+     - C2
+   * - ``bank_take``, ``bank_release``
+     - 2
+     - south
+     - C2
+   * - ``bank_full``, ``next_bank``, ``next_index``, ``next_stamp``, ``next_applied``
+     - 147
+     - north
+     - C3
+   * - ``drop_count``, ``abort_count``
+     - 32
+     - north
+     - C3
+   * - reset state of clk_smp and clk_core (``u_smp_state``, ``u_core_state_smp``)
+     - 2
+     - both
+     - C2
+   * - table load: ``regs_tbl_en``, ``regs_tbl_we``, ``regs_tbl_addr``, ``regs_tbl_wdata``
+     - 43
+     - south
+     - C2
+   * - window address: ``win_en``, ``win_addr``
+     - 9
+     - south
+     - C2
+   * - window words and host reads: ``table_rdata0``
+     - 32
+     - north
+     - C2
+   * - port-1 read address of ``sb0`` to ``sb3``: ``buf_en``, ``buf_bank``, ``buf_addr``
+     - 11
+     - south
+     - C1, C2, C4, C5
+   * - port-1 read address of the table: ``nco_en``, ``nco_addr``
+     - 9
+     - south
+     - C3
+   * - clk_core and clk_smp trees of the south band
+     - 2
+     - south
+     - C2, C3
+
+Port 1 of the 512x32 macro spans three faces: ``addr1[0:1]`` and ``clk1`` on
+the north edge, ``addr1[2:6]`` low and ``csb1`` high on the east face, and
+``addr1[7:8]`` on the south edge near the east corner. Each read address
+therefore runs down the channel east of its macro and along the south halo.
+The floorplan check confirms that every connected macro pin faces a channel, a
+band or the die margin and no other macro or supply strap.
+
+4 Pins
+======
+
+Pins are placed by interface (``flow/pins.tcl``). The three functional clocks
+enter at the middle of the north edge, 10 um apart. The other groups are
+constrained to regions of their edge and spread by the pin placer.
+
+.. list-table:: Pin regions
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Region
+   * - ``clk_smp``, ``clk_core``, ``clk_host``
+     - north
+     - middle of the edge, 10 um apart
+   * - ``adc_data``, ``adc_valid``
+     - south
+     - under the table, where the front end stands
+   * - ``chirp_start``, ``chirp_index``
+     - north
+     - above channel C3, which carries them to the front end
+   * - ``host_*``
+     - north
+     - 20 um to 220 um east of the middle, next to the register file
+   * - ``corr_data``, ``corr_valid``
+     - north
+     - above the history, where the tracker stands
+   * - ``rst_*``, ``clk_scan``, ``scan_*``
+     - west
+     - whole edge
+
+The east edge has no pins. Signal pins are on met2 (north and south) and met3
+(west).
+
+5 Power grid
+============
+
+The grid has met1 rails along the rows, met4 straps across the strip (1.6 um
+every 27.14 um) and met5 straps along it (1.6 um every 27.2 um) over the full
+length of the die. The met5 straps are the block's supply pins and are joined
+to the chip grid at the west and east edges only, which is where the IR-drop
+analysis feeds them. The SRAM supplies ``vccd1`` and ``vssd1`` come up on met4
+rings at the macro edges, which the met5 straps cross over the whole macro
+height. The core straps stop at the macro halo, so that no met4 strap runs in
+front of a macro pin.
+
+6 Routing layers
+================
+
+Signals route on met1 to met4 and clocks on met3 and met4. Met5 carries power
+only. Global routing reduces the track capacity of met1 by 45%, of met2 by 35%
+and of met3 and met4 by 10% (``flow/global_route.tcl``).

@@ -1,0 +1,71 @@
+# ============================================================================
+# eco.tcl                One repair round on the routed database
+# ============================================================================
+
+# Inputs by environment: CSU_ECO_START (routed .odb), CSU_ECO_SPEF (folder
+# of signoff's CORNER.spef), CSU_ECO_EDITS (Tcl file of edits; timing repair
+# when empty) and CSU_ECO_RESULT (.odb written at the end).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design [file tail $::env(CSU_ECO_START)] 6_final.sdc
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(CSU_SDC_FILE)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(CSU_ECO_SPEF)/$corner.spef
+}
+
+# Start state
+set start [dict create]
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Edits
+# Unchanged cells are locked, so only new and resized cells move in
+# legalization.
+remove_fillers
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+if {[info exists ::env(CSU_ECO_EDITS)] && $::env(CSU_ECO_EDITS) ne ""} {
+  source $::env(CSU_ECO_EDITS)
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# Wires of changed nets
+# Every net on a new, moved or resized cell loses its wire, so the router
+# connects it afresh. Other wires stay.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $start $name] && [dict get $start $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $changed] nets rewired"
+
+# Routing and fill
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(CSU_ECO_RESULT)

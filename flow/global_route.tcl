@@ -1,0 +1,14 @@
+# ============================================================================
+# global_route.tcl       Layer adjustments ahead of global routing
+# ============================================================================
+
+# Set here and not in FASTROUTE_TCL, because the placer reads those values
+# too and then inflates the cells.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+source $::env(CSU_FLOW_DIR)/legalize.tcl

@@ -1,0 +1,20 @@
+# ============================================================================
+# post_cts.tcl           Port budgets from the built tree, timing repair
+# ============================================================================
+
+# The port delays count from the mean clock arrival, which exists only once
+# the tree is built, so the constraints are read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(CSU_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+
+source $::env(CSU_FLOW_DIR)/legalize.tcl
+detailed_placement
+check_placement -verbose
+
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
