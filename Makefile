@@ -131,3 +131,11 @@ power-sources: floorplan
 
 clean:
 	rm -rf $(WORK)
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+
+.PHONY: fourstate
+fourstate:
+	python3 tests/fourstate/run.py
