@@ -17,7 +17,7 @@ derives the outline from the synthesized netlist (``flow/outline.tcl``) until
 the outline is frozen at RTL freeze, after which it is given as ``DIE_AREA``
 and ``CORE_AREA`` in ``flow/config.mk``.
 
-The derivation for the current netlist is given below.
+The derivation for the netlist of run R05 (``runs/``) is given below.
 
 .. list-table:: Outline derivation
    :header-rows: 1
@@ -27,28 +27,28 @@ The derivation for the current netlist is given below.
      - Value
    * - Standard cells
      - synthesized netlist (``1_synth.odb``)
-     - 578,467 um2
+     - 438,573 um2
    * - Macros
      - 5 x 683.10 x 416.54 um + 2 x 479.78 x 397.50 um
      - 1,804,117 um2
    * - Core area
      - (cells + macros) / 0.46
-     - 5,179,532 um2
+     - 4,875,414 um2
    * - Margins
      - 10 um rounded up to whole sites (0.46 um) and rows (2.72 um)
      - 10.12 um west and east, 10.88 um south and north
    * - Die height
      - (5 H - 2 x 10.12) (H - 2 x 10.88) = core area
-     - 1,030.9 um
+     - 1,001.0 um
    * - Core height
      - whole rows of 2.72 um
-     - 371 rows, 1,009.12 um
+     - 360 rows, 979.20 um
    * - Core width
      - core area / core height, whole sites
-     - 11,159 sites, 5,133.14 um
+     - 10,824 sites, 4,979.04 um
    * - Die
      - core + margins
-     - 5,153.38 x 1,030.88 um (4.999:1)
+     - 4,999.28 x 1,000.96 um (4.994:1)
 
 The floorplan check (``scripts/check_floorplan.tcl``) holds the utilization to
 46% within 0.5 points and the die aspect to 5:1 within 1%.
@@ -78,7 +78,7 @@ The row is sized as follows.
      - 4,375.06 um
    * - Channel
      - (core width - macro width) / 7, whole sites, at least 40 um
-     - 108.10 um (108.44 um west of ``hist_q``)
+     - 86.02 um
    * - Halo
      - rows removed around each macro
      - 10 um
@@ -90,7 +90,7 @@ The row is sized as follows.
      - 580.40 um (512x32), 559.70 um (256x32)
    * - North band
      - 512x32 top edge to the core edge
-     - 439.60 um
+     - 409.68 um
 
 The macro top edges lie 0.8 um above a multiple of 6.9 um, which routed clean
 over the macro edges on sky130hd where other offsets overflowed. The south band
