@@ -299,4 +299,4 @@ def test_gains_settle_and_loop_converges():
 
 
 def test_vectors_are_current():
-    assert gen_cases.check(list(gen_cases.CASES), 4) == 0
+    assert gen_cases.check(list(gen_cases.CASES), 3) == 0
