@@ -99,6 +99,13 @@ placement blockages over the height of the row, so that global placement
 leaves them to the signals that cross between the bands, while repair buffers
 may still be placed there.
 
+Read data of every macro changes after the falling clock edge, so its capture
+register has half a cycle. Each capture register and the gates of its hold
+mux are assigned to a region 40 um deep in front of the macro face that
+carries the data, starting at the halo (``capture_ROLE_FACE`` in the
+database). The regions are found from the macro output pins, so they follow
+the orientation of each macro.
+
 3 Bands and crossings
 =====================
 
