@@ -35,43 +35,43 @@ status column says whether that cover has been run; the run records are in
      - A 16x16 array multiplier needs about 17.5 ns at ss.
      - Radix-4 Booth with a carry-save tree (``csu_mult``), operand and product registers, a select register at the center stage.
      - placed timing at ss with the worst center and lane paths reported
-     - see runs/
+     - met in run R05: center +1.62 ns, lanes +1.77 ns at ss
    * - R3
      - serious
      - Flat synthesis merges the lanes' copies of the broadcast register, so the far lane is fed from 1.8 mm away.
      - The copy is registered inside ``csu_lane``, whose hierarchy is kept in synthesis.
      - count of input registers per lane in the synthesized netlist, lane paths in placed timing
-     - see runs/
+     - run R05 netlist: 32 input copy registers in each of the three lanes; lane paths +1.77 ns
    * - R4
      - serious
      - At five lanes the history holds only 12 chirps.
      - 16 chirps at every lane count; a packed format at five lanes (specification section 7).
      - bench run ``history``: 16 slots read back after wrap-around
-     - see verification
+     - bench run history passes (16 slots read back after wrap-around)
    * - R5
      - serious
      - A host reset clears the held address and data while the core       B is mid-transfer, so it writes mixed data to a mixed address.
      - us registers of the crossing have no reset; only the flags reset.  b
      - ench run ``reset_host``: reset in each cycle of a read and a write
-     - see verification
+     - bench run reset_host passes
    * - R6
      - serious
      - A clk_smp reset in mid-chirp leaves the chirp open, filled with later samples, and an unflagged wrong word goes out.
      - The clk_smp reset state is synchronized into clk_core and aborts the chirp; registers clear synchronously.
      - bench run ``reset_smp`` at each clk_core phase of a sample
-     - see verification
+     - bench run reset_smp passes
    * - R7
      - serious
      - An asynchronous core reset changes ``corr_valid`` inside the receiver's capture window.
      - Synchronous clearing of every port register; ``corr_data`` has no reset.
      - bench run ``reset_core`` at 1 ns steps through a ``corr_valid`` cycle
-     - see verification
+     - bench run reset_core passes
    * - R8
      - minor
      - No rule for a strobe with no free bank or during an open chirp.
      - Drop or abort, each counted (specification section 4.2).
      - bench run ``collisions``
-     - see verification
+     - bench run collisions passes (drops and aborts counted)
    * - R9
      - minor
      - Raw resets clear the synchronizers while shifting and break the chain.
@@ -83,13 +83,13 @@ status column says whether that cover has been run; the run records are in
      - Port 1 of the 512x32 macro has pins on three faces.
      - Channels on both sides of every 512x32 macro, reads routed through the east channel and the south halo.
      - floorplan check of pin access of every macro pin
-     - see runs/
+     - floorplan check on R05: 0 blocked of 123 (512x32) and 121 (256x32) pins per macro
    * - R11
      - minor
      - The chirp pins entered north but the front end sits south.
      - Chirp pins above the channel that carries them; the band crossings are listed in the floorplan document.
      - floorplan document and placed layout picture    s
-     - ee runs/
+     - floorplan document lists the crossings; chirp pins above the channel east of the table in R05
    * - R12
      - minor
      - The unused history port 1 was clocked far from any sink.
@@ -101,13 +101,13 @@ status column says whether that cover has been run; the run records are in
      - History port 0 arbitration between writes, peak and host reads was incomplete.
      - Writes first, then peak reads, then host reads.
      - bench run ``collisions``: host reads in bin write cycles
-     - see verification
+     - bench runs collisions and history pass
    * - R14
      - minor
      - The outline was derived as the core and called the die.            T
      - he core comes from the utilization; the die adds 10 um a side.     f
      - loorplan check report of core, die and          s utilization
-     - ee runs/
+     - floorplan check on R05: core 4,979.04 x 979.20 um, die 4,999.28 x 1,000.96 um, 46.00%
 
 2 Second review
 ===============
@@ -129,10 +129,10 @@ settled in the specification and the reference model.
      - Applying a correction moves the beat of a later chirp, but the tracker, updated from an uncorrected chirp, still predicts the old beat and loses the tone.
      - The word is absolute and applies from the DSP's first strobe after ``corr_valid``. Each chirp records the correction in force at its strobe, and the NCO and the phase prediction subtract it (specification sections 8.4 to 8.6).
      - bench run ``workload`` in closed loop, which checks every word against the model
-     - see verification
+     - bench run workload in closed loop passes
    * - S2
      - serious
      - With oscillators at zero phase on sample 0, the measured phase jumps by almost half a turn when the peak moves to the next bin.
      - The NCO and every lane oscillator have zero phase at sample 512 (specification sections 6.1 and 8.3).
      - bench run ``drift`` with a tone that crosses a bin boundary; model test of a tone at +0.49 and +0.51 bin
-     - see verification
+     - bench run drift passes; model test of +0.49 and +0.51 bin passes
