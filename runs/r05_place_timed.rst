@@ -99,7 +99,21 @@ capture registers is still to be checked against the pins of port 1; the
 path meets timing with 1.45 ns to spare, and the SRAM figure rests on the
 typical-only model (estimate).
 
-3 Not run
+3 Floorplan check on a bad input
+================================
+
+A copy of the R05 database with ``sb0`` turned to MX failed the floorplan
+check with exit code 1 and four misses, as it should:
+
+.. code-block:: text
+
+   FAIL  orientation/sb0: MX, wanted R0
+   FAIL  row/sb0: top edge at 163.860 um (6.9 um grid + 0.8), inside the core: no
+   FAIL  halos: 1461 rows or cells within 10 um of a macro
+   FAIL  pin_access/sb0: 41 blocked of 123 pins
+   check_floorplan: 46 passed, 4 failed
+
+4 Not run
 =========
 
 Hold, the clock tree, routing and the other corners were not run. The
