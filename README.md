@@ -92,7 +92,8 @@ It runs the model tests, checks the generated cases against their
 generator, runs `signoff run signoff/hawkweed_csu.toml --only
 lock,design,bench,mutants`, the flow through placement, `signoff run --early`
 on the placed database and the floorplan check, and ends with a line
-`ci: N passed, M failed`.
+`ci: N passed, M failed`. On this machine it takes about 35 minutes, most of
+it synthesis and placement at 8 threads.
 
 Flow stages write to `build/flow` (`WORK=` moves it) and restart from the
 first stage whose inputs changed, judged by a hash of their contents:
