@@ -8,8 +8,8 @@ Hawkweed-CSU runs
 
 Every run that decided something is listed below, with its record. Slack is
 the worst setup slack of clk_core at ss (1.60 V, 100 C) with placement
-parasitics and ideal clocks. Hold, overflow and DRC need the clock tree and
-routing, which no run has reached yet. Cell area excludes the macros
+parasitics and ideal clocks, except R06, which has propagated clocks. Overflow
+and DRC need routing, which no run has reached yet. Cell area excludes the macros
 (1,804,117 um2).
 
 .. list-table:: Runs
@@ -83,5 +83,15 @@ routing, which no run has reached yet. Cell area excludes the macros
      - +0.269
      - 0
      - not run
+     - not run
+     - not run
+   * - R06
+     - r06_cts_stock
+     - clock tree (stock)
+     - not read
+     - not read
+     - -0.610
+     - -0.610
+     - +0.161 ss, +0.050 ff
      - not run
      - not run

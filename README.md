@@ -37,8 +37,8 @@ the SRAM figures rest on typical-only models and are estimates.
 | clk_host setup, placed, ss | met | +6.33 ns | R05 |
 | Line and branch coverage | 90% | 99.7% lines, 98.9% branches | signoff coverage |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | signoff mutants |
-| Hold at ss, tt, ff; hold buffers under 8% | met | not run (no clock tree yet) | - |
-| Insertion delay 3.5 ns, skew 0.6 ns | met | not run | - |
+| Hold at ss, tt, ff; hold buffers under 8% | met | not run on a routed design; stock tree: +0.161 ns ss, +0.050 ns ff | R06 |
+| Insertion delay 3.5 ns, skew 0.6 ns (clk_core, ss) | met | stock tree: 5.99 ns, 1.86 ns (missed) | R06 |
 | Static IR drop | 3% per rail | not run | - |
 | DRC, LVS, antennas | clean | not run | - |
 
@@ -54,9 +54,10 @@ flow through placement on the designed floorplan, where every clock meets
 setup at ss and the floorplan check passes (50 of 50).
 
 Open:
-- The design is not signed off. The clock trees, routing, GDS and the whole
-  `signoff run` in both modes have not been made. `make signoff` does not
-  exist yet.
+- The design is not signed off. Routing, GDS and the whole `signoff run` in
+  both modes have not been made, and `make signoff` does not exist yet. The
+  stock clock tree (R06) misses the insertion and skew limits, as review
+  finding R1 predicted; the balanced trunk is not written yet.
 - Mutants pass their bars, but the four survivors of the current draw change
   no port in any input sequence that the top level can apply (idle reads of
   a sample-buffer macro, a lane clock gate held open, a lane oscillator that
