@@ -29,7 +29,7 @@ status column says whether that cover has been run; the run records are in
      - A plain clock trunk from the mid-north pins reaches the strip ends late: 3.4 to 3.7 ns insertion and 1.45 ns between taps.
      - Balanced binary trunk with equal paths to every tap, inverter pairs every 0.7 to 1 mm, clock gates at the leaves, a channel west of ``sb0``.
      - insertion-delay and skew script on the routed design at ss, per domain and across clk_smp/clk_core
-     - not run
+     - stock tree of run R06 misses as predicted (5.99 ns, 1.86 ns at ss); the balanced trunk is not built
    * - R2
      - serious
      - A 16x16 array multiplier needs about 17.5 ns at ss.
