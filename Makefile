@@ -71,13 +71,17 @@ SRAM_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS = $(foreach name,$(SRAM_NAMES),$(VIEWS)/$(name).lef $(VIEWS)/$(name)_TT_1p8V_25C.lib)
 
-$(VIEWS)/%.lib: $(SRAM_DIR)/lib/%.lib
+# A copy is replaced only when its content changes, so that an edit of this
+# file does not restart synthesis.
+$(VIEWS)/%.lib: $(SRAM_DIR)/lib/%.lib Makefile
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	sed '/max_transition *: *0\.04 *;/d' $< > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
+$(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef Makefile
 	@mkdir -p $(@D)
-	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # ----------------------------------------------------------------------------
 # Stages
