@@ -8,6 +8,8 @@ set ::clock_tree_built 1
 read_sdc $::env(CSU_SDC_FILE)
 estimate_parasitics -placement
 
+# The enables of the copied clock gates fan out across their unit.
+repair_design_helper
 repair_timing_helper
 
 source $::env(CSU_FLOW_DIR)/legalize.tcl
