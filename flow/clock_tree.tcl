@@ -243,6 +243,69 @@ foreach gate $gates {
 }
 
 # ----------------------------------------------------------------------------
+# clk_scan feed
+# ----------------------------------------------------------------------------
+
+# clk_scan runs from the west edge to the three clock muxes at mid-north. It
+# is no clock of the flow's constraints, so placement kept its buffers off
+# (resize.tcl) or, in older databases, buffered it as data. Those buffers
+# are removed and the net gets a chain of clock buffers instead.
+set scan_port [$block findBTerm clk_scan]
+set scan_net [$scan_port getNet]
+$scan_net setDoNotTouch false
+set mux_pins {}
+set pending [list $scan_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} continue
+    if {[string match u_*_mux.mux [$inst getName]]} {
+      lappend mux_pins $iterm
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
+    $iterm disconnect
+    odb::dbInst_destroy $inst
+  }
+  if {$net ne $scan_net} { odb::dbNet_destroy $net }
+}
+if {[llength $mux_pins] != 3} {
+  error "clock_tree: clk_scan reaches [llength $mux_pins] clock muxes, not 3"
+}
+foreach iterm $mux_pins { $iterm disconnect }
+
+set feed_master [[ord::get_db] findMaster $::env(CSU_FEED_CELL)]
+set port_box [[lindex [$scan_port getBPins] 0] getBBox]
+set from_x [expr {[microns [$core xMin]] + 5.0}]
+set from_y [microns [$port_box yMin]]
+lassign [[[lindex $mux_pins 0] getInst] getLocation] to_x to_y
+set to_x [microns $to_x]
+set to_y [microns $to_y]
+set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+set count [expr {int(ceil($length / $::env(CSU_TRUNK_REPEAT))) + 1}]
+set net $scan_net
+set feed {}
+for {set step 0} {$step < $count} {incr step} {
+  set along [expr {$length * $step / ($count - 1)}]
+  set rise [expr {abs($to_y - $from_y)}]
+  if {$along <= $rise} {
+    set x $from_x
+    set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * $along}]
+  } else {
+    set x [expr {$from_x + ($along - $rise)}]
+    set y $to_y
+  }
+  set net [add_stage "clk_scan_feed_$step" $x $y $net $feed_master]
+  lappend feed "clk_scan_feed_$step"
+}
+foreach iterm $mux_pins { $iterm connect $net }
+puts "clock_tree: clk_scan reaches the clock muxes through $count buffers"
+
+# ----------------------------------------------------------------------------
 # Trunks and local trees
 # ----------------------------------------------------------------------------
 
@@ -254,8 +317,10 @@ set tree_nets [concat [build_trunk clk_core u_core_mux.mux] [build_trunk clk_smp
 lappend tree_nets [[[[$block findInst u_host_mux.mux] findITerm X] getNet] getName]
 
 # The tree builder clones every clock inverter next to its loads, and timing
-# repair would resize the trunk, so the trunk is left untouched.
-set_dont_touch [get_cells {clk_core_trunk_* clk_smp_trunk_* clk_core_tap_* clk_smp_tap_*}]
+# repair would resize the trunk or buffer clk_scan as data, so both are left
+# untouched.
+set_dont_touch [get_cells {clk_core_trunk_* clk_smp_trunk_* clk_core_tap_* clk_smp_tap_* clk_scan_feed_*}]
+set_dont_touch [get_nets {clk_scan clk_scan_feed_*}]
 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CSU_LEAF_SIZE) \

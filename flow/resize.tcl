@@ -7,3 +7,7 @@
 # scan flop and clock gate). Without the case analysis in this step both get
 # their buffer trees. The constraints of the later stages hold them again.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# clk_scan is no clock of the functional constraints, and its buffers are
+# built with the clock trees (clock_tree.tcl).
+set_dont_touch [get_nets clk_scan]

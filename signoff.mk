@@ -1,0 +1,93 @@
+# ============================================================================
+# signoff.mk             Sign-off run and the project's own checks
+# ============================================================================
+
+SIGNOFF_OUT   ?= build/signoff/hawkweed_csu
+SIGNOFF_CORES ?= 4
+OWN_LOGS      ?= build/signoff/own
+OWN_TABLE     ?= build/signoff/own.txt
+OWN_THREADS   ?= 2
+OWN_TIMEOUT   ?= 7200
+OWN_SPEF      ?= $(SIGNOFF_OUT)/parasitics
+OWN_ODB       ?= $(RESULTS)/6_final.odb
+
+OWN_CHECKS = utilization clock_tree hold clock_slew fourstate check-floorplan scan
+
+.PHONY: signoff own-checks
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The timing checks read the SPEF files of the last sign-off run. With
+# OWN_SPEF=estimate they take placement parasitics and say so.
+ifeq ($(OWN_SPEF),estimate)
+  OWN_SS_SPEF   = estimate
+  OWN_SPEF_ARGS = --estimate
+else
+  OWN_SS_SPEF   = $(OWN_SPEF)/ss_100C_1v60.spef
+  OWN_SPEF_ARGS = --spef $(OWN_SPEF)
+endif
+
+# ----------------------------------------------------------------------------
+# Commands of the own checks
+# ----------------------------------------------------------------------------
+
+OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads $(OWN_THREADS)
+SESSION_ARGS   = --odb $(OWN_ODB) $(OWN_SPEF_ARGS) --threads $(OWN_THREADS) --jobs 2
+
+own_utilization     = env CSU_RESULTS=$(RESULTS) CSU_FINAL_ODB=$(OWN_ODB) $(OPENROAD_CHECK) scripts/signoff/utilization.tcl
+own_clock_tree      = env CSU_ODB=$(OWN_ODB) CSU_SPEF=$(OWN_SS_SPEF) \
+                      $(OPENROAD_CHECK) scripts/signoff/clock_tree.tcl
+own_hold            = python3 scripts/signoff/hold.py $(SESSION_ARGS) --logs $(OWN_LOGS)/hold
+own_clock_slew      = python3 scripts/signoff/clock_slew.py $(SESSION_ARGS) --logs $(OWN_LOGS)/clock_slew
+own_fourstate       = $(MAKE) --no-print-directory fourstate
+own_scan            = python3 tests/scan/run.py --odb $(OWN_ODB)
+
+# The placed database exists already, so place is taken as done rather than
+# run again from stamps that an existing build may lack.
+own_check-floorplan = $(MAKE) --no-print-directory -o place check-floorplan WORK=$(WORK) NUM_CORES=$(OWN_THREADS)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+# Every check runs, whatever the one before gave, and the target fails at the
+# end if any row of the table is not PASS.
+signoff: gds
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)"
+
+own-checks:
+	@mkdir -p $(OWN_LOGS)
+	@rm -f $(OWN_LOGS)/*.row
+	@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory own/$$check; done
+	@{ echo "Database    $(OWN_ODB)"; \
+	   echo "Parasitics  $(OWN_SPEF)"; \
+	   echo; \
+	   printf '%-16s %-6s %8s  %s\n' Check Result Seconds "Last line"; \
+	   printf '%-16s %-6s %8s  %s\n' ---------------- ------ -------- ---------; \
+	   for check in $(OWN_CHECKS); do \
+	     cat $(OWN_LOGS)/$$check.row 2>/dev/null || printf '%-16s %-6s %8s  %s\n' $$check FAIL - "no result"; \
+	   done; } > $(OWN_TABLE)
+	@echo; cat $(OWN_TABLE)
+	@! tail -n +6 $(OWN_TABLE) | grep -qv '^[^ ]* *PASS '
+
+# Sign-off passes only on the verdict SIGNOFF PASS, not on OPEN or PARTIAL.
+own/run:
+	@mkdir -p $(OWN_LOGS)
+	@echo "== signoff run $(SIGNOFF)"
+	@start=$$(date +%s); \
+	signoff run $(SIGNOFF) -D work=$(WORK) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) > $(OWN_LOGS)/run.log 2>&1; \
+	verdict=$$(tail -n 1 $(OWN_LOGS)/run.log); \
+	case "$$verdict" in "SIGNOFF PASS") result=PASS ;; *) result=FAIL ;; esac; \
+	tail -n 40 $(OWN_LOGS)/run.log; \
+	printf '%-16s %-6s %8s  %s\n' signoff $$result $$(( $$(date +%s) - start )) "$$verdict" > $(OWN_LOGS)/run.row
+
+own/%:
+	@mkdir -p $(OWN_LOGS)
+	@echo "== $*"
+	@start=$$(date +%s); \
+	if timeout $(OWN_TIMEOUT) $(own_$*) > $(OWN_LOGS)/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	grep -v -e '^OpenROAD ' -e '^Features included' -e '^This program is licensed' \
+	  -e '^Components of this program' -e '^\[INFO ORD-0030\]' $(OWN_LOGS)/$*.log; \
+	printf '%-16s %-6s %8s  %s\n' $* $$result $$(( $$(date +%s) - start )) "$$(tail -n 1 $(OWN_LOGS)/$*.log)" > $(OWN_LOGS)/$*.row
