@@ -20,6 +20,11 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk_scan]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# With scan_en at 1 every scan flop takes SCD. The library's setup and hold
+# checks on D carry no condition on SCE, so in this mode they would time
+# functional paths that the flops do not capture, and they are disabled.
+set_disable_timing -from CLK -to D [get_lib_cells */sky130_fd_sc_hd__sdfxtp_*]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

@@ -309,17 +309,21 @@ puts "clock_tree: clk_scan reaches the clock muxes through $count buffers"
 # Trunks and local trees
 # ----------------------------------------------------------------------------
 
-set tree_nets [concat [build_trunk clk_core u_core_mux.mux] [build_trunk clk_smp u_smp_mux.mux]]
+# clk_host is asynchronous to the others, but in shift mode clk_scan drives
+# all three trees, so clk_host gets the same trunk to keep its registers
+# within reach of the scan ports' budget and of the other domains' hold.
+set tree_nets {}
+foreach {clock mux} {clk_core u_core_mux.mux clk_smp u_smp_mux.mux clk_host u_host_mux.mux} {
+  lappend tree_nets {*}[build_trunk $clock $mux]
+}
 
 # The tree builder works below the taps only, so the trunk is not buffered
-# again, and the gate copies drive their clusters directly. clk_host gets a
-# tree of its own.
-lappend tree_nets [[[[$block findInst u_host_mux.mux] findITerm X] getNet] getName]
+# again, and the gate copies drive their clusters directly.
 
 # The tree builder clones every clock inverter next to its loads, and timing
 # repair would resize the trunk or buffer clk_scan as data, so both are left
 # untouched.
-set_dont_touch [get_cells {clk_core_trunk_* clk_smp_trunk_* clk_core_tap_* clk_smp_tap_* clk_scan_feed_*}]
+set_dont_touch [get_cells {clk_*_trunk_* clk_*_tap_* clk_scan_feed_*}]
 set_dont_touch [get_nets {clk_scan clk_scan_feed_*}]
 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
