@@ -143,9 +143,12 @@ clean:
 include signoff.mk
 
 # ----------------------------------------------------------------------------
-# Four-state reset simulation
+# Four-state reset simulation and scan shift simulation
 # ----------------------------------------------------------------------------
 
-.PHONY: fourstate
+.PHONY: fourstate scan
 fourstate:
 	python3 tests/fourstate/run.py
+
+scan:
+	python3 tests/scan/run.py --odb $(RESULTS)/6_final.odb

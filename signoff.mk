@@ -42,7 +42,7 @@ own_clock_tree      = env CSU_ODB=$(OWN_ODB) CSU_SPEF=$(OWN_SS_SPEF) \
 own_hold            = python3 scripts/signoff/hold.py $(SESSION_ARGS) --logs $(OWN_LOGS)/hold
 own_clock_slew      = python3 scripts/signoff/clock_slew.py $(SESSION_ARGS) --logs $(OWN_LOGS)/clock_slew
 own_fourstate       = $(MAKE) --no-print-directory fourstate
-own_scan            = python3 tests/scan/run.py --odb $(OWN_ODB)
+own_scan            = python3 tests/scan/run.py --odb $(OWN_ODB) --out build/signoff/scan
 
 # The placed database exists already, so place is taken as done rather than
 # run again from stamps that an existing build may lack.

@@ -217,3 +217,107 @@ not driven to their largest value.
 The ``reset_all`` run starts from a random state only where its plusargs hold
 ``+verilator+rand+reset+2``, or in the gate-level runs of sign-off, which
 start every run from random states.
+
+5 Scan shift simulation
+=======================
+
+The scan shift simulation ``tests/scan/run.py`` shifts every chain of the
+final netlist. The netlist is written by OpenROAD from the routed database
+(``--odb``, by default ``6_final.odb`` of the flow) without power pins and
+without the cells that have no signal pin, or it is given with
+``--netlist``. It is simulated in Icarus with the PDK's own cell models
+(``FUNCTIONAL``, one unit of delay on every flop and latch). The SRAM macros
+are stubs whose outputs are unknown, because no chain passes through them.
+
+Before any simulation the script traces each chain back from ``scan_out[k]``
+through the ``SCD`` pins of the scan flops, the ``D`` pins of the lockup
+latches, and buffers and inverters, until it reaches ``scan_in[k]``. The flops
+found give the chain length. Every ``sdfxtp`` must lie on exactly one chain.
+A chain that starts at another port, or passes any other cell, fails the
+check without a simulation.
+
+Each run holds ``scan_mode`` and ``scan_en`` at 1, the functional clocks at
+0, and drives clk_scan at 40 ns. All eight chains shift at once, with a
+random pattern of 2 x 810 + 64 bits on each ``scan_in``. The bits at
+``scan_out[k]`` must equal the pattern delayed by the chain length, bit for
+bit, from the first bit on. The five runs differ only in the reset pins held
+low for the whole run, as listed below.
+
+.. table:: Scan shift runs
+
+   ==========  ==========================================
+   Run         Reset pins held low
+   ==========  ==========================================
+   released    none
+   rst_core    ``rst_core_n``
+   rst_smp     ``rst_smp_n``
+   rst_host    ``rst_host_n``
+   all_reset   ``rst_core_n``, ``rst_smp_n``, ``rst_host_n``
+   ==========  ==========================================
+
+The chains of the placed database with its clock tree (``4_cts.odb``) are
+given below. Every run passed on each chain with 875 or 876 bits compared.
+
+.. table:: Scan chains
+
+   =======  =====  ===============
+   Chain    Flops  Lockup latches
+   =======  =====  ===============
+   0 to 6   809    0
+   7        810    2
+   =======  =====  ===============
+
+The five runs take 160 to 210 s each in Icarus 13, four at a time, and the
+whole check about 6 min. The check was seen to fail on two damaged copies of
+the netlist (``--break``). With the scan inputs of two flops on chains 2 and
+5 exchanged, the tracing finds chain 2 starting at ``scan_in[5]``. With the
+scan enable of the first flop of chain 3 tied low, the chains trace whole,
+and every run fails on chain 3 with over 800 of 876 bits wrong.
+
+The routed database was not available when these figures were taken, so the
+check has run on the placed and clock-tree databases only.
+
+6 Own sign-off checks
+=====================
+
+The targets that the sign-off command does not measure are checked by the
+scripts in ``scripts/signoff``. ``make signoff`` runs them after the whole
+sign-off run, and ``make own-checks`` runs them on an existing build. Each
+prints one line per item and a verdict, and fails on a miss or on an input
+that it cannot read. The summary goes to ``build/signoff/own.txt``. The
+checks and their limits are listed below.
+
+.. table:: Own sign-off checks
+
+   ============  ==================================  ==========================================
+   Check         Database and corner                 Limit
+   ============  ==================================  ==========================================
+   utilization   floorplan and final                 46 +/- 0.5 % at the floorplan (synthesized
+                                                     cells and macros over the core), die aspect
+                                                     5:1 within 2 %, margins of 10 um on the
+                                                     site and row grid, final die equal to the
+                                                     floorplan's
+   clock_tree    routed, ss, func, sign-off SPEF     insertion at most 3.5 ns on clk_core and
+                                                     clk_smp, skew at most 0.6 ns in each
+                                                     domain and over both together
+   hold          routed, ss, tt and ff, func and     hold slack at least 0, hold buffers under
+                 shift                               8 % of the standard-cell area
+   clock_slew    routed, every corner and mode       the SDC's ``-clock_path`` limit at every
+                                                     pin of the tree, where one is set
+   fourstate     RTL                                 no control output unknown after reset
+   floorplan     placed                              ``scripts/check_floorplan.tcl``
+   scan          routed                              section 5
+   ============  ==================================  ==========================================
+
+Insertion delay and skew are taken from the late arrivals of the rising
+clock edge, with the SDC's 5 % derate. The skew across the clk_smp and
+clk_core boundary is the spread over the sinks of both domains together,
+which bounds every pair of launch and capture registers. Hold buffers are
+the cells named ``hold*`` and every delay cell on a data path other than the
+port buffers. Standard-cell area leaves out taps, fill and decap cells.
+
+Each script was seen to fail once. The utilization check fails on a copy of
+the floorplan with the die 20 um wider, the clock-tree check on the stock
+clock tree of R06 (insertion 5.99 ns, skew 1.42 ns), the clock-slew check on
+an SDC with ``set_max_transition 0.3 -clock_path``, and every check on a
+missing database or SPEF.
