@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        WORK_HOME=$(CURDIR)/$(WORK) \
        NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route gds early check-floorplan power-sources clean FORCE
+.PHONY: all synth floorplan place cts route gds eco early check-floorplan power-sources clean FORCE
 all: gds
 
 # ----------------------------------------------------------------------------
@@ -118,6 +118,29 @@ $(STAMPS)/route.done: $(STAMPS)/route.sha256 $(STAMPS)/cts.done
 $(STAMPS)/gds.done: $(STAMPS)/route.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+	touch $@
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# One round of flow/eco.tcl on 6_final.odb with the flow's extracted SPEF,
+# written as the fill stage of the flow variant eco, which then gets its own
+# final report and GDS. CSU_ECO_EDITS names a Tcl file of edits.
+ECO_RESULTS = $(WORK)/results/sky130hd/hawkweed_csu/eco
+
+.PHONY: eco
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.done: $(STAMPS)/gds.done flow/eco.tcl
+	@mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/ 2>/dev/null || true
+	CSU_ECO_START=$(CURDIR)/$(RESULTS)/6_final.odb \
+	CSU_ECO_SPEF_slow=$(CURDIR)/$(RESULTS)/6_final.spef \
+	CSU_ECO_SPEF_fast=$(CURDIR)/$(RESULTS)/6_final.spef \
+	CSU_ECO_RESULT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb \
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
 # ----------------------------------------------------------------------------

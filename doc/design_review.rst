@@ -29,7 +29,7 @@ status column says whether that cover has been run; the run records are in
      - A plain clock trunk from the mid-north pins reaches the strip ends late: 3.4 to 3.7 ns insertion and 1.45 ns between taps.
      - Balanced binary trunk with equal paths to every tap, inverter pairs every 0.7 to 1 mm, clock gates at the leaves, a channel west of ``sb0``.
      - insertion-delay and skew script on the routed design at ss, per domain and across clk_smp/clk_core
-     - stock tree of run R06 misses as predicted (5.99 ns, 1.86 ns at ss); the balanced trunk is not built
+     - stock tree of R06 misses as predicted (5.99 ns, 1.86 ns at ss). The balanced trunks of R08 (variant l, placement parasitics) give 4.27 ns on clk_core and 3.42 ns on clk_smp, and skews of 1.26, 1.11 and 1.95 ns: open, the trees below the taps take 1.2 to 2.6 ns against 1.3 ns
    * - R2
      - serious
      - A 16x16 array multiplier needs about 17.5 ns at ss.
@@ -77,7 +77,7 @@ status column says whether that cover has been run; the run records are in
      - Raw resets clear the synchronizers while shifting and break the chain.
      - The raw pin is only the synchronizer's data, and its output is held inactive in shift mode.
      - scan shift simulation with each reset asserted
-     - not run
+     - 40 of 40 chain shifts pass on the clock-tree database of R05, with each reset pin held low and with all three
    * - R10
      - minor
      - Port 1 of the 512x32 macro has pins on three faces.
@@ -88,14 +88,14 @@ status column says whether that cover has been run; the run records are in
      - minor
      - The chirp pins entered north but the front end sits south.
      - Chirp pins above the channel that carries them; the band crossings are listed in the floorplan document.
-     - floorplan document and placed layout picture    s
+     - floorplan document and placed layout picture
      - floorplan document lists the crossings; chirp pins above the channel east of the table in R05
    * - R12
      - minor
      - The unused history port 1 was clocked far from any sink.
      - ``clk1`` low, ``csb1`` high, ``addr1`` constant.
      - clock-tree sink list
-     - not run
+     - ``clk1`` of both history macros is driven by a tie cell and is a sink of no tree in R08 (the clock-tree script finds exactly these two clock pins without a clock arrival)
    * - R13
      - minor
      - History port 0 arbitration between writes, peak and host reads was incomplete.
@@ -104,9 +104,9 @@ status column says whether that cover has been run; the run records are in
      - bench runs collisions and history pass
    * - R14
      - minor
-     - The outline was derived as the core and called the die.            T
-     - he core comes from the utilization; the die adds 10 um a side.     f
-     - loorplan check report of core, die and          s utilization
+     - The outline was derived as the core and called the die.
+     - The core comes from the utilization; the die adds 10 um a side.
+     - floorplan check report of core, die and utilization
      - floorplan check on R05: core 4,979.04 x 979.20 um, die 4,999.28 x 1,000.96 um, 46.00%
 
 2 Second review

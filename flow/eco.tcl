@@ -2,18 +2,24 @@
 # eco.tcl                One repair round on the routed database
 # ============================================================================
 
-# Inputs by environment: CSU_ECO_START (routed .odb), CSU_ECO_SPEF (folder
-# of signoff's CORNER.spef), CSU_ECO_EDITS (Tcl file of edits; timing repair
-# when empty) and CSU_ECO_RESULT (.odb written at the end).
+# Inputs by environment: CSU_ECO_START (routed .odb), CSU_ECO_SPEF_slow and
+# CSU_ECO_SPEF_fast (SPEF of each corner), CSU_ECO_EDITS (Tcl file of edits;
+# timing repair when empty) and CSU_ECO_RESULT (.odb written at the end).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design [file tail $::env(CSU_ECO_START)] 6_final.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CSU_ECO_START)
+read_sdc [file rootname $::env(CSU_ECO_START)].sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(CSU_SDC_FILE)
+set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(CSU_ECO_SPEF)/$corner.spef
+  read_spef -corner $corner $::env(CSU_ECO_SPEF_$corner)
 }
+report_worst_slack -max
+report_worst_slack -min
 
 # Start state
 set start [dict create]
@@ -69,3 +75,4 @@ global_connect
 report_worst_slack -max
 report_worst_slack -min
 write_db $::env(CSU_ECO_RESULT)
+write_sdc [file rootname $::env(CSU_ECO_RESULT)].sdc
