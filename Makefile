@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        WORK_HOME=$(CURDIR)/$(WORK) \
        NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route gds eco early check-floorplan power-sources clean FORCE
+.PHONY: all synth floorplan place cts route gds eco views early check-floorplan power-sources clean FORCE
 all: gds
 
 # ----------------------------------------------------------------------------
@@ -142,6 +142,24 @@ $(STAMPS)/eco.done: $(STAMPS)/gds.done flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, netlist, SPEF, abstract LEF, Liberty of each corner and the SDC of
+# both modes. Each corner's Liberty is written in a session of its own,
+# because with both corners loaded the fast view takes the slow delays.
+HANDOFF = build/handoff
+
+.PHONY: views
+views: $(STAMPS)/gds.done
+	$(ORFS) CORNERS=slow do-generate_abstract
+	$(ORFS) CORNERS=fast do-generate_abstract
+	@mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(RESULTS)/hawkweed_csu.lef $(RESULTS)/hawkweed_csu_slow.lib $(RESULTS)/hawkweed_csu_fast.lib $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
 
 # ----------------------------------------------------------------------------
 # Checks on the placed design

@@ -241,3 +241,62 @@ front of a macro pin.
 Signals route on met1 to met4 and clocks on met3 and met4. Met5 carries power
 only. Global routing reduces the track capacity of met1 by 45%, of met2 by 35%
 and of met3 and met4 by 10% (``flow/global_route.tcl``).
+
+7 Clock trees
+=============
+
+The three functional clocks enter at mid-north and pass their clock muxes
+(``u_core_mux``, ``u_smp_mux``, ``u_host_mux``), which select clk_scan in
+shift mode. Below each mux, ``flow/clock_tree.tcl`` builds a balanced trunk
+ahead of the tree builder. The trunk halves the core width at each level, so
+every path from the mux to a tap has the same length and the same stages.
+clk_core, clk_smp and clk_host get the same trunk. clk_host is asynchronous
+in functional mode, but in shift mode clk_scan drives all three trees, so
+equal trunks keep their registers close in time there.
+
+The trunk values are listed below.
+
+.. table:: Trunk
+
+   ====================  ========================================
+   Item                  Value
+   ====================  ========================================
+   Cell                  ``sky130_fd_sc_hd__clkinv_16``, kept
+                         ``dont_touch``
+   Levels                2 (four taps, each 1,245 um of the width)
+   Spine                 middle of the north band
+   Repeater distance     at most 1,000 um
+   Stages, mux to tap    4 inverters (root, repeater, branch, tap)
+   Path length           about 2,050 um from every mux to its taps
+   ====================  ========================================
+
+Every register, latch and macro clock pin of a clock is moved to the tap of
+its column, and the tree builder then builds a local tree below each tap
+only. Each clock gate is copied for every cluster of at most 24 of its
+registers within 80 um, and each copy is placed among its cluster and
+drives it directly, so that a gate stands where the local tree would put a
+leaf buffer. The tree builder clusters the leaves at 24 sinks within 150 um.
+
+clk_scan enters on the west edge and reaches the three muxes through a chain
+of ``clkbuf_16`` cells at most 1,000 um apart. It is no clock of the flow's
+constraints, so placement does not buffer it (``flow/resize.tcl``).
+
+The insertion budget at ss from the plan is given below against the figures
+of run R08 (variant l, placement parasitics). The routed figures are in the
+run table.
+
+.. table:: Insertion budget at ss
+
+   ==============================  ======  ==================  ==================
+   Stage                           Budget  clk_core            clk_smp
+   ==============================  ======  ==================  ==================
+   Input and clock mux             0.5 ns  0.47 ns             0.47 ns
+   Trunk to the tap output         1.1 ns  1.17 to 1.30 ns     1.08 to 1.16 ns
+   Local tree, gate and leaf       1.3 ns  1.24 to 2.57 ns     0.68 to 1.86 ns
+   Insertion (limit 3.5 ns)        2.9 ns  3.01 to 4.27 ns     2.31 to 3.42 ns
+   ==============================  ======  ==================  ==================
+
+The local trees miss their budget. Each of their three levels of clkbuf_16
+and the gate copy takes 0.35 to 0.65 ns at ss, so clk_core misses the
+insertion limit and both clocks miss the skew limit of 0.6 ns. The trunk
+nets carry no non-default rule yet.
