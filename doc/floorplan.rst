@@ -84,16 +84,19 @@ The row is sized as follows.
      - 10 um
    * - South band
      - core edge to the 512x32 macros, holds the ADC side
-     - 152.98 um
+     - 152.68 um
    * - Macro top edge
-     - 6.9 um grid + 0.8 um
-     - 580.40 um (512x32), 559.70 um (256x32)
+     - 6.9 um grid + 0.5 um
+     - 580.10 um (512x32), 559.40 um (256x32)
    * - North band
      - 512x32 top edge to the core edge
-     - 409.68 um
+     - 409.98 um
 
-The macro top edges lie 0.8 um above a multiple of 6.9 um, which routed clean
-over the macro edges on sky130hd where other offsets overflowed. The south band
+The macro top edges lie 0.5 um above a multiple of 6.9 um, the height of a
+gcell row of global routing. The macros' obstruction ends 0.62 um inside their
+top edge, so it stays below the row while the read data pins reach into it. At
+0.8 um above the grid the obstruction took the vertical capacity of the row
+along every top edge and global routing overflowed (runs R07 and R09). The south band
 is set to 150 um and then moved up by that rule. The channels carry soft
 placement blockages over the height of the row, so that global placement
 leaves them to the signals that cross between the bands, while repair buffers

@@ -13,8 +13,7 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 source $::env(CSU_FLOW_DIR)/legalize.tcl
 
-# The router ends with a few gcells over capacity at the SRAMs' top edges,
-# and the flow's incremental routing after repair stops on any overflow
-# (GRT-0232). Repair after global routing is left to the ECO stage on the
+# The flow's incremental routing after repair stops the run on any overflow
+# (GRT-0232), so repair after global routing is left to the ECO stage on the
 # routed database (eco.tcl).
 set ::env(SKIP_INCREMENTAL_REPAIR) 1

@@ -27,8 +27,11 @@ if {$channel < $::env(CSU_MIN_CHANNEL)} {
 puts [format "macros: row width %.2f um, channels %.2f um" $macro_width $channel]
 
 # Row height
-# The south band holds the ADC side. A macro's top edge lies 0.8 um above a
-# multiple of 6.9 um, where global routing over the macro edge was clean.
+# The south band holds the ADC side. A macro's obstruction ends 0.62 um
+# inside its top edge, and any part of it in a gcell row of global routing
+# (6.9 um) takes the vertical capacity of that row. The top edge therefore
+# lies 0.5 um above a multiple of 6.9 um: the obstruction stays below the row
+# and the read data pins reach into it (runs/r09).
 set bottom [expr {$core_lly + $::env(CSU_SOUTH_BAND)}]
 
 # Placement
@@ -42,7 +45,7 @@ foreach {role inst orient} $row {
   } else {
     set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
   }
-  set top [expr {6.9 * round(($bottom + $height - 0.8) / 6.9) + 0.8}]
+  set top [expr {6.9 * round(($bottom + $height - 0.5) / 6.9) + 0.5}]
   set y [format %.3f [expr {$top - $height}]]
   place_macro -macro_name [$inst getName] -location [list [format %.3f $x] $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM

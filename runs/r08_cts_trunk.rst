@@ -95,6 +95,11 @@ pin. The last three rows were read with ``scripts/signoff/clock_tree.tcl``.
      - as g, leaves of 40 within 250 um
      - 4.32
      - 3.43
+   * - o
+     - as l, 16 taps (6 stages)
+     - as g
+     - 4.25
+     - 3.35
 
 2 Causes and fixes
 ==================
@@ -114,7 +119,8 @@ same session as the tree builder stopped repair with ORD-2018, so that step
 was dropped.
 
 Four taps (h) beat eight (g), since one trunk stage less costs less than the
-larger local trees add. Variant l was kept. Its stage delays are given below.
+larger local trees add. Sixteen taps (o) took 0.6 ns off the local trees and
+added as much to the trunk. Variant l was kept. Its stage delays are given below.
 
 .. list-table:: Stages of variant l at ss (placement parasitics)
    :header-rows: 1

@@ -143,5 +143,9 @@ set floorplan_die [lmap value [dict get $floorplan die] {format %.3f $value}]
 set final_die [lmap value [dict get $final die] {format %.3f $value}]
 result [expr {$final_die eq $floorplan_die}] die/unchanged "final die $final_die, floorplan die $floorplan_die um"
 
+# Outline frozen with the RTL
+set frozen_die {0.000 0.000 4999.280 1000.960}
+result [expr {$final_die eq $frozen_die}] die/frozen "final die $final_die, frozen die $frozen_die um"
+
 puts "utilization: [expr {$failed ? "FAIL ($failed)" : "PASS"}]"
 exit [expr {$failed ? 1 : 0}]
