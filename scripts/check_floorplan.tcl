@@ -119,10 +119,10 @@ foreach {role inst orient} $row {
 
   lassign $place($role) x0 y0 x1 y1
   set inside [expr {$x0 >= $core_x0 && $y0 >= $core_y0 && $x1 <= $core_x1 && $y1 <= $core_y1}]
-  set offset [expr {fmod($y1 - 0.8, 6.9)}]
+  set offset [expr {fmod($y1 - 0.5, 6.9)}]
   set offset [expr {min($offset, 6.9 - $offset)}]
   result [expr {$inside && $offset < 0.01}] row/$role \
-    [format "top edge at %.3f um (6.9 um grid + 0.8), inside the core: %s" $y1 [expr {$inside ? "yes" : "no"}]]
+    [format "top edge at %.3f um (6.9 um grid + 0.5), inside the core: %s" $y1 [expr {$inside ? "yes" : "no"}]]
 }
 set sorted [lmap item [lsort -real -index 0 $order] {lindex $item 1}]
 set wanted [lmap {role inst orient} $row {set role}]
