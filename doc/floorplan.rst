@@ -275,10 +275,12 @@ The trunk values are listed below.
 
 Every register, latch and macro clock pin of a clock is moved to the tap of
 its column, and the tree builder then builds a local tree below each tap
-only. Each clock gate is copied for every cluster of at most 24 of its
-registers within 80 um, and each copy is placed among its cluster and
+only. Each clock gate is copied for every cluster of at most 16 of its
+registers within 60 um, and each copy is placed among its cluster and
 drives it directly, so that a gate stands where the local tree would put a
-leaf buffer. The tree builder clusters the leaves at 24 sinks within 150 um.
+leaf buffer. The tree builder clusters the leaves at 16 sinks within 100 um,
+which keeps the clock-pin slew at tt under 150 ps at all but the SRAM pins
+(runs/r08).
 
 clk_scan enters on the west edge and reaches the three muxes through a chain
 of ``clkbuf_16`` cells at most 1,000 um apart. It is no clock of the flow's

@@ -118,23 +118,9 @@ export PRE_DETAIL_PLACE_TCL          = $(CSU_FLOW_DIR)/legalize.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# clk_core and clk_smp get balanced trunks of inverters with 2**LEVELS taps
-# and a repeater at least every CSU_TRUNK_REPEAT um. Clock gates are copied
-# for each cluster of at most CSU_GATE_CLUSTER registers within CSU_GATE_SPAN
-# um, and the tree builder groups leaves as CSU_LEAF_SIZE and _DIAMETER say
-# (doc/floorplan.rst).
-export CSU_TRUNK_CELL    = sky130_fd_sc_hd__clkinv_16
-export CSU_FEED_CELL     = sky130_fd_sc_hd__clkbuf_16
-export CSU_TRUNK_LEVELS ?= 2
-export CSU_TRUNK_REPEAT ?= 1000
-export CSU_GATE_CLUSTER ?= 24
-export CSU_GATE_SPAN    ?= 80
-export CSU_LEAF_SIZE    ?= 24
-export CSU_LEAF_DIAMETER ?= 150
-
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(CSU_FLOW_DIR)/clock_tree.tcl
-export POST_CTS_TCL           = $(CSU_FLOW_DIR)/post_cts.tcl
+# Settings of the clock stage stand in their own file, so that a change
+# there restarts the flow at the clock tree.
+include $(CSU_FLOW_DIR)/cts.mk
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -100,6 +100,16 @@ pin. The last three rows were read with ``scripts/signoff/clock_tree.tcl``.
      - as g
      - 4.25
      - 3.35
+   * - p
+     - as l
+     - copies of 12 within 60 um, leaves of 12 within 100 um
+     - 4.28
+     - 3.55
+   * - q
+     - as l
+     - copies of 16 within 60 um, leaves of 16 within 100 um
+     - 4.28
+     - 3.50
 
 2 Causes and fixes
 ==================
@@ -150,6 +160,12 @@ The tree below each tap has three levels of clkbuf_16 and the gate copy,
 each 0.35 to 0.65 ns at ss, against the plan's 1.3 ns for that stage. Skew is
 1.26 ns in clk_core, 1.11 ns in clk_smp and 1.95 ns over both, against 0.6 ns.
 These misses stand open.
+
+Read at tt (1.80 V, 25 C), 3,007 register and macro clock pins of variant l
+had a slew over the 150 ps that sign-off allows, most of them behind gate
+copies and leaves of 24 registers. With clusters of 16 (variant q) 109 pins
+remain over it, among them the SRAM clock pins (up to 459 ps), and insertion
+is unchanged. Variant q is the one kept.
 
 3 Not checked
 =============
