@@ -53,6 +53,19 @@ The derivation for the netlist of run R05 (``runs/``) is given below.
 The floorplan check (``scripts/check_floorplan.tcl``) holds the utilization to
 46% within 0.5 points and the die aspect to 5:1 within 1%.
 
+The outline was frozen with the RTL at the values below. The flow derives the
+same outline from the frozen netlist, and the utilization check of
+``make signoff`` fails a final die that differs from it.
+
+.. table:: Frozen outline
+
+   =========  ================================  ==============
+   Item       Size                              Area
+   =========  ================================  ==============
+   Die        4,999.28 x 1,000.96 um            5,004,079 um2
+   Core       4,979.04 x 979.20 um (360 rows)   4,875,476 um2
+   =========  ================================  ==============
+
 2 Macro row
 ===========
 
