@@ -11,6 +11,10 @@ set_global_routing_layer_adjustment met4 0.10
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+# clk_scan and its feed buffers were kept from timing repair, but antenna
+# repair must be free to put diodes on their nets.
+unset_dont_touch [get_nets {clk_scan clk_scan_feed_*}]
+
 source $::env(CSU_FLOW_DIR)/legalize.tcl
 
 # The flow's incremental routing after repair stops the run on any overflow
