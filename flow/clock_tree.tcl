@@ -320,6 +320,10 @@ foreach {clock mux} {clk_core u_core_mux.mux clk_smp u_smp_mux.mux clk_host u_ho
 # The tree builder works below the taps only, so the trunk is not buffered
 # again, and the gate copies drive their clusters directly.
 
+# Supplies of the new cells, which global_connect leaves alone once they are
+# dont_touch
+global_connect
+
 # The tree builder clones every clock inverter next to its loads, and timing
 # repair would resize the trunk or buffer clk_scan as data, so both are left
 # untouched.

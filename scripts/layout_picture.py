@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_picture.py      PNG of the placed design, coloured by unit
+# layout_picture.py      PNG of a design's cells, coloured by unit
 # ============================================================================
 
 import csv
@@ -26,6 +26,8 @@ UNITS = [
     ("u_sequencer", (160, 160, 220)),
     ("u_host_bridge", (250, 250, 250)),
 ]
+CLOCK_PREFIXES = ("clk_core_", "clk_smp_", "clk_host_", "clk_scan_feed_", "clkbuf_")
+CLOCK = (0, 255, 255)
 OTHER = (110, 110, 110)
 MACRO = (70, 80, 95)
 BACKGROUND = (15, 15, 20)
@@ -77,6 +79,13 @@ def main(csv_path, png_path, width=1400):
     for row in rows[1:]:
         if row[0] == "cell":
             image[box(*(float(value) for value in row[1:5]))] = colour(row[5])
+
+    # Clock trunks, taps and tree buffers on top, drawn 4 um larger so that
+    # they show at this scale
+    for row in rows[1:]:
+        if row[0] == "cell" and row[5].startswith(CLOCK_PREFIXES):
+            left, bottom, right, top = (float(value) for value in row[1:5])
+            image[box(left - 4, bottom - 4, right + 4, top + 4)] = CLOCK
 
     write_png(png_path, image)
 
