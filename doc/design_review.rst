@@ -29,7 +29,7 @@ status column says whether that cover has been run; the run records are in
      - A plain clock trunk from the mid-north pins reaches the strip ends late: 3.4 to 3.7 ns insertion and 1.45 ns between taps.
      - Balanced binary trunk with equal paths to every tap, inverter pairs every 0.7 to 1 mm, clock gates at the leaves, a channel west of ``sb0``.
      - insertion-delay and skew script on the routed design at ss, per domain and across clk_smp/clk_core
-     - stock tree of R06 misses as predicted (5.99 ns, 1.86 ns at ss). The balanced trunks of R08 (variant l, placement parasitics) give 4.27 ns on clk_core and 3.42 ns on clk_smp, and skews of 1.26, 1.11 and 1.95 ns: open, the trees below the taps take 1.2 to 2.6 ns against 1.3 ns
+     - stock tree of R06 misses as predicted (5.99 ns, 1.86 ns at ss). With the balanced trunks, routed in R10, clk_core reaches 4.95 ns and clk_smp 3.58 ns, with skews of 2.14 ns, 0.69 ns and 2.14 ns over both: open, because the trees below the taps take 1.0 to 2.7 ns against 1.3 ns (runs R08 and R10)
    * - R2
      - serious
      - A 16x16 array multiplier needs about 17.5 ns at ss.
@@ -77,7 +77,7 @@ status column says whether that cover has been run; the run records are in
      - Raw resets clear the synchronizers while shifting and break the chain.
      - The raw pin is only the synchronizer's data, and its output is held inactive in shift mode.
      - scan shift simulation with each reset asserted
-     - 40 of 40 chain shifts pass on the clock-tree database of R05, with each reset pin held low and with all three
+     - 40 of 40 chain shifts pass on the routed database of R10, with each reset pin held low and with all three
    * - R10
      - minor
      - Port 1 of the 512x32 macro has pins on three faces.

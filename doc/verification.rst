@@ -274,8 +274,8 @@ the netlist (``--break``). With the scan inputs of two flops on chains 2 and
 scan enable of the first flop of chain 3 tied low, the chains trace whole,
 and every run fails on chain 3 with over 800 of 876 bits wrong.
 
-The routed database was not available when these figures were taken, so the
-check has run on the placed and clock-tree databases only.
+The check also passed on the routed database of run R10 (40 of 40 chain
+shifts, 448 s).
 
 6 Own sign-off checks
 =====================

@@ -8,9 +8,11 @@ Hawkweed-CSU runs
 
 Every run that decided something is listed below, with its record. Slack is
 the worst setup slack of clk_core at ss (1.60 V, 100 C) with placement
-parasitics and ideal clocks, except R06, which has propagated clocks. Overflow
-and DRC need routing, which no run has reached yet. Cell area excludes the macros
-(1,804,117 um2).
+parasitics and ideal clocks up to R05, and with propagated clocks from R06 on.
+Hold is the worst hold slack that the flow reports at the corners named.
+Overflow is the global router's final count of tracks over capacity, and DRC
+the detailed router's violations. Cell area excludes the macros (1,804,117
+um2).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -95,3 +97,43 @@ and DRC need routing, which no run has reached yet. Cell area excludes the macro
      - +0.161 ss, +0.050 ff
      - not run
      - not run
+   * - R07
+     - r07_route_stock
+     - global routing (stock tree)
+     - not read
+     - not read
+     - as R06
+     - as R06
+     - as R06
+     - 67
+     - not run
+   * - R08
+     - r08_cts_trunk
+     - clock tree (balanced trunks, 17 variants)
+     - not read
+     - not read
+     - +0.17 (variant l, flow)
+     - 0
+     - +0.05 (flow margin)
+     - not run
+     - not run
+   * - R09
+     - r07_route_stock
+     - global routing (balanced trunks on R05)
+     - not read
+     - not read
+     - as R08
+     - as R08
+     - as R08
+     - 41
+     - not run
+   * - R10
+     - r10_release
+     - GDS (detailed routing cut at 2 iterations)
+     - 49,588 placed
+     - 545,164 routed
+     - -2.606 (sign-off)
+     - -44.36
+     - -0.548 ss, -0.440 tt, -0.328 ff (sign-off)
+     - 0
+     - 20,851
