@@ -59,7 +59,103 @@ The stages are listed below with their times.
 ``signoff run signoff/hawkweed_csu.toml -D work=build/flow -j 11`` on the
 result. The checks and their results are listed below.
 
-@@SIGNOFF@@
+.. list-table:: Sign-off checks on R10
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Items
+   * - frozen
+     - N/A
+     - the configuration freezes nothing
+   * - rebuilt
+     - N/A
+     - no [[rebuilt]] view is listed
+   * - lock
+     - PASS
+     - 2 of 2 items passed
+   * - design
+     - PASS
+     - 14 of 14 items passed
+   * - size
+     - PASS
+     - 2 of 2 items passed
+   * - structure
+     - PASS
+     - 7 of 7 items passed
+   * - bench
+     - PASS
+     - 15 of 15 items passed
+   * - equiv
+     - PASS
+     - 6 of 6 items passed
+   * - crossings
+     - FAIL
+     - 5 of 6 items passed
+   * - coverage
+     - PASS
+     - 3 of 3 items passed
+   * - grid
+     - FAIL
+     - 6 of 7 items passed
+   * - placement
+     - PASS
+     - 4 of 4 items passed
+   * - parasitics
+     - PASS
+     - 3 of 3 items passed
+   * - electrical
+     - FAIL
+     - 7 of 19 items passed
+   * - antenna
+     - FAIL
+     - 0 of 1 items passed
+   * - slack
+     - FAIL
+     - 26 of 36 items passed
+   * - corners
+     - PASS
+     - 12 of 12 items passed
+   * - macros
+     - PASS
+     - 11 of 11 items passed
+   * - exceptions
+     - PASS
+     - 3 of 3 items passed
+   * - constrained
+     - PASS
+     - 19 of 19 items passed
+   * - clocks
+     - FAIL
+     - 11 of 16 items passed
+   * - sdc
+     - PASS
+     - 25 of 25 items passed
+   * - power
+     - PASS
+     - 5 of 5 items passed
+   * - ir
+     - ERROR
+     - 0 of 1 items passed
+   * - gatesim
+     - PASS
+     - 18 of 18 items passed
+   * - routing
+     - FAIL
+     - 4 of 17 items passed
+   * - rtl
+     - PASS
+     - 6 of 6 items passed
+   * - mutants
+     - PASS
+     - 2 of 2 items passed
+
+LVS extracted 1,361 shorts (VDD with VSS among them) from the unfinished
+route. The kit's DRC deck: 6,738 markers (4,968 of m1.2, 810 of m2.2, 740 of m3.2), density not checked.
+
+The run ended with ``SIGNOFF FAIL`` (19 passed; failed: crossings, grid,
+routing, antenna, ir, drc, lvs, slack, clocks, electrical, record), in 44
+minutes at 11 jobs. The pending list was not in the checkout of the run.
 
 The own checks (``make own-checks`` with the flow's OpenRCX SPEF for all
 three corners) gave: utilization, clock slew (no limit set), four-state
