@@ -4,6 +4,7 @@
 
 SIGNOFF_OUT   ?= build/signoff/hawkweed_csu
 SIGNOFF_CORES ?= 4
+SIGNOFF_ARGS  ?=
 OWN_LOGS      ?= build/signoff/own
 OWN_TABLE     ?= build/signoff/own.txt
 OWN_THREADS   ?= 2
@@ -77,7 +78,7 @@ own/run:
 	@mkdir -p $(OWN_LOGS)
 	@echo "== signoff run $(SIGNOFF)"
 	@start=$$(date +%s); \
-	signoff run $(SIGNOFF) -D work=$(WORK) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) > $(OWN_LOGS)/run.log 2>&1; \
+	signoff run $(SIGNOFF) -D work=$(WORK) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(OWN_LOGS)/run.log 2>&1; \
 	verdict=$$(tail -n 1 $(OWN_LOGS)/run.log); \
 	case "$$verdict" in "SIGNOFF PASS") result=PASS ;; *) result=FAIL ;; esac; \
 	tail -n 40 $(OWN_LOGS)/run.log; \

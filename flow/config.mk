@@ -103,36 +103,14 @@ export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # ----------------------------------------------------------------------------
-# Placement
+# Placement, clock tree and routing
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY                 = 0.50
-export GPL_ROUTABILITY_DRIVEN        = 0
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CSU_FLOW_DIR)/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL          = $(CSU_FLOW_DIR)/pins.tcl
-export PLACE_PINS_ARGS               = -exclude right:*
-export PRE_RESIZE_TCL                = $(CSU_FLOW_DIR)/resize.tcl
-export PRE_DETAIL_PLACE_TCL          = $(CSU_FLOW_DIR)/legalize.tcl
-
-# ----------------------------------------------------------------------------
-# Clock tree
-# ----------------------------------------------------------------------------
-
-# Settings of the clock stage stand in their own file, so that a change
-# there restarts the flow at the clock tree.
+# The settings of each later stage stand in a file of their own, so that a
+# change there restarts the flow at that stage and not at synthesis.
+include $(CSU_FLOW_DIR)/place.mk
 include $(CSU_FLOW_DIR)/cts.mk
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-export PRE_GLOBAL_ROUTE_TCL = $(CSU_FLOW_DIR)/global_route.tcl
-
-# A few gcells at the SRAMs' top edges stay over capacity after the router's
-# own iterations. The flow goes on to detailed routing, which clears them,
-# and the run record gives the overflow.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
-                           -verbose -allow_congestion
+include $(CSU_FLOW_DIR)/route.mk
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -16,8 +16,3 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 unset_dont_touch [get_nets {clk_scan clk_scan_feed_*}]
 
 source $::env(CSU_FLOW_DIR)/legalize.tcl
-
-# The flow's incremental routing after repair stops the run on any overflow
-# (GRT-0232), so repair after global routing is left to the ECO stage on the
-# routed database (eco.tcl).
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
