@@ -330,6 +330,14 @@ global_connect
 set_dont_touch [get_cells {clk_*_trunk_* clk_*_tap_* clk_scan_feed_*}]
 set_dont_touch [get_nets {clk_scan clk_scan_feed_*}]
 
+# The tree builder moves the taps in spite of dont_touch, so their places
+# are kept for the step after it.
+set ::csu_trunk_places [dict create]
+foreach inst [get_cells {clk_*_trunk_* clk_*_tap_*}] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  dict set ::csu_trunk_places [$db_inst getName] [$db_inst getLocation]
+}
+
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CSU_LEAF_SIZE) \
   -sink_clustering_max_diameter $::env(CSU_LEAF_DIAMETER) \

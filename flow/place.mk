@@ -5,8 +5,9 @@
 # Every cell is kept one site clear of its neighbours in detailed placement,
 # and counts two sites wider on each side in global placement. Without that
 # the densest logic packed up to 150 signal pins into 400 um2, and detailed
-# routing ended with 21,390 violations after three iterations, most of them
-# met1 shorts between neighbouring cells' pins (runs/r11).
+# routing was left with 21,390 violations after three iterations, most of
+# them met1 shorts between signal wires. With it, 12,193 were left
+# (runs/r11).
 export PLACE_DENSITY                      = 0.50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1

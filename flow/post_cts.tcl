@@ -2,6 +2,17 @@
 # post_cts.tcl           Port budgets from the built tree, timing repair
 # ============================================================================
 
+# Trunk cells back to their places
+set moved 0
+dict for {name location} $::csu_trunk_places {
+  set inst [[ord::get_db_block] findInst $name]
+  if {[$inst getLocation] ne $location} {
+    $inst setLocation {*}$location
+    incr moved
+  }
+}
+puts "post_cts: $moved trunk cells moved back"
+
 # The port delays count from the mean clock arrival, which exists only once
 # the tree is built, so the constraints are read again before repair.
 set ::clock_tree_built 1

@@ -137,3 +137,23 @@ um2).
      - -0.548 ss, -0.440 tt, -0.328 ff (sign-off)
      - 0
      - 20,851
+   * - R11
+     - r11_route_density
+     - detailed routing, three iterations (padding 2 and 1 sites)
+     - not read
+     - not read
+     - +0.109 (flow, global route)
+     - not read
+     - not read
+     - 0
+     - 12,193
+   * - R12
+     - r12_cts_local
+     - clock tree (8 variants on the R10 placement)
+     - not read
+     - not read
+     - +0.12 to +0.21 (flow)
+     - not read
+     - +0.05 (flow margin)
+     - not run
+     - not run
