@@ -258,6 +258,15 @@ Signals route on met1 to met4 and clocks on met3 and met4. Met5 carries power
 only. Global routing reduces the track capacity of met1 by 45%, of met2 by 35%
 and of met3 and met4 by 10% (``flow/global_route.tcl``).
 
+Met1 and met3 are the only horizontal signal layers, and the north band
+carries up to 744 nets across one vertical cut on about 560 met3 tracks and
+the met1 tracks that pin access leaves free. This horizontal crowding, not
+the cell area, keeps detailed routing from converging (runs/r11). Cells are
+therefore padded by two sites on each side in global placement and by one
+in detailed placement (``flow/place.mk``), which lowers the densest 100 um
+bins from 40 to 59% to 20 to 39%. Derating met1 by 70% in global routing
+overflowed even with that padding.
+
 7 Clock trees
 =============
 
@@ -318,3 +327,8 @@ The local trees miss their budget. Each of their three levels of clkbuf_16
 and the gate copy takes 0.35 to 0.65 ns at ss, so clk_core misses the
 insertion limit and both clocks miss the skew limit of 0.6 ns. The trunk
 nets carry no non-default rule yet.
+
+The tree builder moves the tap inverters, although they are dont_touch, by
+up to 385 um. ``flow/post_cts.tcl`` puts the trunk and tap cells back to
+their places before repair, which balances the trunk of clk_core to within
+2 ps at placement (runs/r12).

@@ -126,9 +126,12 @@ Moving the trunk and tap cells back to the places that the trunk gave them
 from 1.169 to 1.205 ns and takes 0.11 ns off the clk_core skew. It was
 taken into the flow after R13 and was judged at the clock stage only.
 
+Adding ``-balance_levels`` to the tree builder's arguments on top of
+taps_back changed no figure.
+
 Padding the early sinks with buffer chains was tried open loop and failed,
 because each inserted chain changed the loads upstream. Closing the skew
 needs delay balancing that times the tree after each insertion, the taps
 held at their spine positions, and the trunk nets kept on met3 and met4.
-Clock-pin slew at tt, hold at tt, shift mode, a changed buffer list,
-``-balance_levels`` and ``-sink_clustering_levels`` were not measured.
+Clock-pin slew at tt, hold at tt, shift mode, a changed buffer list and
+``-sink_clustering_levels`` were not measured.
