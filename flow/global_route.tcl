@@ -16,3 +16,9 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 unset_dont_touch [get_nets {clk_scan clk_scan_feed_*}]
 
 source $::env(CSU_FLOW_DIR)/legalize.tcl
+
+# Antenna repair after this repair hangs diodes on the long nets, which
+# left 423 pins over the 1.5 ns slew limit at ss in R13, so the repair here
+# aims below the limits.
+set ::env(SLEW_MARGIN) 50
+set ::env(CAP_MARGIN)  20

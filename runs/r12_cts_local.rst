@@ -77,6 +77,13 @@ mean / max, skew within clk_core, then clk_smp).
      - 3.474 / 1.068
      - not read
      - +0.12 / +0.05
+   * - taps_back_16
+     - as taps_back with 16 taps (``CSU_TRUNK_LEVELS=4``, 6 stages)
+     - 2.900 / 3.939 / 4.215
+     - 1.315
+     - 3.364 / 0.778
+     - not read
+     - +0.21 / +0.05
    * - split_pad
      - split_trunk with clkbuf_8 chains ahead of the early sinks
      - 3.291 / 3.933 / 4.730
@@ -125,6 +132,12 @@ Moving the trunk and tap cells back to the places that the trunk gave them
 (variant taps_back, 18 cells moved) balances the trunk to 1.174 to 1.176 ns
 from 1.169 to 1.205 ns and takes 0.11 ns off the clk_core skew. It was
 taken into the flow after R13 and was judged at the clock stage only.
+
+With the taps held, 16 taps (taps_back_16) lower the skew to 1.32 ns in
+clk_core and 1.63 ns over both clocks, as the local trees lose a level
+(1.66 ns mean in place of 2.27 ns) and the trunk gains 0.64 ns. Three
+levels give an odd number of inverters and are refused by the trunk
+script. The 16-tap trunk was not yet routed and is not in the flow.
 
 Adding ``-balance_levels`` to the tree builder's arguments on top of
 taps_back changed no figure.
