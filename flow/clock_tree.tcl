@@ -94,10 +94,17 @@ proc build_trunk {name mux} {
     }
   }
 
-  # Root stage beside the mux
+  # Delay cells and the root stage beside the mux
   lassign [[$block findInst $mux] getLocation] mux_x mux_y
+  set input $root
+  set delay_cells 0
+  if {[info exists ::env(CSU_DELAY_CELLS_$name)]} { set delay_cells $::env(CSU_DELAY_CELLS_$name) }
+  set delay_master [[ord::get_db] findMaster $::env(CSU_FEED_CELL)]
+  for {set step 0} {$step < $delay_cells} {incr step} {
+    set input [add_stage "${name}_trunk_delay_$step" [microns $mux_x] [microns $mux_y] $input $delay_master]
+  }
   set nets [dict create]
-  dict set nets "0 0" [add_stage "${name}_trunk_0_0" [microns $mux_x] [microns $mux_y] $root $trunk_master]
+  dict set nets "0 0" [add_stage "${name}_trunk_0_0" [microns $mux_x] [microns $mux_y] $input $trunk_master]
   set from_x [microns $mux_x]
   set from_y [microns $mux_y]
   dict set position "0 0" [list $from_x $from_y]

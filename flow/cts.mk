@@ -18,6 +18,12 @@ export CSU_GATE_SPAN     ?= 60
 export CSU_LEAF_SIZE     ?= 16
 export CSU_LEAF_DIAMETER ?= 100
 
+# clk_host has few registers and a shallow tree, so in shift mode, where
+# clk_scan drives all three trees, its registers came 1.59 ns before the
+# mean arrival and missed the port skew and the host outputs' hold (R13).
+# A chain of feed cells ahead of its trunk delays it towards clk_core.
+export CSU_DELAY_CELLS_clk_host ?= 5
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(CSU_FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL           = $(CSU_FLOW_DIR)/post_cts.tcl
