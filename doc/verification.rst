@@ -167,9 +167,8 @@ and the processor time of each run are given below.
    all          7.7 ms          7.9 s
    ===========  ==============  ============
 
-The sign-off checks of the bench itself were run on the RTL with
-``signoff run signoff/hawkweed_csu.toml --only bench,coverage,mutants``.
-Their results are given below.
+The sign-off checks of the bench itself ran on the RTL in the whole
+sign-off run of R13. Their results are given below.
 
 .. table:: Bench checks of sign-off
 
@@ -179,18 +178,16 @@ Their results are given below.
    bench runs passing                all           9 of 9
    line coverage                     90%           99.7%
    branch coverage                   90%           98.9%
-   mutants caught, all modules       26 of 30      24 of 30
+   mutants caught, all modules       26 of 30      26 of 30
    mutants caught, control logic     14 of 20      19 of 20
    ================================  ============  ==========
 
 None of the survivors changes a port in any run. In all modules, two add
 port-1 reads of a sample buffer macro that no output uses, one holds a lane's
-clock gate open, one holds a lane's valid flag high (passes stream without
-gaps, so no invalid cycle falls inside a pass), one clears a quotient bit of
-the peak divider after its result is taken, and one changes the CORDIC's
-``x`` by less than one step of ``y``. In control logic the survivor inverts the
-sequencer's ``pass_seen`` flag, which holds back the next pass start, without
-a change that any run shows.
+clock gate open, and one holds a lane's valid flag high (passes stream
+without gaps, so no invalid cycle falls inside a pass). In control logic the
+survivor inverts the sequencer's ``pass_seen`` flag, which holds back the
+next pass start, without a change that any run shows.
 
 4 Limits
 ========
@@ -274,8 +271,8 @@ the netlist (``--break``). With the scan inputs of two flops on chains 2 and
 scan enable of the first flop of chain 3 tied low, the chains trace whole,
 and every run fails on chain 3 with over 800 of 876 bits wrong.
 
-The check also passed on the routed database of run R10 (40 of 40 chain
-shifts, 448 s).
+The check also passed on the routed databases of runs R10 (40 of 40 chain
+shifts, 448 s) and R13 (40 of 40, 386 s).
 
 6 Own sign-off checks
 =====================

@@ -12,7 +12,8 @@ parasitics and ideal clocks up to R05, and with propagated clocks from R06 on.
 Hold is the worst hold slack that the flow reports at the corners named.
 Overflow is the global router's final count of tracks over capacity, and DRC
 the detailed router's violations. Cell area excludes the macros (1,804,117
-um2).
+um2). ``runs/signoff.csv`` holds the figures that ``signoff run --record``
+wrote for the last recorded run (R13).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -157,3 +158,13 @@ um2).
      - +0.05 (flow margin)
      - not run
      - not run
+   * - R13
+     - r13_signoff_clean
+     - GDS and whole sign-off (make signoff from a clean checkout, routing stopped after 5 iterations)
+     - 57,108 placed
+     - 562,287
+     - -0.118 (sign-off)
+     - -0.333
+     - +0.032 ff func; -0.445 ss shift (sign-off)
+     - 0
+     - 246 (235 in sign-off)

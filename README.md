@@ -9,23 +9,21 @@ every chirp it sends a 96-bit correction word to the DSP subsystem. The block
 is one flat level in sky130hd at an 80 MHz core clock with seven SRAM macros
 and three lanes (`LANES = 3`).
 
-![Routed layout](runs/r10_routed.png)
+![Routed layout](runs/r13_routed.png)
 
-The picture is the routed design of run R10: the seven macros in one row, the
-lanes (red, orange, yellow) and the peak and tracker units in the north
-band, the front end (green) in the south band, and the clock trunks, taps and
-tree buffers (cyan).
+The picture is the routed design of run R13: the seven macros in one row,
+the lanes (red, orange, yellow), the center, peak and tracker units in the
+north band, the front end (green) and part of the peak unit in the south
+band, and the clock trunks, taps and tree buffers (cyan).
 
 ## Targets and results
 
-Figures come from commit `0ff3bd6` and run R10 (record in `runs/r10_release.rst`),
-the first full pass from an empty build folder, whose detailed routing was
-cut at two iterations so that a whole sign-off run could be made on it.
-Sign-off figures are from `signoff run signoff/hawkweed_csu.toml` on R10,
-both modes, every corner, with extracted parasitics. The clock-tree and hold
-figures of the own checks used the flow's extracted SPEF (OpenRCX, one
-corner's rules for all three corners) in place of sign-off's. Figures that
-rest on the SRAMs' typical-only views are estimates.
+Figures come from run R13 (record in `runs/r13_signoff_clean.rst`): `make
+signoff` in one piece in a fresh clone of commit `f8cbc4e` with an empty
+build folder, which built the design to GDS, made the whole `signoff run
+signoff/hawkweed_csu.toml` (both modes, every corner, extracted parasitics)
+and then the own checks, in 2 h 1 min. The own checks read sign-off's SPEF.
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -34,63 +32,79 @@ rest on the SRAMs' typical-only views are estimates.
 | Dropped chirps at 5,120-cycle interval | 0 | 0 | sign-off bench |
 | Line and branch coverage | 90% | 99.7% lines, 98.9% branches | sign-off coverage |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | sign-off mutants |
-| Placed cells | about 38,000 (ceiling 76,000) | 49,588 placed (48,143 synthesized, LANES = 3) | R10 |
-| Utilization | 46% at the floorplan | 46.00% at the floorplan, 48.19% routed | own utilization check |
+| Cells | about 38,000 (ceiling 76,000) | 48,136 synthesized, 57,108 placed with taps, buffers and diodes (LANES = 3) | sign-off size, R13 |
+| Utilization | 46% at the floorplan | 46.00% at the floorplan, 49.5% routed | own utilization check, sign-off |
 | Die (frozen) | 5:1 strip | 4,999.28 x 1,000.96 um (5,004,079 um2), 4.994:1 | own utilization check |
-| Setup at ss, func | met | -2.606 ns (tracker operand path), 95 of 13,983 endpoints, TNS -44.4 ns (estimate) | sign-off slack |
-| Hold at ss / tt / ff, func | met | -0.548 / -0.440 / -0.328 ns (scan paths in the tracker) | sign-off slack |
-| Hold at ss / tt / ff, shift | met | -0.808 / -0.530 / -0.364 ns at the host outputs | sign-off slack |
-| Hold at tt, both modes (own) | met | -0.448 ns func, -0.521 ns shift | own hold check |
-| Hold buffers | under 8% of cell area | 0.24% (128 cells, 1,311 um2) | own hold check |
-| Insertion delay at ss | 3.5 ns | clk_core 2.81 to 4.95 ns, clk_smp 2.88 to 3.58 ns | own clock-tree check |
-| Skew at ss | 0.6 ns | clk_core 2.14 ns, clk_smp 0.69 ns, both 2.14 ns | own clock-tree check |
-| Clock-pin slew at tt | 150 ps | 370 ps worst, 53 of 6,475 pins over | sign-off clocks |
-| Power at tt (bench activity) | - | 122.3 mW (estimate: SRAMs at the locked 8 mW each) | sign-off power |
-| Static IR drop | 3% per rail | not measured: 96 trunk cell supply pins unconnected | sign-off ir (error) |
-| Antennas | clean | 141 nets over the rules | sign-off antenna |
-| Routing DRC | clean | 20,851 markers of the router's checker (detailed routing cut at 2 iterations) | sign-off routing |
+| Setup at ss, func | met | -0.118 ns (tracker step to tau_next), 4 of 14,267 endpoints (estimate) | sign-off slack |
+| Hold at ss / tt / ff, func | met | +0.302 / +0.110 / +0.032 ns | sign-off slack, own hold check |
+| Hold at ss / tt / ff, shift | met | -0.445 / -0.308 / -0.218 ns at the host outputs | sign-off slack, own hold check |
+| Hold buffers | under 8% of cell area | 0.26% (148 cells, 1,481 um2) | own hold check |
+| Insertion delay at ss | 3.5 ns | clk_core 2.81 to 4.44 ns, clk_smp 2.19 to 3.70 ns | own clock-tree check |
+| Skew at ss | 0.6 ns | clk_core 1.63 ns, clk_smp 1.51 ns, both 2.25 ns | own clock-tree check |
+| Port-register skew | 0.5 ns (1.2 ns in shift) | clk_core 0.77 ns, clk_scan 1.59 ns | sign-off clocks |
+| Clock-pin slew at tt | 150 ps | 787 ps worst (a lockup latch), 110 of 6,475 pins over | sign-off clocks |
+| Power at tt (bench activity) | - | 125.7 mW (estimate: SRAMs at the locked 8 mW each) | sign-off power |
+| Static IR drop | 3% per rail | 0.996% (17.9 mV), fed only at the met5 strap ends | sign-off ir |
+| Slew and capacitance | clean | 423 pins over the slew limit at ss (worst 2.26 ns at antenna diodes), 46 over capacitance | sign-off electrical |
+| Antennas | clean | 143 nets over the rules (no repair after detailed routing in R13) | sign-off antenna |
+| Routing DRC | clean | 235 markers of the router's checker, detailed routing stopped after 5 iterations | sign-off routing |
 | Equivalence, RTL, gate-level bench | pass | pass | sign-off equiv, rtl, gatesim |
 | Scan shift through every chain | pass | 40 of 40 chain shifts, each reset asserted in turn | own scan check |
 | Four-state reset simulation | pass | pass | own check |
 | Floorplan check | pass | 50 of 50 | own check |
-| LVS | clean | 1,361 shorts in the extracted layout (unfinished route) | sign-off lvs |
-| DRC (kit deck) | clean | 6,738 markers (4,968 of m1.2, 810 of m2.2, 740 of m3.2), density not checked | sign-off drc |
+| LVS | clean | 16 shorts at the routing markers | sign-off lvs |
+| DRC (kit deck) | clean | 109 markers (92 of m1.2), density not checked | sign-off drc |
 
 ## Status
 
-The design is not signed off: the whole sign-off run on R10 ended with SIGNOFF FAIL, 19 checks passed and 11 failed, each failure now listed in `signoff/pending`. Closed: the specification and documents in `doc/`, the
-bit-exact reference model and its cases, the full RTL with unit tests, the
-self-checking testbench (nine runs), coverage, mutants, equivalence of the
-final netlist with the synthesized one and with the RTL, the gate-level bench,
-the four-state reset simulation, the scan shift simulation through every
-chain with each reset asserted, the floorplan and the outline, and a flow
-that builds the design from an empty folder to GDS (`make gds`) with
-balanced clock trunks, clock-gate copies at the leaves, scan stitched by
-location and global routing without overflow.
+The design is not signed off: R13 ended with SIGNOFF FAIL, 19 checks passed.
+Four more (crossings, grid, ir, record) failed only on pending rows that
+nothing fails under any more, and those rows are removed. Closed: the
+specification and documents in `doc/`, the bit-exact reference model and
+its cases, the full RTL with unit tests, the self-checking testbench (nine
+runs), coverage, mutants, equivalence, the gate-level bench, the four-state
+reset simulation, the scan shift simulation, the floorplan and the outline,
+the IR drop, functional hold at every corner, and `make signoff`, which
+runs from a clean checkout to GDS, the whole sign-off and the own checks.
 
 Open, each with its figure in `signoff/pending` and above:
-- Detailed routing does not converge: 40,607 violations after the first
-  iteration, 21,390 after the third, most of them met1 shorts and spacing in
-  the dense parts of the north band and the front end. R10 was cut at two
-  iterations to make the whole sign-off run, so routing, antenna, electrical
-  and slack fail there.
-- The clock trees miss the insertion limit on clk_core (4.95 ns routed
-  against 3.5 ns) and the skew limit on both clocks. The trunk meets its
-  budget within 0.7 ns; the trees below the taps take 1.0 to 2.7 ns against
-  1.3 ns (`runs/r08_cts_trunk.rst`, `doc/floorplan.rst` section 7).
-- Setup at ss (-2.6 ns) and hold at every corner in both modes, because no
-  repair ran after global routing and no ECO round has run. `make eco`
-  exists (`flow/eco.tcl`) but has not been run.
-- The hand-off views of R10 (`make views`: GDS, netlist, SPEF, abstract LEF,
-  Liberty at ss and ff, SDC) were built from the unfinished route, and their
-  Liberty was written from the flow's constraints.
-- The IR analysis could not run, because 24 trunk cells had no supply
-  connection in R10. The flow now connects them.
-- Weaknesses found earlier: tau and sigma enter the innovations only as one
-  combination, so only their sum converges; no bench run catches the removal
-  of the host bridge's busy guard; four mutant survivors change no port;
-  placed cells are 49,588 against the planned 38,000 at the smallest
-  accepted lane count (within the 76,000 ceiling).
+- Routing: R13 stopped detailed routing after five iterations at 246
+  violations, leaving 235 markers, 16 LVS shorts and 109 DRC markers, and
+  ran no antenna repair after it (143 nets). The flow now allows 30
+  iterations and repairs antennas after detailed routing (R14, below).
+- Setup at ss misses by 0.118 ns on four tracker endpoints.
+- Shift mode: the host outputs miss hold by up to 0.445 ns and the clk_scan
+  port skew is 1.59 ns against 1.2 ns, because the clk_host tree is shallow.
+  The flow now delays clk_host by five feed cells and holds the host
+  outputs for the measured tree gap (R14).
+- The clock trees miss the insertion limit on clk_core (4.44 ns) and the
+  skew limit on both clocks (1.6 ns). The trunk is balanced (1.194 to 1.203
+  ns) but the trees below the taps take 1.1 to 2.8 ns against 1.3 ns
+  (`runs/r12_cts_local.rst`, `doc/floorplan.rst` section 7). Clock-pin slew
+  at tt reaches 787 ps at a lockup latch.
+- Slew at ss breaks the limit at 423 pins, at the diodes that antenna
+  repair adds after the repair at global routing. That repair now aims 50%
+  below the slew limit (R14).
+- `make eco` (`flow/eco.tcl`) stops with RSZ-0074 on the R10 database, whose
+  route left nets open; it has not run on a clean route.
+- Detailed routing is crowded because met1 and met3 carry all horizontal
+  signals of the north band (up to 744 nets across one cut,
+  `runs/r11_route_density.rst`).
+- The hand-off views (`make views`) exist only for R10.
+- Weaknesses: tau and sigma enter the innovations only as one combination,
+  so only their sum converges; the host bridge's busy guard cannot be seen
+  at the specified clocks, since the core side is idle about 310 ns after a
+  host reset falls and the earliest new access comes about 440 ns after it
+  (a directed run at a 40 ns core period, outside the specification and not
+  in the bench, failed with the guard removed); four survivors among all
+  mutants change no port, and one control mutant survives (the sequencer's
+  pass_seen inverted); 48,136 synthesized cells against the planned 38,000
+  at the smallest accepted lane count.
+
+R14 is R13's synthesis, floorplan and placement with the flow of the
+current commit from the clock trees on: its detailed routing reached 0
+violations at the ninth iteration. Its sign-off run was not finished when
+these figures were written.
 
 RTL freeze: the RTL of commit `6b24372` is frozen, and with it the outline:
 a die of 4,999.28 x 1,000.96 um (5,004,079 um2) and a core of 4,979.04 x
@@ -119,7 +133,11 @@ It runs the model tests, checks the generated cases against their
 generator, runs the four-state reset simulation, `signoff run
 signoff/hawkweed_csu.toml --only lock,design,bench,mutants,coverage`, the
 flow through placement, `signoff run --early` on the placed database and the
-floorplan check, and ends with a line `ci: N passed, M failed`. On this machine it took 46 minutes on commit `0ff3bd6` in a clean clone with an empty HOME (8 passed, 0 failed), most of it synthesis and placement at 8 threads, over the 20-minute aim.
+floorplan check, and ends with a line `ci: N passed, M failed`. The RTL
+sign-off checks run beside synthesis and placement. On this machine it took
+31 minutes on commit `f8cbc4e` in a clean clone with an empty HOME (8
+passed, 0 failed), niced beside run R13, most of it placement at 8 threads,
+over the 20-minute aim.
 
 Flow stages write to `build/flow` (`WORK=` moves it) and restart from the
 first stage whose inputs changed, judged by a hash of their contents:
@@ -134,7 +152,8 @@ first stage whose inputs changed, judged by a hash of their contents:
     make fourstate          # four-state reset simulation in Icarus
     make scan               # scan shift simulation through every chain
 
-`make signoff` takes several hours on this machine and stays out of CI.
+`make signoff` took 2 h 1 min from an empty build folder (R13) and stays
+out of CI. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 ## Repository
 
@@ -146,7 +165,7 @@ first stage whose inputs changed, judged by a hash of their contents:
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | generated vectors; `tests/unit/` unit testbenches; `tests/fourstate/` and `tests/scan/` the reset and scan simulations |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow from the clock tree on |
-| `flow/` | ORFS configuration (`config.mk`, `cts.mk`) and hook scripts, ECO script |
+| `flow/` | ORFS configuration (`config.mk` and the stage files `place.mk`, `cts.mk`, `route.mk`) and hook scripts, ECO script |
 | `signoff/` | sign-off configuration, locked limits, pending rows |
 | `scripts/` | own sign-off checks (`scripts/signoff/`), floorplan check, layout picture, lane ROM generator |
 | `runs/` | run table, run records and layout pictures |
