@@ -332,3 +332,9 @@ The tree builder moves the tap inverters, although they are dont_touch, by
 up to 385 um. ``flow/post_cts.tcl`` puts the trunk and tap cells back to
 their places before repair, which balances the trunk of clk_core to within
 2 ps at placement (runs/r12).
+
+clk_host has 87 registers and a shallow tree, so in shift mode, where
+clk_scan drives all three trees, its registers arrived 1.59 ns before the
+mean of all scan registers in R13. Five ``clkbuf_16`` cells ahead of its
+trunk (``CSU_DELAY_CELLS_clk_host`` in ``flow/cts.mk``) move it towards
+clk_core.
