@@ -261,11 +261,12 @@ and of met3 and met4 by 10% (``flow/global_route.tcl``).
 Met1 and met3 are the only horizontal signal layers, and the north band
 carries up to 744 nets across one vertical cut on about 560 met3 tracks and
 the met1 tracks that pin access leaves free. This horizontal crowding, not
-the cell area, keeps detailed routing from converging (runs/r11). Cells are
-therefore padded by two sites on each side in global placement and by one
-in detailed placement (``flow/place.mk``), which lowers the densest 100 um
-bins from 40 to 59% to 20 to 39%. Derating met1 by 70% in global routing
-overflowed even with that padding.
+the cell area, slows detailed routing (runs/r11). Cells are therefore
+padded by two sites on each side in global placement and by one in detailed
+placement (``flow/place.mk``), which lowers the densest 100 um bins from 40
+to 59% to 20 to 39%. With that padding the router reaches zero violations
+at its ninth iteration (runs/r14). Derating met1 by 70% in global routing
+overflowed even with the padding.
 
 7 Clock trees
 =============

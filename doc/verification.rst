@@ -272,7 +272,7 @@ scan enable of the first flop of chain 3 tied low, the chains trace whole,
 and every run fails on chain 3 with over 800 of 876 bits wrong.
 
 The check also passed on the routed databases of runs R10 (40 of 40 chain
-shifts, 448 s) and R13 (40 of 40, 386 s).
+shifts, 448 s), R13 (40 of 40, 386 s) and R14 (40 of 40, 404 s).
 
 6 Own sign-off checks
 =====================

@@ -13,7 +13,7 @@ Hold is the worst hold slack that the flow reports at the corners named.
 Overflow is the global router's final count of tracks over capacity, and DRC
 the detailed router's violations. Cell area excludes the macros (1,804,117
 um2). ``runs/signoff.csv`` holds the figures that ``signoff run --record``
-wrote for the last recorded run (R13).
+wrote for the last recorded run (R14).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -168,3 +168,13 @@ wrote for the last recorded run (R13).
      - +0.032 ff func; -0.445 ss shift (sign-off)
      - 0
      - 246 (235 in sign-off)
+   * - R14
+     - r14_route_clean
+     - GDS and whole sign-off (R13 placement, flow of f3f83ab from the clock trees)
+     - 56,865 placed
+     - 579,259
+     - -0.056 (sign-off)
+     - -0.123
+     - +0.021 ff func, +0.032 ff shift (sign-off)
+     - 0
+     - 0

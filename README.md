@@ -9,21 +9,24 @@ every chirp it sends a 96-bit correction word to the DSP subsystem. The block
 is one flat level in sky130hd at an 80 MHz core clock with seven SRAM macros
 and three lanes (`LANES = 3`).
 
-![Routed layout](runs/r13_routed.png)
+![Routed layout](runs/r14_routed.png)
 
-The picture is the routed design of run R13: the seven macros in one row,
+The picture is the routed design of run R14: the seven macros in one row,
 the lanes (red, orange, yellow), the center, peak and tracker units in the
 north band, the front end (green) and part of the peak unit in the south
 band, and the clock trunks, taps and tree buffers (cyan).
 
 ## Targets and results
 
-Figures come from run R13 (record in `runs/r13_signoff_clean.rst`): `make
-signoff` in one piece in a fresh clone of commit `f8cbc4e` with an empty
-build folder, which built the design to GDS, made the whole `signoff run
-signoff/hawkweed_csu.toml` (both modes, every corner, extracted parasitics)
-and then the own checks, in 2 h 1 min. The own checks read sign-off's SPEF.
-Figures that rest on the SRAMs' typical-only views are estimates.
+Figures come from run R14 (record in `runs/r14_route_clean.rst`), made by
+`make signoff` on commit `f3f83ab`: R13's synthesis, floorplan and placement
+(carried over, since the later commits change only a comment that those
+stages read) and every stage from the clock trees on, then the whole
+`signoff run signoff/hawkweed_csu.toml` (both modes, every corner,
+extracted parasitics) and the own checks on sign-off's SPEF. R13
+(`runs/r13_signoff_clean.rst`) is the same command in one piece from a
+clean checkout of `f8cbc4e`. Figures that rest on the SRAMs' typical-only
+views are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -32,64 +35,63 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | Dropped chirps at 5,120-cycle interval | 0 | 0 | sign-off bench |
 | Line and branch coverage | 90% | 99.7% lines, 98.9% branches | sign-off coverage |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | sign-off mutants |
-| Cells | about 38,000 (ceiling 76,000) | 48,136 synthesized, 57,108 placed with taps, buffers and diodes (LANES = 3) | sign-off size, R13 |
-| Utilization | 46% at the floorplan | 46.00% at the floorplan, 49.5% routed | own utilization check, sign-off |
+| Cells | about 38,000 (ceiling 76,000) | 48,136 synthesized, 56,865 placed with taps, buffers and diodes (LANES = 3) | sign-off size |
+| Utilization | 46% at the floorplan | 46.00% at the floorplan, 49.9% routed | own utilization check, sign-off |
 | Die (frozen) | 5:1 strip | 4,999.28 x 1,000.96 um (5,004,079 um2), 4.994:1 | own utilization check |
-| Setup at ss, func | met | -0.118 ns (tracker step to tau_next), 4 of 14,267 endpoints (estimate) | sign-off slack |
-| Hold at ss / tt / ff, func | met | +0.302 / +0.110 / +0.032 ns | sign-off slack, own hold check |
-| Hold at ss / tt / ff, shift | met | -0.445 / -0.308 / -0.218 ns at the host outputs | sign-off slack, own hold check |
-| Hold buffers | under 8% of cell area | 0.26% (148 cells, 1,481 um2) | own hold check |
-| Insertion delay at ss | 3.5 ns | clk_core 2.81 to 4.44 ns, clk_smp 2.19 to 3.70 ns | own clock-tree check |
-| Skew at ss | 0.6 ns | clk_core 1.63 ns, clk_smp 1.51 ns, both 2.25 ns | own clock-tree check |
-| Port-register skew | 0.5 ns (1.2 ns in shift) | clk_core 0.77 ns, clk_scan 1.59 ns | sign-off clocks |
-| Clock-pin slew at tt | 150 ps | 787 ps worst (a lockup latch), 110 of 6,475 pins over | sign-off clocks |
-| Power at tt (bench activity) | - | 125.7 mW (estimate: SRAMs at the locked 8 mW each) | sign-off power |
-| Static IR drop | 3% per rail | 0.996% (17.9 mV), fed only at the met5 strap ends | sign-off ir |
-| Slew and capacitance | clean | 423 pins over the slew limit at ss (worst 2.26 ns at antenna diodes), 46 over capacitance | sign-off electrical |
-| Antennas | clean | 143 nets over the rules (no repair after detailed routing in R13) | sign-off antenna |
-| Routing DRC | clean | 235 markers of the router's checker, detailed routing stopped after 5 iterations | sign-off routing |
+| Setup at ss, func | met | -0.056 ns (tracker slope_turn to nco_freq0), 5 of 14,185 endpoints (estimate) | sign-off slack |
+| Hold at ss / tt / ff, func | met | +0.275 / +0.098 / +0.021 ns | sign-off slack, own hold check |
+| Hold at ss / tt / ff, shift | met | +0.275 / +0.105 / +0.032 ns | sign-off slack, own hold check |
+| Hold buffers | under 8% of cell area | 0.24% (141 cells, 1,411 um2) | own hold check |
+| Insertion delay at ss | 3.5 ns | clk_core 2.87 to 4.47 ns, clk_smp 2.30 to 3.60 ns | own clock-tree check |
+| Skew at ss | 0.6 ns | clk_core 1.60 ns, clk_smp 1.30 ns, both 2.17 ns | own clock-tree check |
+| Port-register skew | 0.5 ns (1.2 ns in shift) | clk_core 0.82 ns; shift within its limit | sign-off clocks |
+| Clock-pin slew at tt | 150 ps | 576 ps worst (a lockup latch), 122 of 6,475 pins over | sign-off clocks |
+| Power at tt (bench activity) | - | 126.3 mW (estimate: SRAMs at the locked 8 mW each) | sign-off power |
+| Static IR drop | 3% per rail | 0.999% (18.0 mV), fed only at the met5 strap ends | sign-off ir |
+| Slew and capacitance | clean | clean | sign-off electrical |
+| Antennas | clean | clean | sign-off antenna |
+| Routing DRC | clean | 0 markers | sign-off routing |
 | Equivalence, RTL, gate-level bench | pass | pass | sign-off equiv, rtl, gatesim |
 | Scan shift through every chain | pass | 40 of 40 chain shifts, each reset asserted in turn | own scan check |
 | Four-state reset simulation | pass | pass | own check |
 | Floorplan check | pass | 50 of 50 | own check |
-| LVS | clean | 16 shorts at the routing markers | sign-off lvs |
-| DRC (kit deck) | clean | 109 markers (92 of m1.2), density not checked | sign-off drc |
+| LVS | clean | clean | sign-off lvs |
+| DRC (kit deck) | clean | clean, density not checked | sign-off drc |
 
 ## Status
 
-The design is not signed off: R13 ended with SIGNOFF FAIL, 19 checks passed.
-Four more (crossings, grid, ir, record) failed only on pending rows that
-nothing fails under any more, and those rows are removed. Closed: the
-specification and documents in `doc/`, the bit-exact reference model and
-its cases, the full RTL with unit tests, the self-checking testbench (nine
-runs), coverage, mutants, equivalence, the gate-level bench, the four-state
-reset simulation, the scan shift simulation, the floorplan and the outline,
-the IR drop, functional hold at every corner, and `make signoff`, which
-runs from a clean checkout to GDS, the whole sign-off and the own checks.
+The design is not signed off. R14 ended with SIGNOFF FAIL with 19 checks
+passed and two open: setup at ss misses by 0.056 ns on five endpoints, and
+the clock checks miss the port-register skew of clk_core and the clock-pin
+slew at tt. Nine more checks (crossings, grid, routing, antenna, ir, drc,
+lvs, electrical, record) failed only on pending rows of that commit that
+nothing failed under any more, and those rows are removed from
+`signoff/pending`, which now lists only the misses above and the own
+clock-tree check. Closed: the specification and documents in `doc/`, the
+bit-exact reference model and its cases, the full RTL with unit tests, the
+self-checking testbench (nine runs), coverage, mutants, equivalence, the
+gate-level bench, the four-state reset simulation, the scan shift
+simulation, the floorplan and the outline, routing without violations,
+antennas, slew and capacitance, LVS, the kit's DRC deck, the IR drop, hold
+in both modes at every corner, and `make signoff`, which runs from a clean
+checkout to GDS, the whole sign-off and the own checks (R13, 2 h 1 min).
 
 Open, each with its figure in `signoff/pending` and above:
-- Routing: R13 stopped detailed routing after five iterations at 246
-  violations, leaving 235 markers, 16 LVS shorts and 109 DRC markers, and
-  ran no antenna repair after it (143 nets). The flow now allows 30
-  iterations and repairs antennas after detailed routing (R14, below).
-- Setup at ss misses by 0.118 ns on four tracker endpoints.
-- Shift mode: the host outputs miss hold by up to 0.445 ns and the clk_scan
-  port skew is 1.59 ns against 1.2 ns, because the clk_host tree is shallow.
-  The flow now delays clk_host by five feed cells and holds the host
-  outputs for the measured tree gap (R14).
-- The clock trees miss the insertion limit on clk_core (4.44 ns) and the
-  skew limit on both clocks (1.6 ns). The trunk is balanced (1.194 to 1.203
-  ns) but the trees below the taps take 1.1 to 2.8 ns against 1.3 ns
-  (`runs/r12_cts_local.rst`, `doc/floorplan.rst` section 7). Clock-pin slew
-  at tt reaches 787 ps at a lockup latch.
-- Slew at ss breaks the limit at 423 pins, at the diodes that antenna
-  repair adds after the repair at global routing. That repair now aims 50%
-  below the slew limit (R14).
-- `make eco` (`flow/eco.tcl`) stops with RSZ-0074 on the R10 database, whose
-  route left nets open; it has not run on a clean route.
-- Detailed routing is crowded because met1 and met3 carry all horizontal
-  signals of the north band (up to 744 nets across one cut,
-  `runs/r11_route_density.rst`).
+- Setup at ss misses by 0.056 ns on five endpoints. The flow's 0.1 ns
+  margin at global routing was used up by detailed routing, and no ECO
+  round has run: `make eco` (`flow/eco.tcl`) stopped with RSZ-0074 on the
+  R10 database, whose route left nets open, and has not run on a clean
+  route.
+- The clock trees miss the insertion limit on clk_core (4.47 ns) and the
+  skew limit on both clocks (1.60 and 1.30 ns). The trunk is balanced
+  (1.17 to 1.23 ns), but the trees below the taps take 1.2 to 2.8 ns
+  against 1.3 ns (`runs/r12_cts_local.rst`, `doc/floorplan.rst` section 7).
+  The same trees leave one clk_core port register 0.82 ns early and 122
+  clock pins over 150 ps at tt, 50 of them SRAM clock pins. A 16-tap trunk
+  measured 1.32 ns of skew at the clock stage and has not been routed.
+- Detailed routing needed 55 minutes and two antenna rounds, because met1
+  and met3 carry all horizontal signals of the north band (up to 744 nets
+  across one cut, `runs/r11_route_density.rst`).
 - The hand-off views (`make views`) exist only for R10.
 - Weaknesses: tau and sigma enter the innovations only as one combination,
   so only their sum converges; the host bridge's busy guard cannot be seen
@@ -100,11 +102,6 @@ Open, each with its figure in `signoff/pending` and above:
   mutants change no port, and one control mutant survives (the sequencer's
   pass_seen inverted); 48,136 synthesized cells against the planned 38,000
   at the smallest accepted lane count.
-
-R14 is R13's synthesis, floorplan and placement with the flow of the
-current commit from the clock trees on: its detailed routing reached 0
-violations at the ninth iteration. Its sign-off run was not finished when
-these figures were written.
 
 RTL freeze: the RTL of commit `6b24372` is frozen, and with it the outline:
 a die of 4,999.28 x 1,000.96 um (5,004,079 um2) and a core of 4,979.04 x
