@@ -86,6 +86,11 @@ any more. Those rows are removed. Two checks stay open, as listed below.
        clock-pin slew at tt up to 576 ps at scan_lockup_7_1, 122 of 6,475
        pins over 150 ps (50 SRAM clock pins, 48 lane registers)
 
+With the pending rows of commit ``4b66f58``, ``signoff run --only
+crossings,grid,electrical,antenna,slack,clocks,record`` on R14's build passes
+crossings, grid, electrical, antenna and record and leaves slack and clocks
+open.
+
 Against R13, the shift-mode port skew and the host outputs' hold now pass
 (shift hold +0.275 / +0.105 / +0.032 ns at ss / tt / ff), and the slew
 misses at the antenna diodes are gone. Power is 126.3 mW at tt with the
