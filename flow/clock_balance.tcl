@@ -203,6 +203,20 @@ proc csu_balance::settle_level {level target tolerance} {
   return $changes
 }
 
+# The platform's wire capacitance is fitted to signal nets. R17's extraction
+# of its clock nets against their routed lengths gave about 0.156 fF/um on
+# met3 (0.149 on the trunk-rule nets) and 0.192 on met4, against 0.215 and
+# 0.148 from the platform. The trunks run on met3, so the platform's values
+# put the far taps up to 0.2 ns late, the balance slowed every other leaf to
+# them, and after routing the far taps came out 0.2 to 0.3 ns early. The
+# balance reads the clock wires with their own values, and the platform's
+# come back when it ends.
+proc csu_balance::clock_wires {} {
+  set_layer_rc -layer met3 -capacitance $::env(CSU_CLOCK_CAP_MET3)
+  set_layer_rc -layer met4 -capacitance $::env(CSU_CLOCK_CAP_MET4)
+  set_wire_rc -clock -layers {met3 met4}
+}
+
 # Every net again; the placement estimate also clears the estimator's list
 # of invalid nets, which would stop the flow's repair with EST-0104.
 proc csu_balance::refresh {} {
@@ -233,7 +247,8 @@ proc csu_balance::run {label pads} {
   }
   unset_dont_touch [get_cells -quiet {clk_*_tap_*_* clk_*_leaf_*}]
 
-  search
+  clock_wires
+  if {$routed} { refresh } else { estimate_parasitics -placement; search }
 
   # Target: the latest leaf
   set times {}
@@ -268,5 +283,11 @@ proc csu_balance::run {label pads} {
   }
   puts [format "clock_balance %s: leaves now from %.3f to %.3f ns" $label \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # The pads join the supply nets here, because global_connect passes over
+  # dont_touch cells.
+  global_connect
   set_dont_touch [get_cells {clk_*_tap_* clk_*_leaf_*}]
 }

@@ -39,3 +39,8 @@ export CSU_PAD_CELL          = sky130_fd_sc_hd__clkbuf_2
 export CSU_PAD_STEP          ?= 0.15
 export CSU_RESIZE_STEP       ?= 0.04
 export CSU_BALANCE_TOLERANCE ?= 0.01
+
+# Capacitance of the clock wires for the balance (pF/um), from R17's
+# extraction of its clock nets at ss against their routed lengths
+export CSU_CLOCK_CAP_MET3 = 1.56e-4
+export CSU_CLOCK_CAP_MET4 = 1.92e-4
