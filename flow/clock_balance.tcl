@@ -211,9 +211,14 @@ proc csu_balance::settle_level {level target tolerance} {
 # them, and after routing the far taps came out 0.2 to 0.3 ns early. The
 # balance reads the clock wires with their own values, and the platform's
 # come back when it ends.
+# set_layer_rc clears the resistance unless one is given, so the platform's
+# (ohm/m from the estimator, kohm/um to the command) is passed again.
 proc csu_balance::clock_wires {} {
-  set_layer_rc -layer met3 -capacitance $::env(CSU_CLOCK_CAP_MET3)
-  set_layer_rc -layer met4 -capacitance $::env(CSU_CLOCK_CAP_MET4)
+  foreach layer {met3 met4} {
+    set resistance [est::layer_resistance [[ord::get_db_tech] findLayer $layer] [sta::cmd_scene]]
+    set_layer_rc -layer $layer -resistance [expr {$resistance * 1e-9}] \
+      -capacitance $::env(CSU_CLOCK_CAP_[string toupper $layer])
+  }
   set_wire_rc -clock -layers {met3 met4}
 }
 
