@@ -221,4 +221,4 @@ full pass are listed below.
      - CI took 31 minutes against the 20-minute aim.
      - CI runs the flow through wirelength-driven global placement and detailed placement (``make place-global``), beside the sign-off job, with pinned threads. No check moves.
      - ``.ci/run`` in a clean clone with an empty HOME
-     - 26 minutes at one thread per job; about 13 minutes at 15 cores estimated, not yet measured
+     - 26 minutes at one thread per job; CI's run on commit ``6f0e7e4`` at 15 cores passed in 1016 s (16.9 minutes)

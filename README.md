@@ -174,12 +174,11 @@ failed), and the RTL sign-off job again at 3 cores.
 | Synthesis and floorplan | 4.1 min | 5.3 min |
 | Placement | 21.2 min (timing-driven global placement 18.5 min) | 2.8 min (global placement 57 s) |
 | Early run and floorplan check | about 5.5 min, by difference | 4.8 min |
-| Whole run | 31.2 min | about 13 min at 15 cores, estimated |
+| Whole run | 31.2 min | 16.9 min (1016 s) at 15 cores, on commit `6f0e7e4` |
 
-The estimate at 15 cores is the flow and the early run in sequence (12.8
-minutes at one thread each). The RTL sign-off job runs beside the flow and
-is expected to take about 5 minutes at 10 cores, from its times at 1 and 3
-cores.
+The whole run at 15 cores is CI's own run on commit `6f0e7e4`, which
+passed in 1016 s. The estimate made beforehand from the runs at one thread
+was about 13 minutes (flow and early run in sequence, 12.8 minutes).
 
 Flow stages write to `build/flow` (`WORK=` moves it) and restart from the
 first stage whose inputs changed, judged by a hash of their contents:
