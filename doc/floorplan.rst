@@ -353,6 +353,29 @@ smaller sizes while no leaf passes the target by more than 0.01 ns. On
 global-routing parasitics it changes sizes only. After detailed routing no
 clock cell changes (``flow/eco.tcl``).
 
+The balance reads the clock wires with a capacitance of their own. The
+platform's per-layer values are fitted to signal nets, and R17's extraction
+of its clock nets at ss, fitted to their routed length by
+``scripts/clock_wire_caps.py``, gave the values below. The balance uses the
+length-weighted mean of both kinds of clock net on met3 and met4 (0.156 and
+0.192 fF/um, ``flow/cts.mk``), and the platform's values return when it
+ends.
+
+.. table:: Clock wire capacitance, R17 extraction at ss (fF/um)
+
+   ======================  =====  =====  =====  =====
+   Nets                    met1   met2   met3   met4
+   ======================  =====  =====  =====  =====
+   Platform estimate       0.172  0.136  0.215  0.148
+   Trunk rule (94 nets)    0.126  0.191  0.149  0.172
+   Other clock nets        0.149  0.219  0.165  0.223
+   ======================  =====  =====  =====  =====
+
+The trunks run east and west on met3, so with the platform's values the far
+taps were estimated up to 0.2 ns late, the balance brought every other leaf
+to them, and after routing the leaves of taps 0, 1 and 7 came out 0.2 to 0.3
+ns early (R17: global-routing estimate against sign-off's SPEF, per tap).
+
 clk_scan enters on the west edge and reaches the three muxes through a chain
 of ``clkbuf_16`` cells at most 1,200 um apart. It is no clock of the flow's
 constraints, so placement does not buffer it (``flow/resize.tcl``).
