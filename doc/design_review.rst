@@ -157,25 +157,25 @@ findings on the trees below the trunk are listed below.
      - The densest tap of R12 serves 926 free registers and 299 gate copies over 1,245 x 979 um in both bands. With one mid level below it the tree takes 1.86 ns, and insertion reaches about 3.56 ns before derate and routing.
      - The arrival at each leaf is balanced rather than the trunk length. A star trunk gives the taps near the root the shorter path, the first stage stands beside its tap, each band has branches of its own, trunk and first-stage nets run on met3 and met4 at twice the width and spacing, and the budget is 3.3 ns at placement parasitics.
      - own clock-tree check at the clock stage and at global routing for each variant, then on the routed design
-     - variants in R16; clock stage of R17 within the budget (clk_core 3.32 ns, skew 0.34 ns, estimate); routed R17 misses narrowly: clk_core 3.529 ns with 0.647 ns of skew, clk_smp 3.501 ns (floorplan document, section 7.3): open
+     - variants in R16; routed R17 missed narrowly (clk_core 3.529 ns, skew 0.647 ns), because the platform's met3 capacitance put the far taps late in the balance's estimate; R18 balances on the clock wires' own capacitance and meets both limits routed, with sign-off's SPEF: clk_core 2.907 to 3.367 ns, skew 0.460 ns, clk_smp to 3.351 ns, skew 0.311 ns (floorplan document, section 7.3): closed
    * - C2
      - serious
      - A gate copy with 16 registers gives about 180 ps of clock-pin slew at tt, over the 150 ps limit.
      - Leaf clusters of at most 8 registers within 60 um, the gate copy for gated registers and a ``clkbuf_4`` for free ones, and a driver of its own for each SRAM clock pin and lockup latch.
      - sign-off's clocks check and a count of clock pins over 150 ps at tt
-     - sign-off's clocks check of R17 passes: worst clock-pin slew 127 ps at tt, port registers within 0.33 ns of the mean
+     - sign-off's clocks check of R18 passes: worst clock-pin slew 122 ps at tt, port registers within 0.22 ns of the mean
    * - C3
      - serious
      - Balancing the routed database moves a capture leaf by 0.06 ns at ss and 0.023 ns at ff, which breaks hold at R14's +0.021 ns.
      - Balancing runs on placement parasitics and again on global-routing parasitics, each ahead of the setup and hold repair of its stage. After detailed routing no clock cell changes, and ``make eco`` repairs setup, hold, slew and capacitance on the routed database.
      - ``make eco`` within ``make signoff``, and sign-off's slack check in both modes at ss, tt and ff
-     - R15: the ECO round on R14 took setup from -0.056 to +0.011 ns with the clock trees frozen; R17: slack met in both modes at ss, tt and ff (setup +0.198 ns at ss, hold +0.076 ns at ff), and the ECO stage found nothing to repair
+     - R15: the ECO round on R14 took setup from -0.056 to +0.011 ns with the clock trees frozen; R17: slack met in both modes at ss, tt and ff (setup +0.198 ns at ss, hold +0.076 ns at ff), and the ECO stage found nothing to repair; R18: setup +0.115 ns at ss, hold +0.053 ns at ff, the ECO stage again changed no cell
    * - C4
      - minor
      - The earlier budget of 1.0 ns below the taps held three stages, and the measured trunk figure ended before the tap inverter.
      - The tap stage is counted below the trunk in the budget.
      - insertion budget table of the floorplan document, section 7.2
-     - budget restated against the clock stage of R17
+     - budget restated against the clock stage of R18
 
 4 Layout and verification review
 ================================

@@ -386,50 +386,51 @@ constraints, so placement does not buffer it (``flow/resize.tcl``).
 The insertion budget at ss is sized from the densest region: 0.5 ns for the
 input and clock mux and at most 2.8 ns from the mux to every sink, about
 3.3 ns in all at placement parasitics against the 3.5 ns limit. It is
-given below against the clock stage of run R17 (placement parasitics,
-``scripts/signoff/clock_tree.tcl``). The trunk figure ends at the output of
-the last trunk repeater, so the tap stage is counted below it.
+given below against the clock stage of run R18, read with the platform's
+wire values (``scripts/signoff/clock_tree.tcl`` on placement parasitics).
+The trunk figure ends at the output of the last trunk repeater, so the tap
+stage is counted below it.
 
-.. table:: Insertion budget at ss, clock stage of R17 (estimate)
+.. table:: Insertion budget at ss, clock stage of R18 (estimate)
 
    ==============================  ======  ==================  ==================
    Stage                           Budget  clk_core            clk_smp
    ==============================  ======  ==================  ==================
    Input and clock mux             0.5 ns  0.48 ns             0.55 ns
    Trunk                           --      0.64 to 1.20 ns     0.39 to 0.79 ns
-   Tap, local tree and leaf        --      1.37 to 2.20 ns     1.75 to 2.42 ns
-   Mux to sink                     2.8 ns  2.51 to 2.85 ns     2.54 to 2.81 ns
-   Insertion (limit 3.5 ns)        3.3 ns  2.99 to 3.32 ns     3.09 to 3.36 ns
-   Skew (limit 0.6 ns)             --      0.34 ns             0.27 ns
+   Tap, local tree and leaf        --      1.37 to 2.09 ns     1.75 to 2.28 ns
+   Mux to sink                     2.8 ns  2.42 to 2.77 ns     2.45 to 2.69 ns
+   Insertion (limit 3.5 ns)        3.3 ns  2.90 to 3.25 ns     3.00 to 3.24 ns
+   Skew (limit 0.6 ns)             --      0.35 ns             0.24 ns
    ==============================  ======  ==================  ==================
 
-Over the sinks of both domains the skew is 0.38 ns, and no clock pin has a
-slew over 150 ps at tt (worst 131 ps). The figures after global and
-detailed routing are given in section 7.3.
+Over the sinks of both domains the skew is 0.35 ns at the clock stage. The
+figures after global and detailed routing are given in section 7.3.
 
 7.3 Routed trees
 ----------------
 
-The routed trees of run R17, measured by ``scripts/signoff/clock_tree.tcl``
+The routed trees of run R18, measured by ``scripts/signoff/clock_tree.tcl``
 with sign-off's extracted ss parasitics, are given below against the clock
 stage. The ECO round changes no clock cell, so the figures hold for the
 final database.
 
-.. table:: Insertion and skew at ss, R17
+.. table:: Insertion and skew at ss, R18
 
    ==============================  ==================  ==================  ======
    Figure                          Clock stage         Routed              Limit
    ==============================  ==================  ==================  ======
-   clk_core insertion              2.99 to 3.32 ns     2.88 to 3.53 ns     3.5 ns
-   clk_core skew                   0.34 ns             0.65 ns             0.6 ns
-   clk_smp insertion               3.09 to 3.36 ns     3.06 to 3.50 ns     3.5 ns
-   clk_smp skew                    0.27 ns             0.44 ns             0.6 ns
-   Skew over both domains          0.38 ns             0.65 ns             0.6 ns
-   clk_core tap to leaf            1.37 to 2.20 ns     1.37 to 2.44 ns     --
+   clk_core insertion              2.90 to 3.25 ns     2.91 to 3.37 ns     3.5 ns
+   clk_core skew                   0.35 ns             0.46 ns             0.6 ns
+   clk_smp insertion               3.00 to 3.24 ns     3.04 to 3.35 ns     3.5 ns
+   clk_smp skew                    0.24 ns             0.31 ns             0.6 ns
+   Skew over both domains          0.35 ns             0.46 ns             0.6 ns
+   clk_core tap to leaf            1.37 to 2.09 ns     1.40 to 2.28 ns     --
    ==============================  ==================  ==================  ======
 
-The latest sinks lie 6% later on the routed design than at the clock stage.
-The spread grows because the balance on global-routing parasitics changes
-sizes only and cannot delay the earliest leaves by more than the smallest
-buffer gives. clk_core misses its insertion limit by 0.029 ns and its skew
-limit by 0.047 ns, and clk_smp its insertion limit by 0.001 ns.
+The latest sinks lie 4% later on the routed design than at the clock stage.
+The earliest routed sinks hang on ``clkbuf_2`` leaves of two registers,
+which the balance on global-routing parasitics cannot slow further, since
+it changes sizes only. R17, balanced with the platform's wire values,
+reached 3.53 ns and a skew of 0.65 ns on the same placement
+(``runs/r17_release.rst``, ``runs/r18_release.rst``).

@@ -11,16 +11,15 @@ Hawkweed-CSU integration datasheet
 
 ``hawkweed_csu`` is one flat hard block in sky130hd, a strip of 4,999.28 x
 1,000.96 um between the ADC block on the south and the DSP subsystem on the
-north. It holds seven SRAM macros and 57,024 placed cells (R17) and
+north. It holds seven SRAM macros and 57,275 placed cells (R18) and
 runs at an 80 MHz core clock. Its function and registers are given in the
 Hawkweed-CSU functional specification and in the ports and registers
 document.
 
-The figures in this document come from the release run R17
-(``runs/r17_release.rst``), on the final database of the ECO stage, except
-where a section names R14. R17 is not signed off. Setup and hold are met in
-both modes at every corner, and the clock trees miss their insertion and
-skew limits narrowly (section 10).
+The figures in this document come from the release run R18
+(``runs/r18_release.rst``), on the final database of the ECO stage, except
+where a section names R14. Setup and hold are met in both modes at every
+corner, and the clock trees meet their insertion and skew limits at ss.
 
 ``make views`` writes the hand-off views below into ``build/handoff``. Each
 is made from the final database (``FINAL_RESULTS`` in the ``Makefile``) and
@@ -66,7 +65,7 @@ east edge carries no signal pins. The supply pins are the met5 straps, which
 reach the west and east edges.
 
 The pins are listed below by edge. The table is generated from the final
-database of run R17 by ``scripts/views/pin_table.tcl`` (``make pin-table``).
+database of run R18 by ``scripts/views/pin_table.tcl`` (``make pin-table``).
 Positions are pin centres along the edge, given as x from the west end on
 the north and south edges and as y from the south end on the west and east
 edges. Every bit of a bus lies between the two positions given, and the LEF
@@ -86,17 +85,17 @@ and replaces all three in shift mode through the clock muxes ``u_core_mux``,
 
 The neighbours' clock trees are matched to the block's insertion delay,
 which the specification limits to 3.5 ns at ss on clk_core and clk_smp. The
-insertion delay at every register clock pin in sign-off's timing of R17 is
+insertion delay at every register clock pin in sign-off's timing of R18 is
 given below, midway between the early and the late arrival, so without the
 5% derate. The table is generated from sign-off's timing reports by
 ``scripts/views/clock_table.py`` (``make clock-table``).
 
 .. include:: integration_clocks.rst
 
-At ss the mean of clk_core is 3.07 ns and its latest register 3.36 ns,
-within the neighbours' 3.5 ns, and clk_smp reaches 3.33 ns (R17). With the
-late arrival and the 5% derate, the own clock-tree check of R17 gives 2.88
-to 3.53 ns on clk_core and 3.06 to 3.50 ns on clk_smp at ss. The port
+At ss the mean of clk_core is 2.99 ns and its latest register 3.21 ns,
+within the neighbours' 3.5 ns, and clk_smp reaches 3.24 ns (R18). With the
+late arrival and the 5% derate, the own clock-tree check of R18 gives 2.91
+to 3.37 ns on clk_core and 3.04 to 3.35 ns on clk_smp at ss. The port
 budgets of section 4 count from the mean, so the neighbours' registers
 must be clocked at the block's mean arrival given above.
 
@@ -104,7 +103,7 @@ must be clocked at the block's mean arrival given above.
 ==============
 
 The budgets below are those of ``constraints/func.sdc`` and
-``constraints/shift.sdc`` with which sign-off timed R17. Input delays are
+``constraints/shift.sdc`` with which sign-off timed R18. Input delays are
 the time after the clock edge at which the input is valid (max) and until
 which it holds (min). Output delays are the time that the receiver needs
 before the next edge (max) and the negative of its hold time (min). Every
@@ -165,9 +164,9 @@ every 27.14 um), the met1 rails and the met4 rings of the SRAM macros. The
 chip grid must join every strap at both the west and the east edge, because
 the IR analysis of the block fed them there and nowhere else.
 
-The static drop of R17 at tt with the workload's activity is 0.981% on VDD
-and 0.985% on VSS (17.7 mV), worst at ``sb2``, with the strap ends as ideal
-sources. The power is 124.8 mW (R17), an estimate because the
+The static drop of R18 at tt with the workload's activity is 0.979% on VDD
+and 0.983% on VSS (17.7 mV), worst at ``sb2``, with the strap ends as ideal
+sources. The power is 124.4 mW (R18), an estimate because the
 SRAMs have no characterized power and each macro is counted at 8 mW. The
 drop in the chip grid up to the strap ends adds to the block's own, so the
 two together must stay within the 3% of the specification. That leaves the
@@ -239,10 +238,10 @@ below.
    ``clk_scan``   shift clock, 40 ns, on the west edge
    =============  ====================================================================
 
-The chains of R17 are listed below (own scan check, ``doc/verification.rst``
+The chains of R18 are listed below (own scan check, ``doc/verification.rst``
 section 5).
 
-.. table:: Scan chains (R17)
+.. table:: Scan chains (R18)
 
    =======  =====  ==============  =========================================
    Chain    Flops  Lockup latches  Clocks
@@ -255,7 +254,7 @@ section 5).
 Each hop between clock domains in chain 7 passes a
 ``sky130_fd_sc_hd__dlxtn`` lockup latch, transparent while the launching
 clock is low. No chain ends on the first stage of a synchronizer. The scan
-shift simulation of R17 passed on all eight chains with each reset pin held
+shift simulation of R18 passed on all eight chains with each reset pin held
 low in turn (40 of 40 chain shifts).
 
 Only the shift mode is constrained and signed off. Capture with
@@ -279,14 +278,12 @@ and every input pin has an antenna gate area.
 10 Known weaknesses
 ===================
 
-The weaknesses known at R17 are listed below.
+The weaknesses known at R18 are listed below.
 
-- The clock trees miss their limits narrowly. With the 5% derate, clk_core
-  reaches 3.529 ns at ss against 3.5 ns with 0.647 ns of skew against
-  0.6 ns, and clk_smp 3.501 ns. Port registers lie within 0.33 ns of the
-  mean and no clock pin is over 150 ps of slew at tt.
-- ``u_table.sram/din0[6]`` sees 4.0 ns of slew at ss against 1.5 ns,
-  through a detoured net with 11 antenna diodes.
+- The clock trees keep 0.13 ns of the 3.5 ns insertion limit and 0.14 ns
+  of the 0.6 ns skew limit at ss (clk_core 3.367 ns, skew 0.460 ns). The
+  earliest sinks hang on two-register leaves that the balance on
+  global-routing parasitics cannot slow further.
 - The tracker's start time (tau) and beat slope (sigma) enter the
   innovations only as one combination, so only their sum converges.
 - The host bridge's busy guard cannot be observed at the specified clocks.

@@ -13,7 +13,7 @@ Hold is the worst hold slack that the flow reports at the corners named.
 Overflow is the global router's final count of tracks over capacity, and DRC
 the detailed router's violations. Cell area excludes the macros (1,804,117
 um2). ``runs/signoff.csv`` holds the figures that ``signoff run --record``
-wrote for the last recorded run (R14).
+wrote for the last recorded run (R18).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -206,5 +206,15 @@ wrote for the last recorded run (R14).
      - +0.198 (sign-off)
      - 0
      - +0.076 ff func, +0.086 ff shift (sign-off)
+     - 0
+     - 0
+   * - R18
+     - r18_release
+     - release run from the clock stage on R17's placement: clock balance on the clock wires' own capacitance, GDS, ECO stage, whole sign-off and own checks
+     - 57,275 placed
+     - 577,578
+     - +0.115 (sign-off)
+     - 0
+     - +0.053 ff func, +0.079 ff shift (sign-off)
      - 0
      - 0
