@@ -75,13 +75,14 @@ own-checks:
 	@! tail -n +6 $(OWN_TABLE) | grep -qv '^[^ ]* *PASS '
 
 # Sign-off passes only on the verdict SIGNOFF PASS, not on OPEN or PARTIAL.
+# The verdict line goes on with the design's name and counts.
 own/run:
 	@mkdir -p $(OWN_LOGS)
 	@echo "== signoff run $(SIGNOFF)"
 	@start=$$(date +%s); \
 	signoff run $(SIGNOFF) -D work=$(WORK) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(OWN_LOGS)/run.log 2>&1; \
 	verdict=$$(tail -n 1 $(OWN_LOGS)/run.log); \
-	case "$$verdict" in "SIGNOFF PASS") result=PASS ;; *) result=FAIL ;; esac; \
+	case "$$verdict" in "SIGNOFF PASS "*) result=PASS ;; *) result=FAIL ;; esac; \
 	tail -n 40 $(OWN_LOGS)/run.log; \
 	printf '%-16s %-6s %8s  %s\n' signoff $$result $$(( $$(date +%s) - start )) "$$verdict" > $(OWN_LOGS)/run.row
 
