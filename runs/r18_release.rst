@@ -38,7 +38,11 @@ outside the flow and the pending file only.
    * - ECO stage (sign-off's extraction of base included)
      - 6 min
    * - Whole sign-off run
-     - see section 5
+     - 49 min at 11 jobs (first), 59 min at 12 jobs (second)
+   * - Own checks
+     - about 12 min
+   * - Hand-off views
+     - about 4 min
 
 2 Cause
 =======
@@ -264,11 +268,23 @@ estimate, the SRAMs counted at the locked 8 mW each), DRC of the kit's deck
 clean (236 rules, density not checked), LVS clean, frozen clock trees,
 logic, pins and outline across the ECO stage.
 
+6 Sign-off, second pass
+=======================
+
+The whole run on ``530bc8f`` took 59 min at 12 jobs (DRC 55 min of it) on
+the same ECO result and ended with ``SIGNOFF PASS hawkweed_csu: 31 passed;
+not applicable: rebuilt, levels, faults``. Its figures equal those of the
+first pass, and ``record`` passed 18 of 18 items. ``make signoff`` listed
+the run as FAIL in its table nevertheless, because its rule matched only the
+bare words ``SIGNOFF PASS`` and the verdict line goes on with the design's
+name and counts. Commit ``de6d0cc`` corrects the rule, and the table row of
+R18 was written again from the run's log by the corrected rule.
+
 7 Own checks
 ============
 
-The own checks on the ECO result with sign-off's SPEF of the first whole
-run gave the rows below.
+The own checks on the ECO result with sign-off's SPEF gave the rows below,
+after each whole run.
 
 .. list-table:: Own checks of R18
    :header-rows: 1

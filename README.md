@@ -9,53 +9,52 @@ every chirp it sends a 96-bit correction word to the DSP subsystem. The block
 is one flat level in sky130hd at an 80 MHz core clock with seven SRAM macros
 and three lanes (`LANES = 3`).
 
-![Routed layout](runs/r17_routed.png)
+![Routed layout](runs/r18_routed.png)
 
-The picture is the final layout of run R17: the seven macros in one row,
+The picture is the final layout of run R18: the seven macros in one row,
 the lanes (red, orange, yellow) above sb2 to hist_q, the center, tracker and
 register units in the north band, the front end (green) and part of the peak
 unit in the south band, and the clock trees (cyan) with their eight taps
 along the north band.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `7b8bc9e`, the last commit that changes a flow or
+Release 1.1 is commit `de6d0cc`, the last commit that changes a flow or
 sign-off file; the commits after it change records and documents only. Its
-figures come from run R17 (`runs/r17_release.rst`): `make signoff` and
-`make views` in a fresh clone with an empty build folder, whose stages all
-match the files of `7b8bc9e`. The run went from synthesis through the clock
-trees, routing, GDS and the ECO round to the whole `signoff run
-signoff/hawkweed_csu.toml` (both modes, every corner, extracted parasitics)
-and the own checks, and then built the hand-off views. A first sign-off
-pass ran on the ECO stage of `5adaac6`, which left 302 clock pads off the
-supply nets; the figures below are those of the second pass on `7b8bc9e`.
-**The design is not signed off**: sign-off ended with SIGNOFF OPEN, 30
-checks passed and one open on its pending row (electrical, one net), and
-the own clock-tree check fails. The misses are listed under Status. Figures that rest on the SRAMs'
-typical-only views are estimates.
+figures come from run R18 (`runs/r18_release.rst`) on commit `530bc8f`.
+`de6d0cc` changes only how `make signoff` labels the verdict line in its
+table, which listed R18's passing run as FAIL. Synthesis, floorplan and
+placement are those of R17, whose content stamps match the files of
+`530bc8f`; R18 ran the clock trees, routing and GDS, the ECO stage, the
+whole `signoff run signoff/hawkweed_csu.toml` (both modes, every corner,
+extracted parasitics), the own checks and `make views`. The whole run
+ended with `SIGNOFF PASS hawkweed_csu: 31 passed; not applicable:
+rebuilt, levels, faults`, and every own check passes. **The design is
+signed off by that run.** Figures that rest on the SRAMs' typical-only
+views are estimates.
 
-| Target | Limit | Result (R17) | Source |
+| Target | Limit | Result (R18) | Source |
 |---|---|---|---|
 | Chirp processing time | 5,120 cycles | 4,193 cycles | sign-off bench |
 | Tracker latency | 960 cycles | 73 cycles | sign-off bench |
 | Dropped chirps at 5,120-cycle interval | 0 | 0 | sign-off bench |
 | Line and branch coverage | 90% | 99.7% lines, 98.9% branches | sign-off coverage |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | sign-off mutants |
-| Cells | planned about 48,100 synthesized (ceiling 76,000) | 48,136 synthesized | sign-off size, `doc/units.rst` section 5 |
+| Cells | planned about 48,100 synthesized (ceiling 76,000) | 48,136 synthesized, 57,275 placed | sign-off size, `doc/units.rst` section 5 |
 | Utilization | 46% at the floorplan | 46.00% at the floorplan | own utilization check |
 | Die (frozen) | at most 5,004,080 um2, 5:1 | 4,999.28 x 1,000.96 um (5,004,079 um2) | sign-off goals |
-| Setup at ss / tt / ff, func | met | +0.198 / +2.707 / +3.674 ns | sign-off slack |
-| Setup at ss, shift | met | +16.05 ns | sign-off slack |
-| Hold at ss / tt / ff, func | met | +0.418 / +0.170 / +0.076 ns | sign-off slack |
-| Hold at ss / tt / ff, shift | met | +0.438 / +0.171 / +0.086 ns | sign-off slack |
-| Hold buffers | under 8% of cell area | 0.07% (34 hold cells, 390 um2) | own hold check |
-| Insertion delay at ss | 3.5 ns | clk_core 2.88 to 3.53 ns, clk_smp 3.06 to 3.50 ns | own clock-tree check |
-| Skew at ss | 0.6 ns | clk_core 0.65 ns, clk_smp 0.44 ns, both 0.65 ns | own clock-tree check |
-| Port-register skew and clock-pin slew at tt | 0.5 ns, 150 ps | port skew 0.33 ns at worst; clock-pin slew 127 ps worst, no pin over | sign-off clocks |
+| Setup at ss / tt / ff, func | met | +0.115 / +2.693 / +3.685 ns | sign-off slack |
+| Setup at ss, shift | met | +16.08 ns | sign-off slack |
+| Hold at ss / tt / ff, func | met | +0.406 / +0.169 / +0.053 ns | sign-off slack |
+| Hold at ss / tt / ff, shift | met | +0.455 / +0.184 / +0.079 ns | sign-off slack |
+| Hold buffers | under 8% of cell area | 0.06% (27 hold cells and 8 other delay cells, 350 um2) | own hold check |
+| Insertion delay at ss | 3.5 ns | clk_core 2.91 to 3.37 ns, clk_smp 3.04 to 3.35 ns | own clock-tree check |
+| Skew at ss | 0.6 ns | clk_core 0.46 ns, clk_smp 0.31 ns, both 0.46 ns | own clock-tree check |
+| Port-register skew and clock-pin slew at tt | 0.5 ns, 150 ps | port skew 0.22 ns at worst; clock-pin slew 122 ps worst, no pin over | sign-off clocks |
 | Supply connection | every supply pin on its net | 0 pins off | sign-off grid |
-| Power at tt (bench activity) | - | 124.8 mW (estimate: SRAMs at the locked 8 mW each) | sign-off power |
-| Static IR drop | 3% per rail | 0.981% VDD, 0.985% VSS (17.7 mV), fed only at the met5 strap ends | sign-off ir |
-| Slew and capacitance | clean | one net over: `u_table.sram/din0[6]` at 4.0 ns slew at ss (limit 1.5 ns) | sign-off electrical |
+| Power at tt (bench activity) | - | 124.4 mW (estimate: SRAMs at the locked 8 mW each) | sign-off power |
+| Static IR drop | 3% per rail | 0.979% VDD, 0.983% VSS (17.7 mV), fed only at the met5 strap ends | sign-off ir |
+| Slew and capacitance | clean | clean (worst slew 0.86 ns at ss against 1.5 ns) | sign-off electrical |
 | Antennas | clean | clean | sign-off antenna |
 | Routing DRC | clean | 0 markers | sign-off routing |
 | Equivalence, RTL, gate-level bench | pass | pass | sign-off equiv, rtl, gatesim |
@@ -68,56 +67,59 @@ typical-only views are estimates.
 
 ## Status
 
-Closed in R17: sign-off's clocks check (port registers within 0.33 ns of
-the mean, no clock pin over 150 ps at tt), the supply grid and the IR drop,
-setup and hold in both modes at ss, tt and ff with extracted
-parasitics, after the ECO stage that `make signoff` now runs on the routed
-database (`flow/eco.tcl`; on R17 it found no miss and changed no cell, and
-on R14 it took setup from -0.056 to +0.011 ns, `runs/r15_eco.rst`); routing
-without violations, antennas, LVS, equivalence with the RTL, the gate-level
-bench, the frozen clock trees across the ECO round; clk_smp skew; the
-specification and documents in `doc/`, the bit-exact reference model and
-its cases, the full RTL with unit tests, the self-checking testbench (nine
-runs, now checking the pass schedule), coverage, mutants (the control
-survivor caught, the four others proved masked by `make formal`), the
-four-state reset simulation, the scan shift simulation, the floorplan and
-the outline, and the hand-off views of R17 (`make views`, every view read
-back in OpenROAD, OpenSTA and KLayout, `doc/integration.rst`).
+Closed in R18: the clock trees (insertion and skew at ss within their
+limits on the routed design, with sign-off's extraction), sign-off's clocks
+check, setup and hold in both modes at ss, tt and ff with extracted
+parasitics, slew and capacitance, the supply grid and the IR drop, routing
+without violations, antennas, DRC and LVS, equivalence with the RTL, the
+gate-level bench, the frozen clock trees, logic and pins across the ECO
+stage that `make signoff` runs on the routed database (`flow/eco.tcl`; on
+R18 it found no miss and changed no cell, and on R14 it took setup from
+-0.056 to +0.011 ns, `runs/r15_eco.rst`); the specification and documents
+in `doc/`, the bit-exact reference model and its cases, the full RTL with
+unit tests, the self-checking testbench (nine runs, checking the pass
+schedule), coverage, mutants (the control survivor caught, the four others
+proved masked by `make formal`), the four-state reset simulation, the scan
+shift simulation, the floorplan and the outline, and the hand-off views of
+R18 (`make views`, every view read back in OpenROAD, OpenSTA and KLayout,
+`doc/integration.rst`). `signoff/pending` is empty.
 
-Open, each with its figure in `signoff/pending`:
-- Clock insertion and skew at ss miss narrowly: clk_core reaches 3.529 ns
-  (limit 3.5) with 0.647 ns of skew (limit 0.6), and clk_smp 3.501 ns. Three
-  different attempts missed these targets: the balanced binary trunk with
-  the tree builder below its taps (R10, R14: 4.47 ns, 1.60 ns), eight
-  variants of those local trees (R12: 1.32 ns of skew at the clock stage at
-  best), and the structured local trees with timed balancing of R16 and R17
-  (3.53 ns, 0.65 ns), which meet the targets at the clock stage (3.32 ns,
-  0.34 ns). The remaining cause: the balance on global-routing parasitics
-  changes sizes only and cannot delay the earliest leaves, and routing adds
-  6% at the latest sink (`runs/r17_release.rst` section 2).
-- One net breaks the 1.5 ns slew limit: the long-wire buffer `wire12939` in
-  the north band drives `u_table.sram/din0[6]` in the south band over
-  0.527 pF of wire with 11 antenna diodes (4.0 ns at ss, 2.7 ns at tt,
-  1.9 ns at ff). The ECO round reads the net from the SPEF and cannot buffer
-  it.
-- The clock balance leaves its 302 pads dont_touch before
-  `global_connect`, so the routed database of the flow has their 1,208
-  supply pins on no net (the layout joins them through the rails). The ECO
-  stage connects every cell's supplies (`7b8bc9e`), and the final database
-  passes sign-off's grid and IR checks; the clock stage itself is unchanged.
-- The balance on global-routing parasitics takes about 25 minutes, most of
-  it in full parasitic estimates, and global routing 41 minutes in all.
-- Weaknesses: tau and sigma enter the innovations only as one combination,
-  so only their sum converges; the host bridge's busy guard cannot be seen
-  at the specified clocks, since the core side is idle about 310 ns after a
-  host reset falls and the earliest new access comes about 440 ns after it
-  (a directed run at a 40 ns core period, outside the specification and not
-  in the bench, failed with the guard removed); four survivors among all
-  mutants change no output, which `make formal` proves without shift mode
+The clock trees closed when the balance began to read the clock wires with
+their own capacitance. The platform's met3 value, fitted to signal nets,
+is 0.215 fF/um, and R17's extraction gave its trunk wires 0.149, so the balance
+saw the far taps up to 0.2 ns late and slowed every other leaf to them. R17
+ended at 3.53 ns and 0.65 ns of skew; R18, on the same placement, at 3.37
+ns and 0.46 ns (`runs/r18_release.rst`, `doc/floorplan.rst` section 7).
+
+Open and known weaknesses:
+- The clock trees keep 0.13 ns of insertion and 0.14 ns of skew margin at
+  ss. The earliest sinks hang on two-register `clkbuf_2` leaves that the
+  balance on global-routing parasitics, which changes sizes only, cannot
+  slow further.
+- The balance on global-routing parasitics takes about 26 minutes, most of
+  it in full parasitic estimates, and global routing 37 minutes in all.
+- The ECO stage has not been run where it reroutes a net since the trunk
+  nets got their non-default rule: on R17's and R18's databases it changed
+  no cell. A trial reroute on a copy of R17's database, outside the
+  release, met spacing faults on the trunk wires under the rule's doubled
+  spacing.
+- The clock wire values of the balance come from R17's extraction; a new
+  placement or floorplan needs them fitted again (`scripts/clock_wire_caps.py`).
+- Weaknesses of the function and the bench: tau and sigma enter the
+  innovations only as one combination, so only their sum converges; the
+  host bridge's busy guard cannot be seen at the specified clocks, since
+  the core side is idle about 310 ns after a host reset falls and the
+  earliest new access comes about 440 ns after it (a directed run at a 40
+  ns core period, outside the specification and not in the bench, failed
+  with the guard removed); four survivors among all mutants change no
+  output, which `make formal` proves without shift mode
   (`doc/verification.rst` section 7); the planned size of about 48,100
   synthesized cells is above the first estimate of 38,000 placed cells
-  (`doc/units.rst` section 5); the release run's stages ran in five calls
-  of make, matched by their content stamps (`runs/r17_release.rst`).
+  (`doc/units.rst` section 5).
+- R18 reused R17's synthesis, floorplan and placement through matching
+  content stamps, and its stages ran in two calls of make (`make gds`,
+  `make signoff`); the whole sign-off ran twice, the second time after the
+  recorded figures were renewed.
 
 RTL freeze: the RTL of commit `6b24372` is frozen, and with it the outline:
 a die of 4,999.28 x 1,000.96 um (5,004,079 um2) and a core of 4,979.04 x
@@ -196,9 +198,10 @@ first stage whose inputs changed, judged by a hash of their contents:
     make fourstate          # four-state reset simulation in Icarus
     make scan               # scan shift simulation through every chain
 
-`make signoff` took about 3 h 30 min of stage time in R17 (flow 2 h 19 min, ECO stage
-8 min, whole sign-off 51 min at 12 jobs, own checks about 12 min) and stays
-out of CI. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+`make signoff` took about 3 h 5 min of stage time for R18 (synthesis,
+floorplan and placement 25.5 min in R17, clock trees to GDS 1 h 32 min,
+ECO stage 6 min, whole sign-off 49 min at 11 jobs, own checks about 12 min)
+and stays out of CI. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 ## Repository
 
