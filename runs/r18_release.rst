@@ -38,7 +38,7 @@ outside the flow and the pending file only.
    * - ECO stage (sign-off's extraction of base included)
      - 6 min
    * - Whole sign-off run
-     - 49 min at 11 jobs (first), 59 min at 12 jobs (second)
+     - 49 min at 11 jobs (first), 56 min at 12 jobs (second)
    * - Own checks
      - about 12 min
    * - Hand-off views
@@ -271,7 +271,7 @@ logic, pins and outline across the ECO stage.
 6 Sign-off, second pass
 =======================
 
-The whole run on ``530bc8f`` took 59 min at 12 jobs (DRC 55 min of it) on
+The whole run on ``530bc8f`` took 56 min at 12 jobs (DRC 55 min of it) on
 the same ECO result and ended with ``SIGNOFF PASS hawkweed_csu: 31 passed;
 not applicable: rebuilt, levels, faults``. Its figures equal those of the
 first pass, and ``record`` passed 18 of 18 items. ``make signoff`` listed
@@ -313,3 +313,27 @@ after each whole run.
    * - scan
      - PASS
      - 40 of 40 chain shifts, 6,473 flops on 8 chains (809 to 810 each), each reset asserted in turn
+
+8 Hand-off views
+================
+
+``make views`` on the ECO result built every view of the integration
+datasheet after the first whole run: the GDS (128,440,388 bytes), the
+abstract LEF (59,446), the netlists with and without supply pins, the SPEF
+of ss, tt and ff from sign-off's extraction, Liberty of both modes at ss,
+tt and ff (242,902 to 242,907 bytes for func, 164,604 to 164,650 for
+shift), each in a session of its own, and the SDC of both modes. After the
+second whole run the read-back ran again on the same files (``readback:
+PASS``, sign-off verdict PASS in the report that lists the database and
+GDS). The SPEF files of the two extractions differ only in their date
+line. The pin table of ``doc/integration.rst`` is unchanged from R17 but
+for the database hash; the clock table was written again from R18.
+
+9 Not checked
+=============
+
+R18 did not rerun synthesis, floorplan or placement; their results are
+R17's, taken through matching content stamps. The ECO stage changed no
+cell, so its reroute path was not exercised with the trunk nets' rule. The
+clock wire values were fitted on R17 and not fitted again on R18. No view
+was read by a tool of the chip's own flow.
