@@ -121,12 +121,89 @@ proc swap_clock_buffers {margin} {
   puts "eco: $swapped clock buffers on data paths swapped"
 }
 
+# repair_design buffers a net from its Steiner estimate, so a net that the
+# router took far around a macro keeps the slew of its extracted wire
+# (R17: 3.2 mm and 11 diodes between pins 0.6 mm apart). Every net still
+# over a slew or capacitance limit loses its wire and its antenna diodes,
+# each load over the limit, or else the farthest load, gets a buffer beside
+# it, and the router connects the net afresh. The buffer keeps the long wire
+# off the load's own pin, which for a macro input has 0.06 um2 of gate area
+# and so gathers diodes, and every rerouted net then holds a new cell, which
+# incremental global routing needs to take it up.
+set rebuilt_nets {}
+set rebuild_buffer sky130_fd_sc_hd__buf_4
+
+proc rebuild_nets {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set report [utl::teeStringEnd]
+
+  set nets [dict create]
+  set loads [dict create]
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $report] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    dict set nets [$net getName] $net
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      dict lappend loads [$net getName] $pin
+    }
+  }
+
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found x0 y0
+    set diodes {}
+    set farthest ""
+    set distance -1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes $inst
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $x0) + abs($y - $y0) > $distance} {
+          set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+          set farthest $iterm
+        }
+      }
+    }
+    if {$farthest eq ""} continue
+    if {[dict exists $loads $name]} {
+      set targets [dict get $loads $name]
+    } else {
+      set targets [get_pins -quiet "[[$farthest getInst] getName]/[[$farthest getMTerm] getName]"]
+    }
+    if {![llength $targets]} continue
+
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    foreach diode $diodes { odb::dbInst_destroy $diode }
+
+    set buffers {}
+    foreach pin $targets {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell $::rebuild_buffer -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name rebuild_buffer -net_name rebuild_net
+      lappend buffers [get_full_name $pin]
+    }
+    lappend ::rebuilt_nets $net
+    puts "eco: rebuilt $name, [llength $diodes] diodes removed, buffered at $buffers"
+  }
+  puts "eco: [llength $::rebuilt_nets] nets over their limits rebuilt"
+}
+
 if {[info exists ::env(CSU_ECO_EDITS)] && $::env(CSU_ECO_EDITS) ne ""} {
   source $::env(CSU_ECO_EDITS)
 } else {
   # Slew and capacitance keep a small margin for the rerouted wires and for
   # any diodes that antenna repair adds to them.
   repair_design -slew_margin 10 -cap_margin 10
+  rebuild_nets
   swap_clock_buffers $::env(SETUP_SLACK_MARGIN)
 
   # Setup repair only resizes cells and swaps pins. A net that a new buffer
@@ -244,6 +321,85 @@ proc route {} {
   error "detailed routing stopped on pin access three times"
 }
 
+# On R17's routed database a new router session marks 1,429 met3 spacing
+# faults on the wires of the trunk and tap nets, which the routing of base
+# ended without and sign-off does not find. The router cleared none of them
+# in three iterations, and with the rule's spacing relaxed it reworked the
+# five that remained and left two trunk nets open. Nets with a non-default
+# rule keep their wires in this round, so while the router runs each one
+# becomes a special net without pins whose wire is copied into special
+# wires, which the router keeps as fixed metal. Its pins are taken off,
+# because the router crashes in its access point update on a pin of a
+# special net, and its own wire is set aside, because the router deletes
+# the wire of a special net. Pins, wire, guides and dont_touch flags are
+# put back afterwards.
+proc hold_net {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  $net clearGuides
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getVia] }
+        lassign [$box getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+  }
+
+  set iterms [$net getITerms]
+  foreach object [concat [list $net] [lmap iterm $iterms {$iterm getInst}]] {
+    if {[$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend ::held_untouched $object
+    }
+  }
+  foreach iterm $iterms { $iterm disconnect }
+  set wire [$net getWire]
+  $wire detach
+  $net setSpecial
+  dict set ::held_state [$net getName] [list $guides $iterms $wire]
+}
+
+proc release_net {net} {
+  lassign [dict get $::held_state [$net getName]] guides iterms wire
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  foreach iterm $iterms { $iterm connect $net }
+  $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $term
+  }
+}
+
+set held_nets {}
+set held_state [dict create]
+set held_untouched {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]]} continue
+  if {[llength [$net getBTerms]]} continue
+  hold_net $net
+  lappend held_nets $net
+}
+puts "eco: [llength $held_nets] nets with a non-default rule held as special nets"
+
 if {[dict size $changed]} {
   route
   step "detailed routing"
@@ -256,9 +412,18 @@ if {[dict size $changed]} {
     step "antenna repair round $rounds"
   }
   check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+  # Rebuilt nets against the spread of their pins
+  foreach net $rebuilt_nets {
+    set box [$net getTermBBox]
+    puts [format "eco: %s pins span %.1f um" [$net getName] [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]]
+    grt::report_net_wire_length $net 0 1 1 ""
+  }
 } else {
   puts "eco: no cell changed, nothing to route"
 }
+foreach net $held_nets { release_net $net }
+foreach object $held_untouched { $object setDoNotTouch 1 }
 
 # ----------------------------------------------------------------------------
 # Fill and result
