@@ -330,9 +330,9 @@ proc route {} {
 # becomes a special net without pins whose wire is copied into special
 # wires, which the router keeps as fixed metal. Its pins are taken off,
 # because the router crashes in its access point update on a pin of a
-# special net, and its own wire is set aside, because the router deletes
-# the wire of a special net. Pins, wire, guides and dont_touch flags are
-# put back afterwards.
+# special net, and its own wire is set aside, because a trial that kept it
+# on the net lost all 94 wires by the end of routing. Pins, wire, guides
+# and dont_touch flags are put back afterwards.
 proc hold_net {net} {
   set guides {}
   foreach guide [$net getGuides] {
