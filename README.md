@@ -19,8 +19,9 @@ along the north band.
 
 ## Release 1.1
 
-Release 1.1 is commit `de6d0cc`, the last commit that changes a flow or
-sign-off file; the commits after it change records and documents only. Its
+Release 1.1 is commit `de6d0cc`. The commits after it change records and
+documents, except the merge `f611b0a`, which extends the ECO round (see
+Status) and is not part of the release. Its
 figures come from run R18 (`runs/r18_release.rst`) on commit `530bc8f`.
 `de6d0cc` changes only how `make signoff` labels the verdict line in its
 table, which listed R18's passing run as FAIL. Synthesis, floorplan and
@@ -98,11 +99,20 @@ Open and known weaknesses:
   slow further.
 - The balance on global-routing parasitics takes about 26 minutes, most of
   it in full parasitic estimates, and global routing 37 minutes in all.
-- The ECO stage has not been run where it reroutes a net since the trunk
-  nets got their non-default rule: on R17's and R18's databases it changed
-  no cell. A trial reroute on a copy of R17's database, outside the
-  release, met spacing faults on the trunk wires under the rule's doubled
-  spacing.
+- The ECO stage had not rerouted a net since the trunk nets got their
+  non-default rule: on R17's and R18's databases it changed no cell. After
+  release 1.1, `f611b0a` lets it rebuild a net still over a slew or
+  capacitance limit (its wire and antenna diodes removed, a buffer beside
+  the load, the net routed again) and holds the 94 trunk-rule nets as fixed
+  metal while it routes, because a new router session marks 1,429 met3
+  spacing faults on their wires that the flow's routing ended without
+  (cause not found). On a copy of R17's database it took `din0[6]` from
+  4.0 to 0.097 ns of slew at ss with slack unchanged within 7 ps, and
+  sign-off's parasitics, routing, antenna, clocks, slack and frozen checks
+  passed; the whole sign-off run was not made on that result. On R18's
+  routed database the extended round changed no cell, and its DEF equals
+  the release's net by net (only the order of pins in 94 connection lists
+  differs) and its GDS has the same size.
 - The clock wire values of the balance come from R17's extraction; a new
   placement or floorplan needs them fitted again (`scripts/clock_wire_caps.py`).
 - Weaknesses of the function and the bench: tau and sigma enter the
