@@ -353,8 +353,6 @@ checks and their limits are listed below.
                                                      domain and over both together
    hold          routed, ss, tt and ff, func and     hold slack at least 0, hold buffers under
                  shift                               8 % of the standard-cell area
-   clock_slew    routed, every corner and mode       the SDC's ``-clock_path`` limit at every
-                                                     pin of the tree, where one is set
    fourstate     RTL                                 no control output unknown after reset
    floorplan     placed                              ``scripts/check_floorplan.tcl``
    scan          routed                              section 5
@@ -369,9 +367,12 @@ port buffers. Standard-cell area leaves out taps, fill and decap cells.
 
 Each script was seen to fail once. The utilization check fails on a copy of
 the floorplan with the die 20 um wider, the clock-tree check on the stock
-clock tree of R06 (insertion 5.99 ns, skew 1.42 ns), the clock-slew check on
-an SDC with ``set_max_transition 0.3 -clock_path``, and every check on a
+clock tree of R06 (insertion 5.99 ns, skew 1.42 ns), and every check on a
 missing database or SPEF.
+
+Clock-pin slew is judged by sign-off's clocks check (at most 150 ps at tt
+on every clock pin). The SDC of neither mode sets a ``-clock_path`` slew
+limit, so no own check measures the slew along the tree.
 
 7 Masking proofs
 ================

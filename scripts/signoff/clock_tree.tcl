@@ -57,17 +57,20 @@ report_worst_slack -max -digits 3
 # Sinks are the clock pins of flops, latches and macros. Clock gates are
 # stages of the tree, and a macro clock pin that is tied off has no arrival.
 set sinks [dict create]
-set unclocked 0
+set unclocked {}
 foreach pin [all_registers -clock_pins] {
   set found [rising_edge_arrival $pin]
   if {$found eq ""} {
-    incr unclocked
+    lappend unclocked [get_full_name $pin]
     continue
   }
   dict lappend sinks [lindex $found 0] [list $pin [lindex $found 1] [lindex $found 2]]
 }
 set counts [lmap clock [lsort [dict keys $sinks]] {format "%s %d" $clock [llength [dict get $sinks $clock]]}]
-figure sinks "[join $counts {, }], without a clock arrival $unclocked"
+figure sinks "[join $counts {, }], without a clock arrival [llength $unclocked]"
+if {[llength $unclocked]} {
+  figure unclocked [join [lsort $unclocked] {, }]
+}
 
 # ----------------------------------------------------------------------------
 # Insertion delay and skew per domain
