@@ -71,7 +71,7 @@ read-only registers are ignored. Reads have no side effects.
    Address  Name             Type  Fields
    =======  ===============  ====  ============================================================================
    0x000    CTRL             RW    [0] enable, [1] loop (apply the correction in the tracker)
-   0x001    STATUS           RO    [0] busy (a chirp is processed), [1] front end in reset, [2] bank 0 full, [3] bank 1 full, [7:4] slot of the last chirp, [8] a previous chirp is held
+   0x001    STATUS           RO    [0] busy (a chirp is processed), [1] front end in reset, [2] bank 0 full, [3] bank 1 full, [7:4] slot of the last chirp, [8] a previous chirp is held, [9] the last chirp processed was weak (added in release 1.2)
    0x002    ERROR            W1C   [0] table access while running, [1] state write while running
    0x003    FE_CONFIG        RW    [3:0] dc_shift (reset 8), [11:4] rotate (channel c at 2c+5..2c+4)
    0x004    CHIRP_RATE       RW    A, 32 bits
@@ -95,6 +95,8 @@ read-only registers are ignored. Reads have no side effects.
    0x017    CYCLES           RO    [15:0] chirp cycles, [31:16] tracker cycles, of the last chirp
    0x018    CYCLES_MAX       RO    [15:0] chirp cycles, [31:16] tracker cycles, largest since reset
    0x019    LANES            RO    [2:0] lane count
+   0x01A    PEAK_MIN         RW    [15:0] peak threshold, in units of 1,024 of the magnitude a (added in release 1.2)
+   0x01B    WEAK_COUNT       RO    chirps processed as weak, 16 bits (added in release 1.2)
    0x200    TABLE            RW    words 0 to 511 of the table macro, only while stopped
    0x400    HIST_I           RO    words 0 to 255 of hist_i
    0x500    HIST_Q           RO    words 0 to 255 of hist_q
@@ -103,6 +105,26 @@ read-only registers are ignored. Reads have no side effects.
 The engine is stopped when ``CTRL.enable`` is 0 and ``STATUS.busy`` is 0.
 Setting ``CTRL.enable`` from 0 to 1 clears the previous chirp (``STATUS[8]``).
 Write data bits beyond a field are ignored and read as zero.
+
+2.3 Peak qualification (added in release 1.2)
+---------------------------------------------
+
+A chirp is weak when the magnitude ``a`` of its peak bin is below
+``PEAK_MIN * 1024`` (section 8.8 of the specification). A weak chirp leaves
+the tracker states ``STATE_TAU``, ``STATE_SIGMA``, ``STATE_NU`` and
+``INTERVAL`` unchanged, and its correction word repeats those states.
+``PEAK``, ``PHASE``, the history, ``LAST_INDEX``, ``CHIRP_COUNT``,
+``CYCLES`` and ``CYCLES_MAX`` are written as for any chirp. At the reset
+value ``PEAK_MIN = 0`` no chirp is weak.
+
+``STATUS[8]`` is cleared for two causes: ``CTRL.enable`` set from 0 to 1,
+and a weak chirp. A qualified chirp sets it again once its update ends.
+
+``STATUS[9]`` and ``WEAK_COUNT`` change together, once per chirp, when the
+peak search ends. They reset to 0, are not changed by ``CTRL.enable``, and
+change in the cycle in which the tracker update starts, ahead of
+``CHIRP_COUNT``, ``STATUS[8]`` and ``corr_valid``. A read that falls between
+can therefore see the new ``WEAK_COUNT`` with the old ``CHIRP_COUNT``.
 
 3 Shared resources
 ==================
@@ -127,6 +149,8 @@ given below.
      - not performed; ERROR[1] is set
    * - host write to CTRL during a chirp
      - takes effect at once; clearing enable lets the chirp in processing finish
+   * - host write to PEAK_MIN during a chirp (added in release 1.2)
+     - used from the next comparison on, at the end of a peak search; a write that lands in the cycle of the comparison may give that chirp the old or the new threshold
    * - host access during a reset
      - not accepted while either side is in reset; a request already in clk_core completes with its own address and data (section 2.3 of the specification)
    * - chirp strobe with no free bank

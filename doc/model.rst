@@ -32,10 +32,16 @@ specification that each one follows.
    ``lane_bin``                6         ``(I, Q)`` of one bin, ``acc[35:4]``
    ``history_words``           7         hist_i and hist_q words of one chirp
    ``peak_and_phase``          8.1-8.3   ``k_p``, ``d`` and ``z_p``
+   ``peak_magnitude``          8.1, 8.8  ``a[k_p]``, the largest magnitude of a chirp
+   ``is_weak``                 8.8       the comparison with ``PEAK_MIN * 1024``
    ``Tracker.prepare``         8.4       ``phi0``, ``f0``, ``g``
-   ``Tracker.update``          8.6       ``e_f``, ``e_p`` and the new states
+   ``Tracker.update``          8.6, 8.8  ``e_f``, ``e_p`` and the new states, kept on a weak chirp
    ``Csu.process``             3-8       one chirp from ADC words to the correction word
    ==========================  ========  ===================================================
+
+``Csu`` holds ``PEAK_MIN``, the weak flag of the last chirp (``STATUS[9]``)
+and ``WEAK_COUNT``, and each chirp's result carries ``a[k_p]``, the flag,
+the count, ``STATUS[8]`` and ``INTERVAL`` (added in release 1.2).
 
 The four passes of a chirp reload the NCO and read the same bank, so the
 model mixes the chirp once and feeds the same stream to every bin.
@@ -76,7 +82,8 @@ The channel values common to all cases are given below.
    ==========  =========  ======  ===========  ==========================  ==========================
 
 The history case uses the offsets (5, 2), (-3, -4), (1, 6) and (-2, 3).
-``CHIRP_RATE`` is 0x2C5A1F37, which is 11.09 bins of beat frequency per
+A case can scale the tone of single chirps, which makes the fade case
+(added in release 1.2). ``CHIRP_RATE`` is 0x2C5A1F37, which is 11.09 bins of beat frequency per
 sample of start time. The partner starts at a start time of -8.7 samples,
 a slope of 12,000 LSB and a carrier offset of 0.0555 bin, so the absolute
 beat is 96.6 bins and the carrier advances by 0.0694 turn per interval.
@@ -147,7 +154,14 @@ tracker states written before ``CTRL``. The cases are listed below.
    drift       8       0     0xB48      0x2A00       +0.21 bin    tone crosses from bin 6 to 7, phase continuity
    history     18      1     0xB48      0xFFF8       -2.6 bins    16 history slots after wrap-around, index wrap
    short       3       0     0xB48      0x7FFE       +1.6 bins    weak tone (6% amplitude), reset and register tests
+   fade        14      1     0xB48      0x5500       +1.2 bins    ``PEAK_MIN`` = 64, tone faded in chirps 5 to 8 (added in release 1.2)
    ==========  ======  ====  =========  ===========  ===========  ==============================================
+
+Every case writes ``meta.hex``, ``setup.hex``, ``adc.hex``, ``index.hex``,
+``hist.hex``, ``peak.hex`` and ``corr.hex``. A case that sets ``PEAK_MIN``
+writes it in its set-up before ``CTRL`` and also writes ``weak.hex``, which
+holds ``{STATUS[9], STATUS[8], WEAK_COUNT, INTERVAL}`` after each chirp,
+with the two status bits in bits 52 and 48 (added in release 1.2).
 
 The drift case loads zero frequency gains so that the prediction stays
 where it is, and moves the partner's start time by 0.15 bin per chirp. Its
@@ -180,6 +194,52 @@ changes from 6 to 7 at chirp 2, and the step of ``z_p`` less the carrier
 advance is +11 LSB there and between -9 and -3 LSB elsewhere. The generator
 stops with an error if that step exceeds 2,048 LSB.
 
+The fade case uses the channels and offsets of the workload case. The tone
+falls to 0.3% of its amplitude in chirp 5 and is absent in chirps 6 to 8,
+so those four chirps are weak. Their correction words repeat the word of
+chirp 4, and chirp 9, the first with the tone back, has no previous chirp
+and uses ``e_p = 0``. The run is given below. ``e_f`` and ``e_p`` of a weak
+chirp are measured but not applied. The ``e_p`` of chirp 5 is the noise
+phase against chirp 4, and it is 0 in chirps 6 to 8 because each follows a
+weak chirp.
+
+.. table:: Fade run (added in release 1.2)
+
+   =====  ===  =======  =====  ========  ========  =========  ======  ====
+   Chirp  k_p  d (bin)  z_p    e_f/bin   e_p/turn  error/bin  a/1024  Weak
+   =====  ===  =======  =====  ========  ========  =========  ======  ====
+   0      7    +0.2586  19870  +1.2586   0         +1.3114    7650.0  0
+   1      6    +0.2213  24102  +0.2213   +0.0202   +0.2739    7203.8  0
+   2      6    +0.0591  25684  +0.0591   +0.0096   +0.0774    7702.5  0
+   3      6    +0.0025  26376  +0.0025   +0.0036   +0.0029    7886.8  0
+   4      6    -0.0190  26632  -0.0190   +0.0013   -0.0259    7931.7  0
+   5      6    -0.0052  31522  -0.0052   +0.0737   -0.0375    23.6    1
+   6      6    +0.0183  41478  +0.0183   0         -0.0486    9.9     1
+   7      6    -0.0172  41052  -0.0172   0         -0.0599    9.8     1
+   8      6    +0.0052  41314  +0.0052   0         -0.0901    9.3     1
+   9      6    -0.0895  26840  -0.0895   0         -0.1182    7901.7  0
+   10     6    -0.0564  26870  -0.0564   +0.0005   -0.0751    7948.7  0
+   11     6    -0.0346  26878  -0.0346   -0.0002   -0.0465    7967.5  0
+   12     6    -0.0261  26852  -0.0261   -0.0002   -0.0354    7968.9  0
+   13     6    -0.0237  26822  -0.0237   -0.0003   -0.0321    7964.1  0
+   =====  ===  =======  =====  ========  ========  =========  ======  ====
+
+The prediction coasts through the fade, and its error grows from -0.026 to
+-0.118 bin with the drift of the partner's start time. With the same
+stimulus at ``PEAK_MIN = 0`` the noise chirps update the tracker, and the
+first two chirps with the tone back give ``e_p`` of +0.49 and -0.46 turn.
+In noise alone the peak falls on the center bin (bin 6) with both
+components negative. The floor of each shift in the center stage leaves a
+mean of about -0.4 LSB in the mixed samples, and that constant is most of
+the noise figure of about 10,000.
+
+``python3 model/gen_cases.py --levels`` prints the peak magnitudes of the
+tone and of noise alone from which the specification derives the scaling
+of ``PEAK_MIN`` (section 8.8 of the specification). It runs the released
+cases and three variants of them: case workload without the tone for 32
+chirps, case drift without the tone, and case workload at four times its
+amplitude.
+
 5 Readings of the specification
 ===============================
 
@@ -195,6 +255,7 @@ choice.
    center-stage products and their sum         exact before the shift (the sum fits 33 bits)
    ``e_f``                                     the sum of the two shifted terms
    ``INTERVAL`` of the first chirp             not defined; the model leaves it at its old value
+   ``z_prev`` and ``ts_prev`` of a weak chirp  taken as for any chirp; unused, since the previous chirp is cleared
    ``W[0]``                                    rounds to 0, as the formula gives
    ==========================================  ==============================================================
 
@@ -210,7 +271,7 @@ shifts ``z_p`` by a few tens of LSB, never by half a turn.
 6 Checks
 ========
 
-``python3 -m pytest -q model/test_model.py`` runs in about 4 s. It checks
+``python3 -m pytest -q model/test_model.py`` runs in about 7 s. It checks
 the tables, the quadrant rule, the CORDIC against ``atan2`` and a
 hand-traced case of its tie rule, the NCO against its closed form and its
 zero at sample 512, a pure tone on each bin, the phase step across a bin
@@ -218,5 +279,7 @@ boundary, the sign and arithmetic of the interpolation, the tie rule of the
 peak, the front-end rotation and DC removal, both history formats, a tracker
 update worked by hand, the wrap of ``e_p``, the order of the correction
 word, the convergence of the short case and the currency of the stored
-vectors. ``python3 model/gen_cases.py --check`` regenerates every case into
+vectors. For release 1.2 it also checks the threshold at its boundary, a
+weak chirp worked by hand, the saturation of ``WEAK_COUNT`` and the weak
+chirps, repeated words and re-acquisition of the fade case. ``python3 model/gen_cases.py --check`` regenerates every case into
 a scratch folder and exits with 1 if any file differs from ``tests/cases``.

@@ -415,6 +415,8 @@ Each product is 64-bit and each shifted term and sum 32-bit. All three
 updates use the states before the update. ``nu_a`` is that of chirp ``c``.
 Then ``z_prev = z_p`` and ``ts_prev = ts(c)``. The first chirp after reset or
 after ``CTRL.enable`` rises has no previous chirp and uses ``e_p = 0``.
+A chirp whose peak is below the threshold of section 8.8 leaves the states
+unchanged and clears the previous chirp (added in release 1.2).
 
 The gains are the steady-state Kalman gains of the filter, computed off line
 and loaded by the host. ``e_f`` is the innovation of the mid-chirp beat
@@ -427,6 +429,99 @@ frequency, since the NCO frequency at mid-chirp is the prediction, and
 After the update, ``corr_data`` is ``{nu, sigma, tau - TAU_TARGET}`` with the
 start-time field in bits 31..0, and ``corr_valid`` is 1 for one clk_core cycle. ``corr_data`` holds its
 value until the next word.
+A word is sent after every chirp, weak chirps included, so the DSP
+receives one word per chirp processed (added in release 1.2).
+
+8.8 Peak qualification (added in release 1.2)
+---------------------------------------------
+
+When the partner's direct path fades or is blocked, the peak search returns
+a noise bin, and an update from it would pull all three states away from
+the partner. Each chirp is therefore qualified by the magnitude ``a[k_p]``
+of its peak bin (section 8.1) against the threshold held in ``PEAK_MIN``.
+``PEAK_MIN`` is an unsigned 16-bit value whose LSB weighs 1,024 LSB of ``a``:
+
+.. code-block:: text
+
+   qualified = a[k_p] >= PEAK_MIN * 1024
+   weak      = not qualified
+
+A qualified chirp updates the tracker as in section 8.6. A weak chirp
+changes the block as given below.
+
+.. table:: Outcome of a weak chirp
+
+   ============================================  =====================================================
+   Item                                          After a weak chirp
+   ============================================  =====================================================
+   ``tau``, ``sigma``, ``nu``                    unchanged
+   previous chirp (``STATUS[8]``)                cleared, so the next qualified chirp uses ``e_p = 0``
+   ``INTERVAL``                                  unchanged
+   correction word                               sent as usual, from the unchanged states
+   ``PEAK``, ``PHASE``, history, ``LAST_INDEX``  written as for a qualified chirp
+   ``CHIRP_COUNT``, ``CYCLES``, ``CYCLES_MAX``   counted and written as for a qualified chirp
+   ``STATUS[9]``                                 1
+   ``WEAK_COUNT``                                incremented, stopping at 65,535
+   ============================================  =====================================================
+
+A qualified chirp sets ``STATUS[9]`` to 0. The next qualified chirp after a
+weak one is treated like the first chirp after enable: it uses ``e_p = 0``
+and leaves ``INTERVAL`` unchanged, so ``INTERVAL`` holds ``N`` of the last
+update that had a previous chirp. Because ``a`` is never negative, every
+chirp is qualified at ``PEAK_MIN = 0``, the reset value, and the block
+processes chirps exactly as release 1.1 did, with ``STATUS[9]`` and
+``WEAK_COUNT`` at 0.
+
+The decision is made once per chirp and held in a flag register (reset 0)
+on the free-running clk_core clock. The flag is written at the clock edge
+that ends the cycle in which the peak unit reports the end of its search
+(``peak_done``). The largest magnitude is final by then, since the phase
+and fraction of the peak bin are computed after the last bin is compared.
+The same edge raises the tracker's ``upd_start``, so the flag holds the
+decision of its own chirp from the first cycle of the update to the end of
+the next peak search. The flag, never the live comparison, gates the commit
+of the states, the clearing of the previous chirp, the write of
+``INTERVAL`` and the count, and it drives ``STATUS[9]``. ``WEAK_COUNT`` is
+counted at the same edge, also on the free-running clock, and is cleared
+only by ``rst_core_n``. ``CTRL.enable`` changes neither of them.
+
+``STATUS[9]`` and ``WEAK_COUNT`` therefore change at the start of the
+update, before the correction word, ``CHIRP_COUNT`` and ``STATUS[8]``. A
+value written to ``PEAK_MIN`` is used from the next comparison on, that is,
+from the first peak search to end after the write. A write that reaches the
+register in the cycle of a comparison may give that chirp either the old or
+the new threshold.
+
+The width and scaling of ``PEAK_MIN`` follow from the peak magnitudes that
+the reference model gives for the tone and for noise alone, listed below.
+The figures, printed by ``python3 model/gen_cases.py --levels``, come from
+the released cases, from case ``workload`` run with
+the tone removed for 32 chirps, from the first chirp of case ``drift`` with
+the tone removed, whose larger DC offsets are still settling, and from case
+``workload`` at four times its channel amplitude (workload x4), which
+brings the channels close to the ADC's full scale of 2,047. The noise is
+the triangular noise of at most 3 LSB per ADC value that every case
+carries.
+
+.. table:: Peak magnitude a[k_p] in the reference model
+
+   ==========================================  ========================  ==================
+   Run                                         a[k_p]                    a[k_p] / 1024
+   ==========================================  ========================  ==================
+   tone, cases workload, drift and history     6,697,252 to 8,293,594    6,540 to 8,099
+   tone at 6% amplitude, case short            441,839 to 502,023        431 to 490
+   tone near full scale, workload x4           29,376,708 to 33,156,862  28,688 to 32,380
+   noise alone, workload without the tone      8,699 to 10,683           8.5 to 10.4
+   noise alone, case drift, first chirp        11,326                    11.1
+   ==========================================  ========================  ==================
+
+The noise floor is about 10 threshold LSB and the weakest tone of the cases
+about 430, so an LSB of 1,024 sets the threshold between them in steps of a
+tenth of the noise floor. Sixteen bits reach 67,107,840, about twice the largest
+peak that a full-scale ADC tone can give, so ``PEAK_MIN = 0xFFFF`` marks
+every chirp weak. A threshold of 64 (65,536) lies about six times above the
+noise floor and about seven times below the weakest tone, and is the value
+that the fade case uses.
 
 9 Sequence and throughput
 =========================
@@ -460,3 +555,8 @@ below.
 
 The last and the largest value of the first two since reset are readable in
 ``CYCLES`` and ``CYCLES_MAX``.
+
+The qualification adds no cycle to the sequence. Its flag is written at
+the edge that starts the update, and the tracker runs the same steps for a
+weak chirp as for a qualified one, so both budgets and the measured figures
+are those of release 1.1 (added in release 1.2).

@@ -121,6 +121,7 @@ local to the lane.
    start             in     1      pulse: search the chirp in ``slot``
    slot              in     4      history slot
    bin_count         in     5      B, the number of bins (4 x LANES)
+   peak_min          in     16     PEAK_MIN (added in release 1.2)
    rd_req            out    1      history read request, held until rd_grant
    rd_addr           out    8      history word (16 slot + b)
    rd_grant          in     1      the request is taken in this cycle
@@ -130,6 +131,7 @@ local to the lane.
    peak_bin          out    5      k_p
    peak_frac         out    16     d
    peak_phase        out    16     z_p
+   below_min         out    1      largest magnitude below PEAK_MIN x 1,024, valid with done (added in release 1.2)
    ================  =====  =====  ===========================================================
 
 The peak unit reads the B words of the slot and then the peak word once
@@ -150,6 +152,7 @@ more for its phase, so a search makes B + 1 requests.
    state_we          in     3      host write of tau, sigma, nu (bits 0, 1, 2), only while stopped
    state_wdata       in     32     write data
    clear_prev        in     1      pulse: forget the previous chirp
+   weak_chirp        in     1      the chirp being updated is weak, stable from upd_start (added in release 1.2)
    prep_start        in     1      pulse: prepare the NCO from the states and ``applied``
    applied           in     96     {nu_a, sigma_a, tau_a} of the chirp to process
    prep_done         out    1      pulse: nco outputs valid and held
@@ -168,7 +171,10 @@ more for its phase, so a search makes B + 1 requests.
    ================  =====  =====  ===========================================================
 
 The top level registers ``{nu, sigma, tau}`` into ``corr_data`` on
-``upd_done`` and raises ``corr_valid`` for one cycle. ``applied`` stays stable
+``upd_done`` and raises ``corr_valid`` for one cycle. The sequencer writes
+``weak_chirp`` and ``weak_count`` on the free-running clk_core at the
+clock edge that ends the ``peak_done`` cycle, the edge that also raises
+``upd_start`` (added in release 1.2). ``applied`` stays stable
 from ``prep_start`` until ``upd_done``.
 
 4 Control units
