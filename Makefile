@@ -168,6 +168,93 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sha256 $(STAMPS)/gds.done
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Peak qualification ECO of release 1.2
+# ----------------------------------------------------------------------------
+
+# The frozen RTL and scripts build release 1.1 above. The change is a patch
+# (eco/qualify/qualify.patch) applied to a copy of the repository's files in
+# the build folder. Its RTL is synthesized as flow variant qualify, for
+# sign-off's equivalence check, and flow/qualify.tcl adds the cells of the
+# change to the repair round's final database of base. The repair round
+# then runs on the edited database as on base.
+QUALIFY_SOURCE      = build/qualify/src
+QUALIFY_DESIGN      = build/qualify/design.json
+QUALIFY_PATCH       = eco/qualify/qualify.patch
+QUALIFY_RESULTS     = $(WORK)/results/sky130hd/hawkweed_csu/qualify
+QUALIFY_SIGNOFF    ?= signoff/hawkweed_csu_qualify.toml
+QUALIFY_PARASITICS  = build/signoff/qualify_parasitics
+QUALIFY_LIB         = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# The patched copy is made first, in a make of its own, because the RTL
+# list of the later stages is read from it.
+.PHONY: qualify qualify-source qualify-synth qualify-edit
+qualify-source: $(QUALIFY_DESIGN)
+qualify qualify-synth qualify-edit: qualify-source
+	@$(MAKE) --no-print-directory $(STAMPS)/$@.done
+$(STAMPS)/qualify-synth.done: $(STAMPS)/qualify_synth.done
+$(STAMPS)/qualify-edit.done: $(QUALIFY_RESULTS)/6_0_edit.odb
+$(STAMPS)/qualify-synth.done $(STAMPS)/qualify-edit.done:
+	@touch $@
+
+# The copy holds every tracked file but eco/ and is rewritten only when one
+# of them or the patch changes.
+$(eval $(call stamp,qualify_source,$(shell git ls-files)))
+
+$(QUALIFY_DESIGN): $(STAMPS)/qualify_source.sha256
+	rm -rf $(QUALIFY_SOURCE)
+	mkdir -p $(QUALIFY_SOURCE)
+	git ls-files -z | grep -zv '^eco/' | xargs -0 cp --parents -t $(QUALIFY_SOURCE)
+	patch -p1 -s -d $(QUALIFY_SOURCE) < $(QUALIFY_PATCH)
+	python3 scripts/qualify_design.py --source $(QUALIFY_SOURCE) --out $@
+
+QUALIFY_RTL = $(shell test -f $(QUALIFY_DESIGN) && python3 -c \
+  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(QUALIFY_DESIGN))
+
+$(STAMPS)/qualify_synth.sha256: $(QUALIFY_DESIGN) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(QUALIFY_RTL) $(SYNTH_INPUTS) | sed 's| $(QUALIFY_SOURCE)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "qualify_synth: inputs changed"; fi
+
+$(STAMPS)/qualify_synth.done: $(STAMPS)/qualify_synth.sha256 $(SRAM_VIEWS)
+	$(ORFS) FLOW_VARIANT=qualify VERILOG_FILES="$(abspath $(QUALIFY_RTL))" clean_synth
+	$(ORFS) FLOW_VARIANT=qualify VERILOG_FILES="$(abspath $(QUALIFY_RTL))" synth
+	touch $@
+
+QUALIFY_EDIT_INPUTS = flow/qualify.tcl flow/eco_route.tcl eco/qualify/patch.sv flow/qualify_map.tcl \
+                      scripts/patch_cells.py
+
+$(eval $(call stamp,qualify_edit,$(QUALIFY_EDIT_INPUTS)))
+
+$(QUALIFY_RESULTS)/patch_cells.tcl: $(STAMPS)/qualify_edit.sha256
+	@mkdir -p $(@D)
+	CSU_PATCH=eco/qualify/patch.sv CSU_LIB=$(QUALIFY_LIB) ABC_CLOCK_PERIOD_IN_PS=12500 \
+	CSU_PATCH_NETLIST=$(QUALIFY_RESULTS)/patch.v yosys -q -l $(QUALIFY_RESULTS)/patch.log -c flow/qualify_map.tcl
+	python3 scripts/patch_cells.py $(QUALIFY_RESULTS)/patch.v --out $@
+
+$(QUALIFY_RESULTS)/6_0_edit.odb: $(STAMPS)/qualify_edit.sha256 $(STAMPS)/qualify_synth.done \
+    $(QUALIFY_RESULTS)/patch_cells.tcl $(ECO_RESULTS)/6_final.odb
+	CSU_QUALIFY_START=$(CURDIR)/$(ECO_RESULTS)/6_final.odb \
+	CSU_QUALIFY_CELLS=$(CURDIR)/$(QUALIFY_RESULTS)/patch_cells.tcl \
+	CSU_QUALIFY_SYNTH=$(CURDIR)/$(QUALIFY_RESULTS)/1_2_yosys.v \
+	CSU_QUALIFY_RESULT=$(CURDIR)/$@ \
+	$(ORFS) FLOW_VARIANT=qualify RUN_SCRIPT=$(CURDIR)/flow/qualify.tcl RUN_LOG_NAME_STEM=6_0_qualify run
+
+# The unchanged repair round on the edited database, from sign-off's
+# extraction of it
+$(STAMPS)/qualify.done: $(QUALIFY_RESULTS)/6_0_edit.odb $(STAMPS)/eco.sha256
+	signoff run $(QUALIFY_SIGNOFF) --only parasitics -D work=$(WORK) -D stage=6_0_edit \
+	  --out $(QUALIFY_PARASITICS) -j $(NUM_CORES)
+	rm -f $(QUALIFY_RESULTS)/6_1_* $(QUALIFY_RESULTS)/6_final.*
+	CSU_ECO_START=$(CURDIR)/$(QUALIFY_RESULTS)/6_0_edit.odb \
+	CSU_ECO_SPEF_slow=$(CURDIR)/$(QUALIFY_PARASITICS)/parasitics/ss_100C_1v60.spef \
+	CSU_ECO_SPEF_fast=$(CURDIR)/$(QUALIFY_PARASITICS)/parasitics/ff_n40C_1v95.spef \
+	CSU_ECO_RESULT=$(CURDIR)/$(QUALIFY_RESULTS)/6_1_fill.odb \
+	$(ORFS) FLOW_VARIANT=qualify RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco run
+	cp $(QUALIFY_RESULTS)/6_1_fill.sdc $(QUALIFY_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=qualify do-6_report do-gds
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Checks on the placed design
 # ----------------------------------------------------------------------------
 
@@ -175,7 +262,7 @@ early: place
 	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.odb
 
 check-floorplan: place
-	CSU_RESULTS=$(RESULTS) openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	CSU_RESULTS=$(RESULTS) $(if $(FLOORPLAN_ODB),CSU_ODB=$(FLOORPLAN_ODB)) openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # Unit positions, long paths and band crossings of a routed database
 UNIT_ODB ?= $(RESULTS)/6_final.odb
@@ -212,14 +299,16 @@ formal:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The final database: the result of the ECO round on the routed design.
-FINAL_RESULTS ?= $(ECO_RESULTS)
+# The final database of release 1.2: the repair round after the peak
+# qualification edit. FINAL_RESULTS=$(ECO_RESULTS) with
+# VIEWS_SIGNOFF=build/signoff/hawkweed_csu gives release 1.1's views.
+FINAL_RESULTS ?= $(QUALIFY_RESULTS)
 
 FINAL_ODB     = $(FINAL_RESULTS)/6_final.odb
 FINAL_GDS     = $(FINAL_RESULTS)/6_final.gds
 HANDOFF       = build/handoff
 HANDOFF_WORK  = build/handoff_work
-VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
+VIEWS_SIGNOFF ?= build/signoff/hawkweed_csu_qualify
 VIEWS_JOBS    ?= 3
 VIEW_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES    = func shift

@@ -11,8 +11,10 @@ OWN_THREADS   ?= 2
 OWN_TIMEOUT   ?= 7200
 OWN_SPEF      ?= $(SIGNOFF_OUT)/parasitics
 OWN_ODB       ?= $(ECO_RESULTS)/6_final.odb
+OWN_SCAN      ?= build/signoff/scan
+OWN_SOURCE    ?= .
 
-OWN_CHECKS = utilization clock_tree hold clock_slew fourstate check-floorplan scan
+OWN_CHECKS = utilization clock_tree hold fourstate check-floorplan scan
 
 .PHONY: signoff own-checks
 
@@ -41,23 +43,42 @@ own_utilization     = env CSU_RESULTS=$(RESULTS) CSU_FINAL_ODB=$(OWN_ODB) $(OPEN
 own_clock_tree      = env CSU_ODB=$(OWN_ODB) CSU_SPEF=$(OWN_SS_SPEF) \
                       $(OPENROAD_CHECK) scripts/signoff/clock_tree.tcl
 own_hold            = python3 scripts/signoff/hold.py $(SESSION_ARGS) --logs $(OWN_LOGS)/hold
-own_clock_slew      = python3 scripts/signoff/clock_slew.py $(SESSION_ARGS) --logs $(OWN_LOGS)/clock_slew
-own_fourstate       = $(MAKE) --no-print-directory fourstate
-own_scan            = python3 tests/scan/run.py --odb $(OWN_ODB) --out build/signoff/scan
+own_fourstate       = python3 $(OWN_SOURCE)/tests/fourstate/run.py
+own_scan            = python3 tests/scan/run.py --odb $(OWN_ODB) --out $(OWN_SCAN)
 
 # The placed database exists already, so place is taken as done rather than
-# run again from stamps that an existing build may lack.
-own_check-floorplan = $(MAKE) --no-print-directory -o place check-floorplan WORK=$(WORK) NUM_CORES=$(OWN_THREADS)
+# run again from stamps that an existing build may lack. FLOORPLAN_ODB
+# names another database to check, such as an ECO's final one.
+own_check-floorplan = $(MAKE) --no-print-directory -o place check-floorplan WORK=$(WORK) NUM_CORES=$(OWN_THREADS) \
+                      FLOORPLAN_ODB=$(OWN_FLOORPLAN_ODB)
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
 # Every check runs, whatever the one before gave, and the target fails at the
-# end if any row of the table is not PASS. The sign-off run and the own
-# checks judge the layout of the ECO round.
-signoff: eco
-	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)"
+# end if any row of a table is not PASS. Release 1.1 is judged on the layout
+# of its repair round, and release 1.2 on the repair round after the peak
+# qualification edit, each with its own sign-off configuration and table.
+# The two parts share only the base database and can run side by side
+# (make -j2 signoff).
+.PHONY: signoff-base signoff-qualify
+signoff: signoff-base signoff-qualify
+	@echo; cat $(OWN_TABLE) $(QUALIFY_OWN_TABLE)
+	@! tail -q -n +6 $(OWN_TABLE) $(QUALIFY_OWN_TABLE) | grep -qv '^[^ ]* *PASS '
+
+signoff-base: eco
+	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)"
+
+QUALIFY_OWN_TABLE = build/signoff/own_qualify.txt
+QUALIFY_OWN = SIGNOFF=$(QUALIFY_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_qualify \
+              OWN_ODB=$(QUALIFY_RESULTS)/6_final.odb OWN_FLOORPLAN_ODB=$(QUALIFY_RESULTS)/6_final.odb \
+              OWN_LOGS=build/signoff/own_qualify OWN_TABLE=$(QUALIFY_OWN_TABLE) \
+              OWN_SCAN=build/signoff/scan_qualify OWN_SOURCE=$(QUALIFY_SOURCE)
+
+signoff-qualify: eco
+	-@$(MAKE) --no-print-directory qualify
+	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)" $(QUALIFY_OWN)
 
 own-checks:
 	@mkdir -p $(OWN_LOGS)

@@ -131,6 +131,65 @@ R1 to R14 are the findings of the design review.
      - Case ``history``: 18 chirps with the loop closed. Every slot is read while its bins are written, as in ``collisions``. After the last chirp all 16 slots are read back and hold chirps 2 to 17.
      - S7, R4, R13
 
+2.1 Runs of release 1.2
+-----------------------
+
+The peak qualification of release 1.2 (specification, section 8.8) is
+tested by the patched bench of ``eco/qualify/qualify.patch``, which make
+applies to a copy of the repository (``make qualify-source``). Every
+released run is kept, with ``STATUS[9]`` = 0 checked at threshold 0. The
+patched bench takes its case folder from ``+cases=PATH/`` (default
+``tests/cases/``), because sign-off runs it from the repository's root with
+the patched cases in the copy. The runs that it adds or changes are listed
+below. E2 to E5 are the findings of the peak qualification review.
+
+.. list-table:: Runs of release 1.2
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+     - Checks
+     - Covers
+   * - qualify
+     - ``+test=qualify``
+     - Case ``short``. Chirps qualified at the threshold just below their own peak magnitude. A ``PEAK_MIN`` write read back at once in ``STATUS`` leaves bit 9, before any chirp and after a qualified and a weak one. A weak chirp behind a dropped strobe keeps ``INTERVAL``. Four weak chirps with the host idle: ``WEAK_COUNT`` = 4, ``STATUS[9:8]`` = 10, states unchanged, every word the held word. Two weak chirps under host traffic. Enable and a host reset leave the flag and the count. The first qualified chirp after weak ones leaves ``INTERVAL`` and the second writes it. A core reset clears count, flag and threshold. A chirp of zeros equals a threshold of 0 and is qualified.
+     - S8.8, P2.2, E2, E3, E4
+   * - fade
+     - ``+test=fade``
+     - Case ``fade`` of the model (14 chirps, tone faded in chirps 5 to 8): every word, peak, phase, history bin, ``STATUS[9:8]``, ``WEAK_COUNT`` and ``INTERVAL`` against the model, with the history read throughout. From chirp 1 on ``PEAK_MIN`` is set next to each chirp's own peak magnitude, on the side of the model's decision, which checks the scaling to one threshold LSB. Re-acquisition uses ``e_p`` = 0.
+     - S8.8, E2
+   * - regs
+     - ``+test=regs``
+     - As released, with 0x01A and 0x01B as listed registers: ``PEAK_MIN`` reads back 16 bits and can be written while enabled without ``ERROR``, ``WEAK_COUNT`` ignores writes, ``STATUS`` stays 0 after threshold writes without a chirp. Unlisted addresses are drawn from 0x01C up.
+     - P2.2, E5
+
+The saturation of ``WEAK_COUNT`` at 65,535 would take 65,535 chirps at the
+top level, so the unit bench ``tests/unit/csu_sequencer_weak_tb.sv``
+(``python3 tests/unit/test_csu_weak_count.py`` in the copy) runs 65,550
+chirps through ``csu_sequencer`` with stand-ins for its neighbours. It
+checks the count and the flag in every cycle against the decision of the
+``peak_done`` cycle, the limit, that enable leaves both and that reset
+clears both. The four-state reset simulation of the copy also reads
+``STATUS``, ``PEAK_MIN`` and ``WEAK_COUNT`` after reset and requires every
+bit defined and the flag, the count and the threshold at 0.
+
+Each new check was seen to fail on the release 1.1 RTL or on a one-line
+change of the patched RTL in a scratch copy: ``STATUS[9]`` from the live
+comparison, the count behind the register unit's clock gate, ``INTERVAL``
+written on a weak chirp (caught by ``qualify`` only), the previous chirp
+not cleared, the states committed on a weak chirp, a threshold LSB of 512
+(caught by ``fade`` only) or 2,048, ``<`` as ``<=``, a 15-bit ``PEAK_MIN``,
+a sticky flag, and ``STATUS[9]`` or ``WEAK_COUNT`` read as 0. The unit bench
+failed on a counter without saturation, a limit of 65,534, a count of every
+chirp and a delayed flag. The four-state simulation failed on a copy without
+the reset of the flag.
+
+Not tested: a ``PEAK_MIN`` write in the cycle of the comparison, whose
+outcome the interface document leaves free, and saturation seen through the
+register port. The order in which ``STATUS[9]`` and ``WEAK_COUNT`` change
+ahead of ``CHIRP_COUNT``, ``STATUS[8]`` and ``corr_valid`` is checked
+exactly only in the unit bench.
+
 3 Figures and run time
 ======================
 
