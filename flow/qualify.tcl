@@ -334,12 +334,12 @@ foreach {targets source pattern} [list \
     set net [output_net $decode]
     set gated [new_net "qualify_gated_[incr gates]"]
     if {[string match *nand* [[$decode getMaster] getName]]} {
-      set gate [new_inst sky130_fd_sc_hd__or2_2 "qualify_gate_$gates"]
+      set gate [new_inst sky130_fd_sc_hd__or2_4 "qualify_gate_$gates"]
       [$gate findITerm A] connect $net
       [$gate findITerm B] connect $weak_net
       [$gate findITerm X] connect $gated
     } else {
-      set gate [new_inst sky130_fd_sc_hd__and2b_2 "qualify_gate_$gates"]
+      set gate [new_inst sky130_fd_sc_hd__and2b_4 "qualify_gate_$gates"]
       [$gate findITerm A_N] connect $weak_net
       [$gate findITerm B] connect $net
       [$gate findITerm X] connect $gated
@@ -373,6 +373,7 @@ for {set bit 10} {$bit < 32} {incr bit} {
 dict set bound peak_done   [register_output u_peak.done]
 dict set bound reset_stage [register_output u_core_reset.stage2]
 dict set bound scan_mode   [[$block findBTerm scan_mode] getNet]
+dict set bound hist_done   [register_output "u_history.host_pipe\[1\]"]
 dict set bound core_req    [register_output u_host_bridge.core_req]
 dict set bound core_we     [register_output u_host_bridge.core_we]
 foreach bit {0 1} {

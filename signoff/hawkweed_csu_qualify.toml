@@ -27,5 +27,7 @@ gds   = "$work/results/sky130hd/hawkweed_csu/qualify/6_final.gds"
 # and the clock trees are kept, apart from the new registers on existing
 # leaves and any new leaf.
 [frozen]
-start = "$work/results/sky130hd/hawkweed_csu/eco/6_final.odb"
-keep  = ["clock_tree", "pins", "outline"]
+start  = "$work/results/sky130hd/hawkweed_csu/eco/6_final.odb"
+keep   = ["clock_tree", "pins", "outline"]
+except = ["u_regs.peak_min*", "u_sequencer.weak_chirp*", "u_sequencer.weak_count*"]
+reason = "the new registers of the change join existing leaves of their clocks"

@@ -13,6 +13,7 @@ module qualify_patch (
   input  logic         scan_mode,
 
   input  logic [1:0]   regs_state,
+  input  logic         hist_done,
   input  logic         core_req,
   input  logic         core_we,
   input  logic [10:0]  core_addr,
@@ -33,8 +34,9 @@ module qualify_patch (
   output logic [15:0]  rdata_d_next
 );
 
-  localparam logic [1:0] REGS_IDLE = 2'd0;
-  localparam logic [1:0] REGS_DONE = 2'd3;
+  localparam logic [1:0] REGS_IDLE    = 2'd0;
+  localparam logic [1:0] REGS_HISTORY = 2'd2;
+  localparam logic [1:0] REGS_DONE    = 2'd3;
 
   logic rst_n;
   logic below;
@@ -65,8 +67,8 @@ module qualify_patch (
 
   // Read data
   // The released read multiplexer gives 0 at these addresses and bits, and
-  // the read-data register takes it in the DONE state of the register unit.
-  assign reading = (regs_state == REGS_DONE) & in_registers;
+  // the read-data register takes it when the register unit signals done.
+  assign reading = ((regs_state == REGS_DONE) | (regs_state == REGS_HISTORY) & hist_done) & in_registers;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
