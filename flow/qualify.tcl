@@ -16,6 +16,42 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 step "database read"
 
+# The fill of each row lies in gaps between placed cells, which are noted
+# before the fill is removed. Each new cell takes the nearest gap that
+# still has room for it, so no existing cell moves, and the fill is placed
+# again around the new cells at the end. The fill is removed ahead of
+# incremental global routing, and no instance is removed inside it, because
+# antenna repair crashed on a fill cell or diode removed while the
+# incremental session was open.
+set gaps {}
+set fills [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(FILL_CELLS)} continue
+  dict lappend fills [[$inst getBBox] yMin] $inst
+}
+dict for {row members} $fills {
+  set members [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $members]
+  set gap {}
+  foreach inst $members {
+    if {[llength $gap] && [[$inst getBBox] xMin] != [[[lindex $gap end] getBBox] xMax]} {
+      lappend gaps [list $row $gap]
+      set gap {}
+    }
+    lappend gap $inst
+  }
+  if {[llength $gap]} { lappend gaps [list $row $gap] }
+}
+set gap_state [dict create]
+for {set index 0} {$index < [llength $gaps]} {incr index} {
+  lassign [lindex $gaps $index] row members
+  dict set gap_state $index [list [[[lindex $members 0] getBBox] xMin] [[[lindex $members end] getBBox] xMax] \
+                               [[lindex $members 0] getOrient] 0]
+  lset gaps $index [list $row {} [llength $members]]
+}
+unset fills
+puts "qualify: [llength $gaps] gaps of fill"
+
+remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
@@ -491,36 +527,6 @@ proc place_targets {cells {estimates ""}} {
   return $estimates
 }
 
-# The fill of each row lies in gaps between placed cells. Each new cell
-# takes the nearest gap that still has room for it, whose fill is removed
-# when it is first used, so no existing cell moves.
-set gaps {}
-set fills [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $::env(FILL_CELLS)} continue
-  dict lappend fills [[$inst getBBox] yMin] $inst
-}
-dict for {row members} $fills {
-  set members [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $members]
-  set gap {}
-  foreach inst $members {
-    if {[llength $gap] && [[$inst getBBox] xMin] != [[[lindex $gap end] getBBox] xMax]} {
-      lappend gaps [list $row $gap]
-      set gap {}
-    }
-    lappend gap $inst
-  }
-  if {[llength $gap]} { lappend gaps [list $row $gap] }
-}
-set gap_state [dict create]
-for {set index 0} {$index < [llength $gaps]} {incr index} {
-  lassign [lindex $gaps $index] row members
-  dict set gap_state $index [list [[[lindex $members 0] getBBox] xMin] [[[lindex $members end] getBBox] xMax] \
-                               [[lindex $members 0] getOrient] 0]
-}
-unset fills
-puts "qualify: [llength $gaps] gaps of fill"
-
 proc take_gap {x y width} {
   set best ""
   set best_distance 0
@@ -536,10 +542,7 @@ proc take_gap {x y width} {
   }
   if {$best eq ""} { error "qualify: no gap of fill is wide enough" }
   lassign [dict get $::gap_state $best] x0 x1 orient freed
-  if {!$freed} {
-    foreach inst [lindex $::gaps $best 1] { odb::dbInst_destroy $inst }
-    incr ::fill_removed [llength [lindex $::gaps $best 1]]
-  }
+  if {!$freed} { incr ::fill_removed [lindex $::gaps $best 2] }
   # The cell takes the end of the gap nearer its target, so that the rest
   # of the gap stays in one piece.
   if {abs($x - $x0) <= abs($x1 - $x)} {
@@ -581,7 +584,7 @@ proc place_cells {cells {estimates ""}} {
     set moved [expr {max($moved, abs($left - $x) + abs($row - $y))}]
   }
   legalize $cells
-  puts [format "qualify: %d cells placed, %d fill cells removed, largest distance from target %.1f um" \
+  puts [format "qualify: %d cells placed in gaps that held %d fill cells, largest distance from target %.1f um" \
           [llength $cells] [expr {$::fill_removed - $removed}] [expr {$moved / $::dbu}]]
 }
 
@@ -808,24 +811,21 @@ step "scan"
 # Routing
 # ----------------------------------------------------------------------------
 
-# Touched nets lose their wires and their antenna diodes, which antenna
-# repair puts back where the new wires need them.
+# Touched nets lose their wires. Their antenna diodes stay, and antenna
+# repair adds any that the new wires need.
 foreach inst $added {
   foreach iterm [$inst getITerms] { touch [$iterm getNet] }
 }
-set diodes 0
 dict for {name net} $touched {
   if {[$net getSigType] in {POWER GROUND}} { dict unset touched $name; continue }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  foreach iterm [$net getITerms] {
-    if {[is_diode [$iterm getInst]]} {
-      odb::dbInst_destroy [$iterm getInst]
-      incr diodes
-    }
-  }
 }
-puts "qualify: $diodes antenna diodes removed from touched nets"
+set rule_nets [lmap name [dict keys $touched] {
+  if {[[dict get $touched $name] getNonDefaultRule] eq "NULL"} continue
+  set name
+}]
+if {[llength $rule_nets]} { puts "qualify: touched nets with a non-default rule: $rule_nets" }
 puts "qualify: [dict size $touched] nets rewired, [llength $added] cells added"
 global_route -end_incremental
 step "incremental global routing"

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import csv
+import re
 import struct
 import sys
 import zlib
@@ -33,8 +34,15 @@ MACRO = (70, 80, 95)
 BACKGROUND = (15, 15, 20)
 
 
+# Cells and registers of the peak qualification change of release 1.2
+CHANGE = re.compile(r"^(qualify_|u_regs\.peak_min\[|u_sequencer\.weak_)")
+CHANGE_RGB = (255, 0, 0)
+
+
 def colour(name):
     name = name.replace("\\", "")
+    if CHANGE.match(name):
+        return CHANGE_RGB
     for prefix, rgb in UNITS:
         if name.startswith(prefix + ".") or name.startswith(prefix + "/"):
             return rgb
