@@ -331,9 +331,16 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   incr routed
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
-      lappend high "[$net getName] wired on [[$shape getTechLayer] getName]"
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {![$box isVia] && [[$box getTechLayer] getName] ni $signal_layers} {
+        lappend high "[$net getName] wired on [[$box getTechLayer] getName]"
+      }
     }
   }
 }
