@@ -41,15 +41,42 @@ dict for {row members} $fills {
   }
   if {[llength $gap]} { lappend gaps [list $row $gap] }
 }
+# The trunk-rule nets are held as fixed metal while the router runs, so a
+# new cell beside one of their cells could find its pins blocked by that
+# metal (R20's first edit ended with four met1 shorts against a tap net).
+# Gaps within 5 um of such a cell, in its row and the rows beside it, are
+# not used.
+set row_height [expr {round(2.72 * $dbu)}]
+set keep_clear [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    foreach offset [list -$row_height 0 $row_height] {
+      dict lappend keep_clear [expr {[$box yMin] + $offset}] \
+        [list [expr {[$box xMin] - round(5 * $dbu)}] [expr {[$box xMax] + round(5 * $dbu)}]]
+    }
+  }
+}
+
 set gap_state [dict create]
+set cleared 0
 for {set index 0} {$index < [llength $gaps]} {incr index} {
   lassign [lindex $gaps $index] row members
-  dict set gap_state $index [list [[[lindex $members 0] getBBox] xMin] [[[lindex $members end] getBBox] xMax] \
-                               [[lindex $members 0] getOrient] 0]
+  set x0 [[[lindex $members 0] getBBox] xMin]
+  set x1 [[[lindex $members end] getBBox] xMax]
   lset gaps $index [list $row {} [llength $members]]
+  set usable 1
+  if {[dict exists $keep_clear $row]} {
+    foreach span [dict get $keep_clear $row] {
+      if {$x1 > [lindex $span 0] && $x0 < [lindex $span 1]} { set usable 0 }
+    }
+  }
+  if {!$usable} { incr cleared; continue }
+  dict set gap_state $index [list $x0 $x1 [[lindex $members 0] getOrient] 0]
 }
 unset fills
-puts "qualify: [llength $gaps] gaps of fill"
+puts "qualify: [llength $gaps] gaps of fill, $cleared of them beside cells of trunk-rule nets and not used"
 
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
