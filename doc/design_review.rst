@@ -245,28 +245,28 @@ configuration. The cases below held, and the plan was changed as stated.
      - The repair round reroutes only nets of the cells that it changes, so after a separate edit it routes nothing, the new cells stay unconnected and its extraction is that of the start database. A leaf on a first-stage net stays open, since those nets carry the trunk rule and are held as fixed metal.
      - The edit, the removal of the wires of every touched net and the routing are one session of incremental global routing, then detailed routing and antenna repair (``flow/qualify.tcl``). The result is extracted and the unchanged repair round runs on it. New leaves go only on second-stage nets.
      - sign-off's routing, LVS and frozen checks of ``hawkweed_csu_qualify``
-     - open until the release 1.2 run
+     - R20's edit: routing (0 violations), antenna and frozen pass, the edit and its routing in one session; LVS and the whole run of release 1.2 not yet made
    * - E2
      - serious
      - A counter behind the register unit's clock gate misses weak chirps: with ``PEAK_MIN`` at its maximum and the host idle, ten chirps leave ``WEAK_COUNT`` at 0.
      - The count and the flag are registers on the free-running clk_core (sequencer), each new flop on the clock net that its RTL gives it, so equivalence checks it.
      - a bench run of weak chirps without host traffic
-     - open until the release 1.2 run
+     - run ``qualify`` (four weak chirps with the host idle) passes; it fails with the count behind the register unit's clock gate
    * - E3
      - serious
      - ``STATUS[9]`` read as the live comparison is unknown after reset, flips after a threshold write without a chirp and shows a partial maximum during a search.
      - One flag register, reset 0, written once per chirp when the peak search ends, gates the commit, the reference clear, the ``INTERVAL`` write and the count.
      - the four-state reset simulation of the patched RTL and a bench read of STATUS after a threshold write
-     - open until the release 1.2 run
+     - both pass; the four-state simulation fails without the flag's reset, run ``qualify`` with ``STATUS[9]`` from the live comparison
    * - E4
      - serious
      - The tracker writes ``INTERVAL`` at every update start with a previous chirp, so a qualified chirp, a dropped strobe and a weak chirp leave the weak chirp's interval.
      - The write is gated by the flag.
      - a bench run with a dropped strobe ahead of a weak chirp
-     - open until the release 1.2 run
+     - run ``qualify`` passes; it fails with ``INTERVAL`` written on a weak chirp
    * - E5
      - minor
      - The released register run writes random data to 0x01A and 0x01B and expects them to read as zero.
      - The register run is updated for the two addresses, and unchanged behaviour is claimed for chirp processing at threshold 0.
      - the patched register run
-     - open until the release 1.2 run
+     - run ``regs`` of the patched bench passes (sign-off bench in CI)

@@ -16,6 +16,14 @@ runs at an 80 MHz core clock. Its function and registers are given in the
 Hawkweed-CSU functional specification and in the ports and registers
 document.
 
+Release 1.2 adds the peak qualification (specification, section 8.8): the
+registers ``PEAK_MIN`` (0x01A, read-write) and ``WEAK_COUNT`` (0x01B, read
+only) and the flag ``STATUS[9]``. No port, pin, clock or constraint changes,
+and at the reset value of ``PEAK_MIN`` the block behaves as release 1.1.
+The change is an ECO on release 1.1's final database, so every cell of
+release 1.1 keeps its place. Release 1.2 is not signed off yet and its
+views are not built, so the figures and views below are release 1.1's.
+
 The figures in this document come from the release run R18
 (``runs/r18_release.rst``), on the final database of the ECO stage, except
 where a section names R14. Setup and hold are met in both modes at every

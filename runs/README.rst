@@ -218,3 +218,23 @@ wrote for the last recorded run (R18).
      - +0.053 ff func, +0.079 ff shift (sign-off)
      - 0
      - 0
+   * - R19
+     - r19_trunk_rule_faults
+     - new router sessions on R18's databases: cause of the 1,421 trunk-rule spacing faults (the router reads stored paths at the layer's default width)
+     - 57,275 placed
+     - 577,578
+     - -
+     - -
+     - -
+     - -
+     - 1,421 without the patch, 0 with it
+   * - R20
+     - r20_release
+     - release 1.1 rebuilt in a clean clone and signed off again (SIGNOFF PASS, own checks pass); release 1.2 edit built and checked, its repair round, sign-off and views not finished
+     - 57,275 placed (1.1); 57,635 placed after the edit (1.2)
+     - 577,578 (1.1); 579,895 (1.2 edit)
+     - +0.115 (1.1, sign-off); -18.343 (1.2 edit before repair)
+     - 0 (1.1)
+     - +0.053 ff func, +0.079 ff shift (1.1); +0.051 ff func (1.2 edit)
+     - 0
+     - 0

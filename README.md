@@ -5,36 +5,76 @@ captures each dechirped chirp of a partner node from four receive channels,
 measures 12 frequency bins around the beat frequency that it predicts, finds
 the peak with its interpolated frequency and mid-chirp phase, and updates a
 three-state Kalman tracker of slope, start time and carrier offset. After
-every chirp it sends a 96-bit correction word to the DSP subsystem. The block
-is one flat level in sky130hd at an 80 MHz core clock with seven SRAM macros
-and three lanes (`LANES = 3`).
+every chirp it sends a 96-bit correction word to the DSP subsystem. Release
+1.2 adds peak qualification: a chirp whose peak magnitude is below the
+threshold `PEAK_MIN` leaves the tracker's states unchanged, so the tracker
+coasts through a fade of the partner's direct path. The block is one flat
+level in sky130hd at an 80 MHz core clock with seven SRAM macros and three
+lanes (`LANES = 3`).
 
 ![Routed layout](runs/r18_routed.png)
 
-The picture is the final layout of run R18: the seven macros in one row,
-the lanes (red, orange, yellow) above sb2 to hist_q, the center, tracker and
-register units in the north band, the front end (green) and part of the peak
-unit in the south band, and the clock trees (cyan) with their eight taps
-along the north band.
+The picture is the final layout of release 1.1 (run R18): the seven macros
+in one row, the lanes (red, orange, yellow) above sb2 to hist_q, the center,
+tracker and register units in the north band, the front end (green) and part
+of the peak unit in the south band, and the clock trees (cyan) with their
+eight taps along the north band. Release 1.2's layout is not final yet.
+
+## Release 1.2: not signed off
+
+Release 1.2 adds the peak qualification of `doc/specification.rst` section
+8.8 (`PEAK_MIN` at 0x01A, `WEAK_COUNT` at 0x01B, `STATUS[9]`) to release
+1.1 as an ECO on release 1.1's final database. The RTL, model, bench and
+case changes are the patch `eco/qualify/qualify.patch`, which make applies
+to a copy of the repository (`make qualify-source`). `flow/qualify.tcl`
+adds the cells of the change to the routed database in one incremental
+routing session, and the unchanged repair round (`flow/eco.tcl`) then runs
+on its extraction (`make qualify`). `signoff/hawkweed_csu_qualify.toml`
+judges it with the same locked limits and a `[frozen]` table against
+release 1.1's final database, and `make signoff` runs both releases'
+sign-off and own checks.
+
+**Release 1.2 is not signed off.** Its release run R20
+(`runs/r20_release.rst`, a clean clone with an empty build folder, commit
+`0257cb8` for the release 1.2 part) has built and checked the edit. The
+repair round on the edit was still routing when this commit was made, so
+release 1.2's whole sign-off, its own checks and its hand-off views have not
+run. What is measured so far is listed below; every figure names its check.
+
+| Item | Limit | Release 1.2 so far (R20, commit `0257cb8`) | Source |
+|---|---|---|---|
+| Bench, 11 runs (2 new, register run changed) | pass | pass, 17 of 17 items; chirp 4,193 and tracker 73 cycles, 0 dropped | sign-off bench on the patched copy (CI) |
+| Line and branch coverage | 90% | 99.7% lines, 98.9% branches | sign-off coverage (CI) |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | sign-off mutants (CI) |
+| Equivalence of the edit with the patched RTL | pass | pass, 6 of 6 items | sign-off equiv on the edit |
+| Frozen outline, pins and clock trees | unchanged but the 33 new registers | pass, 4 of 4 items; 228 cells added, 0 removed, resized or moved | sign-off frozen on the edit |
+| Routing, antennas, placement, supply grid | clean | pass | sign-off routing, antenna, placement, grid on the edit |
+| Port-register skew and clock-pin slew at tt | 0.5 ns, 150 ps | port skew 0.23 ns, slew 132 ps | sign-off clocks on the edit |
+| Setup at ss / tt / ff, func | met | -18.343 / -2.541 / +3.603 ns before the repair round | sign-off slack on the edit |
+| Hold at ss / tt / ff, func and shift | met | +0.406 / +0.168 / +0.051 ns, shift +0.433 / +0.170 / +0.071 ns | sign-off slack on the edit |
+| Slew and capacitance | clean | 567 pins over the slew limit at ss before the repair round | sign-off electrical on the edit |
+| Scan chains | every flop on a chain | 6,506 flops on 8 chains (825 and 826 on chains 2 and 3), 40 of 40 shifts | own scan check on an unrouted trial of the edit on R18's database, with the chain breaks of R20's edit |
+| Four-state reset simulation | pass | pass, STATUS, PEAK_MIN and WEAK_COUNT defined and 0 | own check on the patched RTL (CI) |
+
+The misses of the edit come from its patch cells, which are mapped at the
+smallest sizes and drive wires up to about 1 mm (worst slew 8.6 ns on one
+output at ss); the repair round sized 93 cells and added 49 buffers, and
+its own estimate after repair was setup +0.132 ns at ss and hold +0.051 ns
+at ff with no endpoint below zero, before its routing.
 
 ## Release 1.1
 
-Release 1.1 is commit `de6d0cc`. The commits after it change records and
-documents, except the merge `f611b0a`, which extends the ECO round (see
-Status) and is not part of the release. Its
-figures come from run R18 (`runs/r18_release.rst`) on commit `530bc8f`.
-`de6d0cc` changes only how `make signoff` labels the verdict line in its
-table, which listed R18's passing run as FAIL. Synthesis, floorplan and
-placement are those of R17, whose content stamps match the files of
-`530bc8f`; R18 ran the clock trees, routing and GDS, the ECO stage, the
-whole `signoff run signoff/hawkweed_csu.toml` (both modes, every corner,
-extracted parasitics), the own checks and `make views`. The whole run
-ended with `SIGNOFF PASS hawkweed_csu: 31 passed; not applicable:
-rebuilt, levels, faults`, and every own check passes. **The design is
-signed off by that run.** Figures that rest on the SRAMs' typical-only
-views are estimates.
+Release 1.1 is commit `de6d0cc`, signed off by run R18
+(`runs/r18_release.rst`). R20 rebuilt it from a clean clone with an empty
+build folder (`make eco`, 166 minutes at 8 threads) and ran its whole
+sign-off again on commit `0257cb8`: `SIGNOFF PASS hawkweed_csu: 31 passed;
+not applicable: rebuilt, levels, faults`, with every figure equal to R18's,
+and every own check passed. That run also judges the repair round as
+extended after release 1.1 (`f611b0a`), which changes no cell of this
+database. **Release 1.1 is signed off.** Figures that rest on the SRAMs'
+typical-only views are estimates.
 
-| Target | Limit | Result (R18) | Source |
+| Target | Limit | Result (R18, equal in R20) | Source |
 |---|---|---|---|
 | Chirp processing time | 5,120 cycles | 4,193 cycles | sign-off bench |
 | Tracker latency | 960 cycles | 73 cycles | sign-off bench |
@@ -53,7 +93,7 @@ views are estimates.
 | Skew at ss | 0.6 ns | clk_core 0.46 ns, clk_smp 0.31 ns, both 0.46 ns | own clock-tree check |
 | Port-register skew and clock-pin slew at tt | 0.5 ns, 150 ps | port skew 0.22 ns at worst; clock-pin slew 122 ps worst, no pin over | sign-off clocks |
 | Supply connection | every supply pin on its net | 0 pins off | sign-off grid |
-| Power at tt (bench activity) | - | 124.4 mW (estimate: SRAMs at the locked 8 mW each) | sign-off power |
+| Power at tt (bench activity) | - | 124.4 mW, of which the macros 81.3 mW (estimate) | sign-off power |
 | Static IR drop | 3% per rail | 0.979% VDD, 0.983% VSS (17.7 mV), fed only at the met5 strap ends | sign-off ir |
 | Slew and capacitance | clean | clean (worst slew 0.86 ns at ss against 1.5 ns) | sign-off electrical |
 | Antennas | clean | clean | sign-off antenna |
@@ -66,76 +106,73 @@ views are estimates.
 | LVS | clean | clean | sign-off lvs |
 | DRC (kit deck) | clean | clean, density not checked | sign-off drc |
 
+The power is the bench workload's at tt. Sign-off adds the locked 8 mW to
+each macro's own figure from its view, so the seven macros give 81.3 mW of
+the 124.4 mW, and the figure is an estimate.
+
 ## Status
 
-Closed in R18: the clock trees (insertion and skew at ss within their
-limits on the routed design, with sign-off's extraction), sign-off's clocks
-check, setup and hold in both modes at ss, tt and ff with extracted
-parasitics, slew and capacitance, the supply grid and the IR drop, routing
-without violations, antennas, DRC and LVS, equivalence with the RTL, the
-gate-level bench, the frozen clock trees, logic and pins across the ECO
-stage that `make signoff` runs on the routed database (`flow/eco.tcl`; on
-R18 it found no miss and changed no cell, and on R14 it took setup from
--0.056 to +0.011 ns, `runs/r15_eco.rst`); the specification and documents
-in `doc/`, the bit-exact reference model and its cases, the full RTL with
-unit tests, the self-checking testbench (nine runs, checking the pass
-schedule), coverage, mutants (the control survivor caught, the four others
-proved masked by `make formal`), the four-state reset simulation, the scan
-shift simulation, the floorplan and the outline, and the hand-off views of
-R18 (`make views`, every view read back in OpenROAD, OpenSTA and KLayout,
-`doc/integration.rst`). `signoff/pending` is empty.
+Closed: release 1.1, signed off by R18 and again by R20 from a clean clone,
+with the extended repair round of `f611b0a`; the specification, interface
+document, model, cases, RTL patch and bench of release 1.2, whose RTL
+sign-off checks (lock, design, bench, mutants, coverage) pass in CI; the
+build of release 1.2 up to its edit, which passes sign-off's equivalence,
+frozen, routing, antenna, placement, grid and clocks checks; the cause of
+the trunk-rule faults that a new router session marks
+(`runs/r19_trunk_rule_faults.rst`).
 
-The clock trees closed when the balance began to read the clock wires with
-their own capacitance. The platform's met3 value, fitted to signal nets,
-is 0.215 fF/um, and R17's extraction gave its trunk wires 0.149, so the balance
-saw the far taps up to 0.2 ns late and slowed every other leaf to them. R17
-ended at 3.53 ns and 0.65 ns of skew; R18, on the same placement, at 3.37
-ns and 0.46 ns (`runs/r18_release.rst`, `doc/floorplan.rst` section 7).
-
-Open and known weaknesses:
-- The clock trees keep 0.13 ns of insertion and 0.14 ns of skew margin at
-  ss. The earliest sinks hang on two-register `clkbuf_2` leaves that the
-  balance on global-routing parasitics, which changes sizes only, cannot
-  slow further.
-- The balance on global-routing parasitics takes about 26 minutes, most of
-  it in full parasitic estimates, and global routing 37 minutes in all.
-- The ECO stage had not rerouted a net since the trunk nets got their
-  non-default rule: on R17's and R18's databases it changed no cell. After
-  release 1.1, `f611b0a` lets it rebuild a net still over a slew or
-  capacitance limit (its wire and antenna diodes removed, a buffer beside
-  the load, the net routed again) and holds the 94 trunk-rule nets as fixed
-  metal while it routes, because a new router session marks 1,429 met3
-  spacing faults on their wires that the flow's routing ended without
-  (cause not found). On a copy of R17's database it took `din0[6]` from
-  4.0 to 0.097 ns of slew at ss with slack unchanged within 7 ps, and
-  sign-off's parasitics, routing, antenna, clocks, slack and frozen checks
-  passed; the whole sign-off run was not made on that result. On R18's
-  routed database the extended round changed no cell, and its DEF equals
-  the release's net by net (only the order of pins in 94 connection lists
-  differs) and its GDS has the same size.
-- The clock wire values of the balance come from R17's extraction; a new
-  placement or floorplan needs them fitted again (`scripts/clock_wire_caps.py`).
+Open, with the next step:
+- Release 1.2: the repair round on R20's edit, then `make signoff-qualify`
+  (the whole sign-off of `hawkweed_csu_qualify` and the own checks on its
+  database) and `make views`. The edit misses setup (-18.3 ns at ss) and
+  slew before the repair round, which is the round's job; the round's own
+  estimate after repair met setup and hold.
+- Release 1.2's release run ran in several calls of make: `make eco`, then
+  `make -j2 signoff`, whose release 1.2 part was stopped for the two fixes
+  in R20's record, then `make qualify`. A single `make -j2 signoff` from a
+  clean checkout has not run to its end.
+- The own clock-tree and hold checks have not run on release 1.2. Its 33
+  new registers joined existing leaves (up to 8 registers each), and sign-off's
+  clocks check of the edit gives clock-pin slew 132 ps at tt (release 1.1:
+  122 ps).
+- In R20's edit, one trunk-rule net of clk_smp (`clk_smp_tap_3_s_1_clk`) was
+  not held and was routed again with its rule, and antenna repair gave it a
+  diode; why the incremental global route dropped its wire was not found.
+- The clock trees of release 1.1 keep 0.13 ns of insertion and 0.14 ns of
+  skew margin at ss. The earliest sinks hang on two-register `clkbuf_2`
+  leaves that the balance on global-routing parasitics, which changes sizes
+  only, cannot slow further.
+- A new router session reads the trunk and tap wires at the layer's default
+  width instead of their drawn 0.6 um and marks 1,421 spacing faults on them
+  (R19). The repair round and the edit therefore hold those nets as fixed
+  metal while they route, so new wires are spaced from them by the layer's
+  own rules, not the trunk rule's 0.6 um. The fault is in the router and
+  cannot be mended in the project.
+- The balance on global-routing parasitics takes about 26 minutes of a
+  37-minute global route. The clock wire values of the balance come from
+  R17's extraction and must be fitted again after a placement or floorplan
+  change (`scripts/clock_wire_caps.py`).
 - Weaknesses of the function and the bench: tau and sigma enter the
   innovations only as one combination, so only their sum converges; the
-  host bridge's busy guard cannot be seen at the specified clocks, since
-  the core side is idle about 310 ns after a host reset falls and the
-  earliest new access comes about 440 ns after it (a directed run at a 40
-  ns core period, outside the specification and not in the bench, failed
-  with the guard removed); four survivors among all mutants change no
-  output, which `make formal` proves without shift mode
-  (`doc/verification.rst` section 7); the planned size of about 48,100
-  synthesized cells is above the first estimate of 38,000 placed cells
-  (`doc/units.rst` section 5).
-- R18 reused R17's synthesis, floorplan and placement through matching
-  content stamps, and its stages ran in two calls of make (`make gds`,
-  `make signoff`); the whole sign-off ran twice, the second time after the
-  recorded figures were renewed.
+  host bridge's busy guard cannot be seen at the specified clocks; four
+  survivors among all mutants change no output, which `make formal` proves
+  without shift mode (`doc/verification.rst` section 7); the planned size
+  of about 48,100 synthesized cells is above the first estimate of 38,000
+  placed cells. For release 1.2, a `PEAK_MIN` write in the cycle of the
+  comparison and the saturation of `WEAK_COUNT` through the register port
+  are not tested at the top level (`doc/verification.rst` section 2.1).
 
-RTL freeze: the RTL of commit `6b24372` is frozen, and with it the outline:
-a die of 4,999.28 x 1,000.96 um (5,004,079 um2) and a core of 4,979.04 x
-979.20 um (4,875,476 um2), from the 46% starting utilization and the 5:1
-aspect (`doc/floorplan.rst`). Every later RTL change needs a reason from a
-report, a review finding or a failing test.
+The own clock-tree check counts two sinks without a clock arrival: `clk1`
+of `hist_i` and `hist_q`, the unused history port, which is tied low. The
+own check `clock_slew` is gone: the SDC sets no clock-path slew limit, so
+it measured nothing, and clock-pin slew is judged by sign-off's clocks check
+(`doc/verification.rst` section 6).
+
+RTL freeze: release 1.1's RTL of commit `6b24372` is frozen, and with it the
+outline: a die of 4,999.28 x 1,000.96 um (5,004,079 um2) and a core of
+4,979.04 x 979.20 um (4,875,476 um2), from the 46% starting utilization and
+the 5:1 aspect (`doc/floorplan.rst`). Release 1.2 changes the RTL only
+through `eco/qualify/qualify.patch`.
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply; sign-off times the whole layout in one piece.
@@ -157,7 +194,10 @@ The test command, which CI runs on a clean checkout:
 It runs the model tests, checks the generated cases against their
 generator and runs the four-state reset simulation, while `signoff run
 signoff/hawkweed_csu.toml --only lock,design,bench,mutants,coverage` and the
-flow through global placement run beside them. `signoff run --early` on the
+flow through global placement run beside them. For release 1.2 it makes the
+patched copy (`make qualify-source`), runs its model tests, cases and
+four-state simulation, and runs `signoff run signoff/hawkweed_csu_qualify.toml
+--only lock,design,bench,mutants,coverage` beside the other jobs. `signoff run --early` on the
 placed database and the floorplan check follow, and the run ends with a line
 `ci: N passed, M failed`.
 
@@ -168,10 +208,11 @@ not checks, and they move from CI to `make place` and `make signoff`: they
 took 18 of the 31 minutes that CI took on commit `f8cbc4e`. Every check
 stays in CI on the same kind of database (`3_place.odb`), so CI still fails
 on an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply. The threads are pinned for 15 cores: 10 for
-the RTL sign-off job, 4 for the flow and 12 for the early run beside the
-floorplan check (`CI_SIGNOFF_THREADS`, `CI_FLOW_THREADS`,
-`CI_CHECK_THREADS`).
+macro or an unconnected supply. The threads are pinned for 15 cores: 6 for
+each of the two RTL sign-off jobs, 3 for the flow and 12 for the early run
+beside the floorplan check (`CI_SIGNOFF_THREADS`, `CI_FLOW_THREADS`,
+`CI_CHECK_THREADS`). `.ci/run` on commit `0257cb8` in a clean clone with an
+empty HOME passed 13 of 13 steps in 15.5 minutes, niced beside run R20.
 
 The parts of CI took the times below. Before is the run on commit `f8cbc4e`
 (8 flow threads, sign-off at 4 cores, niced beside run R13). After is
@@ -197,9 +238,11 @@ first stage whose inputs changed, judged by a hash of their contents:
 
     make synth | floorplan | place | cts | route | gds
     make eco                # one ECO round on the routed database (part of make signoff)
-    make views              # hand-off views in build/handoff, read back
+    make qualify-source     # the patched copy of release 1.2 in build/qualify/src
+    make qualify            # release 1.2: patched synthesis, the edit, the repair round, GDS
+    make views              # hand-off views of release 1.2 in build/handoff, read back
     make pin-table          # tables of doc/integration.rst (also clock-table)
-    make signoff            # rebuild to GDS, whole sign-off run, own checks
+    make -j2 signoff        # both releases: rebuild, whole sign-off runs, own checks
     make own-checks         # the own checks alone on an existing build
     make place-global       # CI's placement: wirelength-driven, detailed placement only
     make early              # signoff --early on the placed database
@@ -208,10 +251,14 @@ first stage whose inputs changed, judged by a hash of their contents:
     make fourstate          # four-state reset simulation in Icarus
     make scan               # scan shift simulation through every chain
 
-`make signoff` took about 3 h 5 min of stage time for R18 (synthesis,
-floorplan and placement 25.5 min in R17, clock trees to GDS 1 h 32 min,
-ECO stage 6 min, whole sign-off 49 min at 11 jobs, own checks about 12 min)
-and stays out of CI. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+`make signoff` runs `signoff-base` (release 1.1's sign-off and own checks)
+and `signoff-qualify` (the release 1.2 build, its sign-off with
+`signoff/hawkweed_csu_qualify.toml` and the own checks on its database),
+which can run side by side after the base database is built. Its tables are
+`build/signoff/own.txt` and `build/signoff/own_qualify.txt`. The stage times
+of R20 are in its record; the release 1.1 build took 166 minutes and the
+release 1.2 edit 65 minutes (R20). `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`.
 
 ## Repository
 
@@ -223,7 +270,8 @@ and stays out of CI. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | generated vectors; `tests/unit/` unit testbenches; `tests/fourstate/` and `tests/scan/` the reset and scan simulations |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow from the clock tree on |
-| `flow/` | ORFS configuration (`config.mk` and the stage files `place.mk`, `cts.mk`, `route.mk`) and hook scripts, ECO script |
-| `signoff/` | sign-off configuration, locked limits, pending rows |
+| `flow/` | ORFS configuration (`config.mk` and the stage files `place.mk`, `cts.mk`, `route.mk`) and hook scripts, repair round (`eco.tcl`), release 1.2 edit (`qualify.tcl`, `qualify_map.tcl`, `eco_route.tcl`) |
+| `eco/qualify/` | release 1.2: the patch of RTL, model, bench and cases, and the patch logic (`patch.sv`) that the edit adds |
+| `signoff/` | sign-off configurations of both releases and their shared part, locked limits, pending rows |
 | `scripts/` | own sign-off checks (`scripts/signoff/`), hand-off views and their read-back (`scripts/views/`), floorplan check, layout picture, lane ROM generator |
 | `runs/` | run table, run records and layout pictures |
