@@ -126,7 +126,11 @@ Open, with the next step:
   (the whole sign-off of `hawkweed_csu_qualify` and the own checks on its
   database) and `make views`. The edit misses setup (-18.3 ns at ss) and
   slew before the repair round, which is the round's job; the round's own
-  estimate after repair met setup and hold.
+  estimate after repair met setup and hold. Because the patch cells are
+  mapped at the smallest sizes, the round buffers and resizes about 140
+  cells and routes 259 nets again, which takes about as long as the edit's
+  own routing (R20: 11,767 violations at its first iteration). Sizing the
+  patch in the edit, before its routing, would leave the round little to do.
 - Release 1.2's release run ran in several calls of make: `make eco`, then
   `make -j2 signoff`, whose release 1.2 part was stopped for the two fixes
   in R20's record, then `make qualify`. A single `make -j2 signoff` from a
