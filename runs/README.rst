@@ -230,10 +230,10 @@ wrote for the last recorded run (R18).
      - 1,421 without the patch, 0 with it
    * - R20
      - r20_release
-     - release 1.1 rebuilt in a clean clone and signed off again (SIGNOFF PASS, own checks pass); release 1.2 edit built and checked, its repair round, sign-off and views not finished
+     - release 1.1 rebuilt in a clean clone and signed off again (SIGNOFF PASS, own checks pass); release 1.2 built through its repair round, setup -0.081 ns at ss on 3 endpoints and 34 slew pins left, whole sign-off not finished
      - 57,275 placed (1.1); 57,635 placed after the edit (1.2)
      - 577,578 (1.1); 579,895 (1.2 edit)
-     - +0.115 (1.1, sign-off); -18.343 (1.2 edit before repair)
+     - +0.115 (1.1, sign-off); -0.081 (1.2 final, sign-off)
      - 0 (1.1)
      - +0.053 ff func, +0.079 ff shift (1.1); +0.051 ff func (1.2 edit)
      - 0

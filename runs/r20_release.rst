@@ -151,26 +151,47 @@ The repair round then ran on sign-off's extraction of the edit:
    eco: 92 nets with a non-default rule held as special nets
 
 The repaired figures are the round's own estimate, on placement parasitics
-for the changed nets. Its routing was running when this record was
-written.
+for the changed nets. Its routing reached 0 violations in 2,720 s, and three
+rounds of antenna repair followed (5,029 s in all).
 
 4 Sign-off
 ==========
 
-Release 1.2's whole sign-off (``make signoff-qualify``) has not run, so
-release 1.2 is not signed off. Release 1.1's whole sign-off of R20 passed
-as section 1 gives.
+``make signoff-qualify`` started release 1.2's whole sign-off on the final
+database. The check lines that had ended when this record was written are
+below (``build/signoff/own_qualify/run.log``).
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, bench, crossings, grid, equiv, antenna,
+         coverage, macros, parasitics, corners, placement, frozen, exceptions,
+         constrained, clocks, sdc, routing
+   FAIL  electrical   11 of 19 items passed
+         fail slew/func/ss_100C_1v60: 34 pins over; worst qualify_321/A1 5.668 ns (at most 1.5)
+         fail capacitance/func/ss_100C_1v60: 4 pins over; worst _24056_/X 138.4 fF (at most 112.6)
+         fail slew/func/tt_025C_1v80: 6 pins over; worst qualify_321/A1 3.972 ns (at most 1.5)
+         fail slew/func/ff_n40C_1v95: 6 pins over; worst qualify_321/A1 2.742 ns (at most 1.5)
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/ss_100C_1v60: -0.081447 ns (at least 0), u_buffer.u_sb3.sram/dout1[16]
+              to u_buffer.u_sb3.rdata1[16]$_DFFE_PP_/D; 3 of 14457 endpoints miss, by 0.219 ns in all
+
+The misses stand in ``signoff/pending``. The worst slew is on a patch net
+that antenna repair gave diodes after the round's own repair, and the setup
+miss is an SRAM read path of sb3 next to rerouted wires. The clock-tree
+script on the final database with this run's ss SPEF gave clk_core 2.936 to
+3.405 ns, skew 0.469 ns, clk_smp 3.052 to 3.367 ns, skew 0.315 ns, both
+domains 0.469 ns (limits 3.5 and 0.6 ns), and the scan script 40 of 40 chain
+shifts with 6,506 flops. Both ran beside the sign-off, not as part of the
+own checks of ``make signoff-qualify``.
+
+Release 1.1's whole sign-off of R20 passed as section 1 gives.
 
 5 Not run or not checked
 ========================
 
-- The repair round's routing, fill and GDS of release 1.2, its whole
-  sign-off, its own checks (clock tree, hold-buffer area, scan, four-state,
-  floorplan) and its hand-off views.
+- The end of release 1.2's whole sign-off (gate-level bench, RTL check,
+  power, IR, DRC, LVS and the record), its own checks as ``make
+  signoff-qualify`` runs them, and its hand-off views.
 - A single ``make -j2 signoff`` of both releases from a clean checkout to
   its end.
-- The scan shift simulation ran on an unrouted trial of the edit on R18's
-  database (the same chain breaks as R20's edit): 6,506 flops on 8 chains,
-  chains 2 and 3 with 825 and 826 flops, 40 of 40 shifts passed.
-- The kit's DRC and LVS of the edit (they need the GDS of the final
-  database).
+- A second repair round on the final database.

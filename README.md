@@ -36,31 +36,38 @@ sign-off and own checks.
 
 **Release 1.2 is not signed off.** Its release run R20
 (`runs/r20_release.rst`, a clean clone with an empty build folder, commit
-`0257cb8` for the release 1.2 part) has built and checked the edit. The
-repair round on the edit was still routing when this commit was made, so
-release 1.2's whole sign-off, its own checks and its hand-off views have not
-run. What is measured so far is listed below; every figure names its check.
+`0257cb8` for the release 1.2 part) built the edit and the repair round on
+it, and release 1.2's whole sign-off (`make signoff-qualify`) was running
+on the final database when this commit was made. The checks that had ended
+by then, and the checks of the edit before the repair round, are listed
+below; every figure names its check. The misses stand in `signoff/pending`.
 
-| Item | Limit | Release 1.2 so far (R20, commit `0257cb8`) | Source |
+| Item | Limit | Release 1.2 (R20, commit `0257cb8`) | Source |
 |---|---|---|---|
-| Bench, 11 runs (2 new, register run changed) | pass | pass, 17 of 17 items; chirp 4,193 and tracker 73 cycles, 0 dropped | sign-off bench on the patched copy (CI) |
-| Line and branch coverage | 90% | 99.7% lines, 98.9% branches | sign-off coverage (CI) |
+| Bench, 11 runs (2 new, register run changed) | pass | pass, 17 of 17 items; chirp 4,193 and tracker 73 cycles, 0 dropped | sign-off bench |
+| Line and branch coverage | 90% | 99.7% lines, 98.9% branches | sign-off coverage |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | sign-off mutants (CI) |
-| Equivalence of the edit with the patched RTL | pass | pass, 6 of 6 items | sign-off equiv on the edit |
-| Frozen outline, pins and clock trees | unchanged but the 33 new registers | pass, 4 of 4 items; 228 cells added, 0 removed, resized or moved | sign-off frozen on the edit |
-| Routing, antennas, placement, supply grid | clean | pass | sign-off routing, antenna, placement, grid on the edit |
-| Port-register skew and clock-pin slew at tt | 0.5 ns, 150 ps | port skew 0.23 ns, slew 132 ps | sign-off clocks on the edit |
-| Setup at ss / tt / ff, func | met | -18.343 / -2.541 / +3.603 ns before the repair round | sign-off slack on the edit |
-| Hold at ss / tt / ff, func and shift | met | +0.406 / +0.168 / +0.051 ns, shift +0.433 / +0.170 / +0.071 ns | sign-off slack on the edit |
-| Slew and capacitance | clean | 567 pins over the slew limit at ss before the repair round | sign-off electrical on the edit |
-| Scan chains | every flop on a chain | 6,506 flops on 8 chains (825 and 826 on chains 2 and 3), 40 of 40 shifts | own scan check on an unrouted trial of the edit on R18's database, with the chain breaks of R20's edit |
-| Four-state reset simulation | pass | pass, STATUS, PEAK_MIN and WEAK_COUNT defined and 0 | own check on the patched RTL (CI) |
+| Equivalence with the patched RTL | pass | pass, 6 of 6 items | sign-off equiv |
+| Frozen outline, pins and clock trees | unchanged but the 33 new registers | pass, 4 of 4 items; the edit added 228 cells and removed, resized or moved none | sign-off frozen |
+| Routing, antennas, placement, supply grid, macros | clean | pass | sign-off routing, antenna, placement, grid, macros |
+| Constraints, exceptions, corners | pass | pass | sign-off sdc, exceptions, constrained, corners |
+| Setup at ss, func | met | **-0.081 ns on 3 of 14,457 endpoints** (sb3 read data `dout1[16]` to its capture register); every other setup item passes | sign-off slack |
+| Hold at ss, tt and ff, func and shift | met | every item passes | sign-off slack |
+| Slew and capacitance | clean | **34 pins over the slew limit at ss** (worst 5.67 ns on patch net `qualify_321/A1`, with antenna diodes), 6 at tt and ff; **4 pins over their capacitance limit** at ss | sign-off electrical |
+| Port-register skew and clock-pin slew at tt | 0.5 ns, 150 ps | pass | sign-off clocks |
+| Insertion delay at ss | 3.5 ns | clk_core 2.936 to 3.405 ns, clk_smp 3.052 to 3.367 ns | own clock-tree script, run beside the sign-off |
+| Skew at ss | 0.6 ns | clk_core 0.469 ns, clk_smp 0.315 ns, both 0.469 ns | own clock-tree script, run beside the sign-off |
+| Scan shift through every chain | pass | 40 of 40 chain shifts, 6,506 flops on 8 chains (825 and 826 on chains 2 and 3) | own scan script, run beside the sign-off |
+| Four-state reset simulation | pass | pass, STATUS, PEAK_MIN and WEAK_COUNT defined and 0 after reset | own check on the patched RTL (CI) |
+| Gate-level bench, RTL check, power, IR, DRC, LVS, hold buffers, floorplan | pass | not finished when this commit was made | sign-off, own checks |
 
-The misses of the edit come from its patch cells, which are mapped at the
-smallest sizes and drive wires up to about 1 mm (worst slew 8.6 ns on one
-output at ss); the repair round sized 93 cells and added 49 buffers, and
-its own estimate after repair was setup +0.132 ns at ss and hold +0.051 ns
-at ff with no endpoint below zero, before its routing.
+The edit alone missed setup by 18.3 ns at ss and slew on 567 pins, because
+its patch cells are mapped at the smallest sizes and drive wires up to about
+1 mm. The repair round sized 93 cells and added 49 buffers, and its own
+estimate met setup and hold. After its routing and three rounds of antenna
+repair, the misses above remain: a read path of sb3 rerouted beside the
+round's new wires, and nets whose antenna diodes came after the round's
+repair. A second repair round on the final database is the next step.
 
 ## Release 1.1
 
@@ -116,29 +123,31 @@ Closed: release 1.1, signed off by R18 and again by R20 from a clean clone,
 with the extended repair round of `f611b0a`; the specification, interface
 document, model, cases, RTL patch and bench of release 1.2, whose RTL
 sign-off checks (lock, design, bench, mutants, coverage) pass in CI; the
-build of release 1.2 up to its edit, which passes sign-off's equivalence,
-frozen, routing, antenna, placement, grid and clocks checks; the cause of
+build of release 1.2 through its repair round, whose final database passes
+sign-off's equivalence, frozen, routing, antenna, placement, grid and
+clocks checks and the clock-tree and scan scripts; the cause of
 the trunk-rule faults that a new router session marks
 (`runs/r19_trunk_rule_faults.rst`).
 
 Open, with the next step:
-- Release 1.2: the repair round on R20's edit, then `make signoff-qualify`
-  (the whole sign-off of `hawkweed_csu_qualify` and the own checks on its
-  database) and `make views`. The edit misses setup (-18.3 ns at ss) and
-  slew before the repair round, which is the round's job; the round's own
-  estimate after repair met setup and hold. Because the patch cells are
-  mapped at the smallest sizes, the round buffers and resizes about 140
-  cells and routes 259 nets again, which takes about as long as the edit's
-  own routing (R20: 11,767 violations at its first iteration). Sizing the
-  patch in the edit, before its routing, would leave the round little to do.
+- Release 1.2: setup -0.081 ns at ss on 3 endpoints, 34 pins over the
+  slew limit and 4 over their capacitance limit after the repair round
+  (`signoff/pending`); the whole sign-off of the final database had not
+  ended, and its own checks and hand-off views have not run. Because the
+  patch cells are mapped at the smallest sizes, the repair round resized 93
+  cells, added 49 buffers and routed 259 nets again, which took longer than
+  the edit's own routing (R20: 11,767 violations at its first iteration,
+  three antenna rounds). Sizing the patch in the edit before its routing,
+  and a second repair round on the final database, are the next steps.
 - Release 1.2's release run ran in several calls of make: `make eco`, then
   `make -j2 signoff`, whose release 1.2 part was stopped for the two fixes
   in R20's record, then `make qualify`. A single `make -j2 signoff` from a
   clean checkout has not run to its end.
-- The own clock-tree and hold checks have not run on release 1.2. Its 33
-  new registers joined existing leaves (up to 8 registers each), and sign-off's
-  clocks check of the edit gives clock-pin slew 132 ps at tt (release 1.1:
-  122 ps).
+- Release 1.2's 33 new registers joined existing leaves (up to 8
+  registers each). The clock-tree script gives clk_core 3.405 ns and skew
+  0.469 ns at ss (release 1.1: 3.367 and 0.460 ns), so 0.095 ns of the
+  insertion limit is left; sign-off's clocks check of the edit gives
+  clock-pin slew 132 ps at tt (release 1.1: 122 ps).
 - In R20's edit, one trunk-rule net of clk_smp (`clk_smp_tap_3_s_1_clk`) was
   not held and was routed again with its rule, and antenna repair gave it a
   diode; why the incremental global route dropped its wire was not found.
