@@ -186,6 +186,9 @@ own checks of ``make signoff-qualify``.
 
 Release 1.1's whole sign-off of R20 passed as section 1 gives.
 
+``runs/r20_routed.png`` is the final layout of release 1.2, with the cells
+of the change in red.
+
 5 Not run or not checked
 ========================
 
