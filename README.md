@@ -46,7 +46,7 @@ below; every figure names its check. The misses stand in `signoff/pending`.
 |---|---|---|---|
 | Bench, 11 runs (2 new, register run changed) | pass | pass, 17 of 17 items; chirp 4,193 and tracker 73 cycles, 0 dropped | sign-off bench |
 | Line and branch coverage | 90% | 99.7% lines, 98.9% branches | sign-off coverage |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | sign-off mutants (CI) |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (CI) | sign-off mutants |
 | Equivalence with the patched RTL | pass | pass, 6 of 6 items | sign-off equiv |
 | Frozen outline, pins and clock trees | unchanged but the 33 new registers | pass, 4 of 4 items; the edit added 228 cells and removed, resized or moved none | sign-off frozen |
 | Routing, antennas, placement, supply grid, macros | clean | pass | sign-off routing, antenna, placement, grid, macros |
@@ -59,7 +59,8 @@ below; every figure names its check. The misses stand in `signoff/pending`.
 | Skew at ss | 0.6 ns | clk_core 0.469 ns, clk_smp 0.315 ns, both 0.469 ns | own clock-tree script, run beside the sign-off |
 | Scan shift through every chain | pass | 40 of 40 chain shifts, 6,506 flops on 8 chains (825 and 826 on chains 2 and 3) | own scan script, run beside the sign-off |
 | Four-state reset simulation | pass | pass, STATUS, PEAK_MIN and WEAK_COUNT defined and 0 after reset | own check on the patched RTL (CI) |
-| Gate-level bench, RTL check, power, IR, DRC, LVS, hold buffers, floorplan | pass | not finished when this commit was made | sign-off, own checks |
+| Gate-level bench, RTL check, mutants, power, IR | pass | pass (IR and power are estimates) | sign-off gatesim, rtl, mutants, power, ir |
+| DRC, LVS, record, hold buffers, floorplan | pass | not finished when this commit was made; `runs/signoff.csv` has no release 1.2 row yet, so its record check will fail | sign-off, own checks |
 
 The edit alone missed setup by 18.3 ns at ss and slew on 567 pins, because
 its patch cells are mapped at the smallest sizes and drive wires up to about
