@@ -165,7 +165,7 @@ below (``build/signoff/own_qualify/run.log``).
 
    PASS  lock, design, size, structure, bench, crossings, grid, equiv, antenna,
          coverage, macros, parasitics, corners, placement, frozen, exceptions,
-         constrained, clocks, sdc, routing, power, mutants, gatesim, rtl, ir
+         constrained, clocks, sdc, routing, power, mutants, gatesim, rtl, ir, lvs
    FAIL  electrical   11 of 19 items passed
          fail slew/func/ss_100C_1v60: 34 pins over; worst qualify_321/A1 5.668 ns (at most 1.5)
          fail capacitance/func/ss_100C_1v60: 4 pins over; worst _24056_/X 138.4 fF (at most 112.6)
@@ -192,7 +192,7 @@ of the change in red.
 5 Not run or not checked
 ========================
 
-- The end of release 1.2's whole sign-off (DRC, LVS, goals and the record,
+- The end of release 1.2's whole sign-off (DRC, goals and the record,
   which has no release 1.2 row in ``runs/signoff.csv``), its own checks as
   ``make signoff-qualify`` runs them, and its hand-off views.
 - A single ``make -j2 signoff`` of both releases from a clean checkout to

@@ -60,7 +60,8 @@ below; every figure names its check. The misses stand in `signoff/pending`.
 | Scan shift through every chain | pass | 40 of 40 chain shifts, 6,506 flops on 8 chains (825 and 826 on chains 2 and 3) | own scan script, run beside the sign-off |
 | Four-state reset simulation | pass | pass, STATUS, PEAK_MIN and WEAK_COUNT defined and 0 after reset | own check on the patched RTL (CI) |
 | Gate-level bench, RTL check, mutants, power, IR | pass | pass (IR and power are estimates) | sign-off gatesim, rtl, mutants, power, ir |
-| DRC, LVS, record, hold buffers, floorplan | pass | not finished when this commit was made; `runs/signoff.csv` has no release 1.2 row yet, so its record check will fail | sign-off, own checks |
+| LVS | clean | pass, 11 of 11 items | sign-off lvs |
+| DRC, record, hold buffers, floorplan | pass | not finished when this commit was made; `runs/signoff.csv` has no release 1.2 row yet, so its record check will fail | sign-off, own checks |
 
 The edit alone missed setup by 18.3 ns at ss and slew on 567 pins, because
 its patch cells are mapped at the smallest sizes and drive wires up to about
