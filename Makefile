@@ -239,17 +239,37 @@ $(QUALIFY_RESULTS)/6_0_edit.odb: $(STAMPS)/qualify_edit.sha256 $(STAMPS)/qualify
 	CSU_QUALIFY_RESULT=$(CURDIR)/$@ \
 	$(ORFS) FLOW_VARIANT=qualify RUN_SCRIPT=$(CURDIR)/flow/qualify.tcl RUN_LOG_NAME_STEM=6_0_qualify run
 
-# The unchanged repair round on the edited database, from sign-off's
-# extraction of it
-$(STAMPS)/qualify.done: $(QUALIFY_RESULTS)/6_0_edit.odb $(STAMPS)/eco.sha256
+# The unchanged repair round runs twice, each time from sign-off's
+# extraction of the database before it. The first round sizes and buffers
+# the unsized patch cells and routes about 260 nets again in one
+# incremental session, in which global routing took three of the new long
+# nets across the macro row around the die (R20: guide boxes of 2.8 to
+# 2.9 mm for pins 0.7 to 1.1 mm apart, 5.67 ns of slew at ss) and a
+# resized path missed setup by 0.081 ns after routing. The second round
+# repairs what sign-off's extraction of the first still shows, and routes
+# only the nets that it changes (R21: 59 nets, none taken around).
+QUALIFY_ROUND1_PARASITICS = build/signoff/qualify_parasitics_round1
+
+define qualify_round
+	rm -f $(QUALIFY_RESULTS)/$(3).*
+	CSU_ECO_START=$(CURDIR)/$(QUALIFY_RESULTS)/$(1).odb \
+	CSU_ECO_SPEF_slow=$(CURDIR)/$(2)/parasitics/ss_100C_1v60.spef \
+	CSU_ECO_SPEF_fast=$(CURDIR)/$(2)/parasitics/ff_n40C_1v95.spef \
+	CSU_ECO_RESULT=$(CURDIR)/$(QUALIFY_RESULTS)/$(3).odb \
+	$(ORFS) FLOW_VARIANT=qualify RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(4) run
+endef
+
+$(STAMPS)/qualify_round1.done: $(QUALIFY_RESULTS)/6_0_edit.odb $(STAMPS)/eco.sha256
 	signoff run $(QUALIFY_SIGNOFF) --only parasitics -D work=$(WORK) -D stage=6_0_edit \
 	  --out $(QUALIFY_PARASITICS) -j $(NUM_CORES)
-	rm -f $(QUALIFY_RESULTS)/6_1_* $(QUALIFY_RESULTS)/6_final.*
-	CSU_ECO_START=$(CURDIR)/$(QUALIFY_RESULTS)/6_0_edit.odb \
-	CSU_ECO_SPEF_slow=$(CURDIR)/$(QUALIFY_PARASITICS)/parasitics/ss_100C_1v60.spef \
-	CSU_ECO_SPEF_fast=$(CURDIR)/$(QUALIFY_PARASITICS)/parasitics/ff_n40C_1v95.spef \
-	CSU_ECO_RESULT=$(CURDIR)/$(QUALIFY_RESULTS)/6_1_fill.odb \
-	$(ORFS) FLOW_VARIANT=qualify RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco run
+	$(call qualify_round,6_0_edit,$(QUALIFY_PARASITICS),6_1_round1,6_1_eco)
+	touch $@
+
+$(STAMPS)/qualify.done: $(STAMPS)/qualify_round1.done
+	signoff run $(QUALIFY_SIGNOFF) --only parasitics -D work=$(WORK) -D stage=6_1_round1 \
+	  --out $(QUALIFY_ROUND1_PARASITICS) -j $(NUM_CORES)
+	rm -f $(QUALIFY_RESULTS)/6_final.*
+	$(call qualify_round,6_1_round1,$(QUALIFY_ROUND1_PARASITICS),6_1_fill,6_2_eco)
 	cp $(QUALIFY_RESULTS)/6_1_fill.sdc $(QUALIFY_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=qualify do-6_report do-gds
 	touch $@
