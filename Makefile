@@ -247,8 +247,12 @@ $(QUALIFY_RESULTS)/6_0_edit.odb: $(STAMPS)/qualify_edit.sha256 $(STAMPS)/qualify
 # 2.9 mm for pins 0.7 to 1.1 mm apart, 5.67 ns of slew at ss) and a
 # resized path missed setup by 0.081 ns after routing. The second round
 # repairs what sign-off's extraction of the first still shows, and routes
-# only the nets that it changes (R21: 59 nets, none taken around).
+# only the nets that it changes (R21: 59 nets, none taken around). Its
+# repair is flow/qualify_repair.tcl, which keeps the antenna diodes of the
+# nets that it rebuilds.
 QUALIFY_ROUND1_PARASITICS = build/signoff/qualify_parasitics_round1
+
+$(eval $(call stamp,qualify_repair,flow/qualify_repair.tcl))
 
 define qualify_round
 	rm -f $(QUALIFY_RESULTS)/$(3).*
@@ -256,6 +260,7 @@ define qualify_round
 	CSU_ECO_SPEF_slow=$(CURDIR)/$(2)/parasitics/ss_100C_1v60.spef \
 	CSU_ECO_SPEF_fast=$(CURDIR)/$(2)/parasitics/ff_n40C_1v95.spef \
 	CSU_ECO_RESULT=$(CURDIR)/$(QUALIFY_RESULTS)/$(3).odb \
+	CSU_ECO_EDITS=$(5) \
 	$(ORFS) FLOW_VARIANT=qualify RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(4) run
 endef
 
@@ -265,11 +270,11 @@ $(STAMPS)/qualify_round1.done: $(QUALIFY_RESULTS)/6_0_edit.odb $(STAMPS)/eco.sha
 	$(call qualify_round,6_0_edit,$(QUALIFY_PARASITICS),6_1_round1,6_1_eco)
 	touch $@
 
-$(STAMPS)/qualify.done: $(STAMPS)/qualify_round1.done
+$(STAMPS)/qualify.done: $(STAMPS)/qualify_round1.done $(STAMPS)/qualify_repair.sha256
 	signoff run $(QUALIFY_SIGNOFF) --only parasitics -D work=$(WORK) -D stage=6_1_round1 \
 	  --out $(QUALIFY_ROUND1_PARASITICS) -j $(NUM_CORES)
 	rm -f $(QUALIFY_RESULTS)/6_final.*
-	$(call qualify_round,6_1_round1,$(QUALIFY_ROUND1_PARASITICS),6_1_fill,6_2_eco)
+	$(call qualify_round,6_1_round1,$(QUALIFY_ROUND1_PARASITICS),6_1_fill,6_2_eco,$(CURDIR)/flow/qualify_repair.tcl)
 	cp $(QUALIFY_RESULTS)/6_1_fill.sdc $(QUALIFY_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=qualify do-6_report do-gds
 	touch $@
