@@ -243,9 +243,9 @@ configuration. The cases below held, and the plan was changed as stated.
    * - E1
      - serious
      - The repair round reroutes only nets of the cells that it changes, so after a separate edit it routes nothing, the new cells stay unconnected and its extraction is that of the start database. A leaf on a first-stage net stays open, since those nets carry the trunk rule and are held as fixed metal.
-     - The edit, the removal of the wires of every touched net and the routing are one session of incremental global routing, then detailed routing and antenna repair (``flow/qualify.tcl``). The result is extracted and the unchanged repair round runs on it. New leaves go only on second-stage nets.
+     - The edit, the removal of the wires of every touched net and the routing are one session of incremental global routing, then detailed routing and antenna repair (``flow/qualify.tcl``). The result is extracted and the unchanged repair round runs on it, then once more on the extraction of its result with the repair of ``flow/qualify_repair.tcl``, which routes each net that it rebuilds from its pins again. New leaves go only on second-stage nets.
      - sign-off's routing, LVS and frozen checks of ``hawkweed_csu_qualify``
-     - R20's edit: routing (0 violations), antenna and frozen pass, the edit and its routing in one session; LVS and the whole run of release 1.2 not yet made
+     - R21's final database (the edit of R20 and two repair rounds): routing (0 violations), LVS (11 of 11 items) and frozen pass in release 1.2's whole sign-off (SIGNOFF PASS); the edit and its routing in one session. Three tap nets with the trunk rule that the edit and the first round routed again lie partly on met1 and met2 (``runs/r21_release.rst`` section 6)
    * - E2
      - serious
      - A counter behind the register unit's clock gate misses weak chirps: with ``PEAK_MIN`` at its maximum and the host idle, ten chirps leave ``WEAK_COUNT`` at 0.

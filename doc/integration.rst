@@ -11,7 +11,7 @@ Hawkweed-CSU integration datasheet
 
 ``hawkweed_csu`` is one flat hard block in sky130hd, a strip of 4,999.28 x
 1,000.96 um between the ADC block on the south and the DSP subsystem on the
-north. It holds seven SRAM macros and 57,275 placed cells (R18) and
+north. It holds seven SRAM macros and 57,740 placed cells (R21) and
 runs at an 80 MHz core clock. Its function and registers are given in the
 Hawkweed-CSU functional specification and in the ports and registers
 document.
@@ -21,13 +21,15 @@ registers ``PEAK_MIN`` (0x01A, read-write) and ``WEAK_COUNT`` (0x01B, read
 only) and the flag ``STATUS[9]``. No port, pin, clock or constraint changes,
 and at the reset value of ``PEAK_MIN`` the block behaves as release 1.1.
 The change is an ECO on release 1.1's final database, so every cell of
-release 1.1 keeps its place. Release 1.2 is not signed off yet and its
-views are not built, so the figures and views below are release 1.1's.
+release 1.1 keeps its place (284 cells added, 13 resized, 6 antenna diodes
+moved, none removed; R21).
 
-The figures in this document come from the release run R18
-(``runs/r18_release.rst``), on the final database of the ECO stage, except
-where a section names R14. Setup and hold are met in both modes at every
-corner, and the clock trees meet their insertion and skew limits at ss.
+The figures in this document come from run R21 (``runs/r21_release.rst``),
+the release run of release 1.2, on the final database of its second repair
+round, except where a section names R18 (release 1.1) or R14. Setup and
+hold are met in both modes at every corner, and the clock trees meet their
+insertion and skew limits at ss. Release 1.1's views are those of R18
+(``FINAL_RESULTS`` and ``VIEWS_SIGNOFF`` in the ``Makefile`` select them).
 
 ``make views`` writes the hand-off views below into ``build/handoff``. Each
 is made from the final database (``FINAL_RESULTS`` in the ``Makefile``) and
@@ -73,7 +75,8 @@ east edge carries no signal pins. The supply pins are the met5 straps, which
 reach the west and east edges.
 
 The pins are listed below by edge. The table is generated from the final
-database of run R18 by ``scripts/views/pin_table.tcl`` (``make pin-table``).
+database of run R21 by ``scripts/views/pin_table.tcl`` (``make pin-table``).
+The pins are those of release 1.1.
 Positions are pin centres along the edge, given as x from the west end on
 the north and south edges and as y from the south end on the west and east
 edges. Every bit of a bus lies between the two positions given, and the LEF
@@ -93,25 +96,26 @@ and replaces all three in shift mode through the clock muxes ``u_core_mux``,
 
 The neighbours' clock trees are matched to the block's insertion delay,
 which the specification limits to 3.5 ns at ss on clk_core and clk_smp. The
-insertion delay at every register clock pin in sign-off's timing of R18 is
+insertion delay at every register clock pin in sign-off's timing of R21 is
 given below, midway between the early and the late arrival, so without the
 5% derate. The table is generated from sign-off's timing reports by
 ``scripts/views/clock_table.py`` (``make clock-table``).
 
 .. include:: integration_clocks.rst
 
-At ss the mean of clk_core is 2.99 ns and its latest register 3.21 ns,
-within the neighbours' 3.5 ns, and clk_smp reaches 3.24 ns (R18). With the
-late arrival and the 5% derate, the own clock-tree check of R18 gives 2.91
-to 3.37 ns on clk_core and 3.04 to 3.35 ns on clk_smp at ss. The port
-budgets of section 4 count from the mean, so the neighbours' registers
-must be clocked at the block's mean arrival given above.
+At ss the mean of clk_core is 3.00 ns and its latest register 3.24 ns,
+within the neighbours' 3.5 ns, and clk_smp reaches 3.24 ns (R21; release
+1.1, R18: 2.99, 3.21 and 3.24 ns). With the late arrival and the 5% derate,
+the own clock-tree check of R21 gives 2.926 to 3.402 ns on clk_core and
+3.052 to 3.367 ns on clk_smp at ss (R18: 2.907 to 3.367 and 3.04 to 3.35
+ns). The port budgets of section 4 count from the mean, so the neighbours'
+registers must be clocked at the block's mean arrival given above.
 
 4 Port budgets
 ==============
 
 The budgets below are those of ``constraints/func.sdc`` and
-``constraints/shift.sdc`` with which sign-off timed R18. Input delays are
+``constraints/shift.sdc`` with which sign-off timed R18 and R21. Input delays are
 the time after the clock edge at which the input is valid (max) and until
 which it holds (min). Output delays are the time that the receiver needs
 before the next edge (max) and the negative of its hold time (min). Every
@@ -172,9 +176,9 @@ every 27.14 um), the met1 rails and the met4 rings of the SRAM macros. The
 chip grid must join every strap at both the west and the east edge, because
 the IR analysis of the block fed them there and nowhere else.
 
-The static drop of R18 at tt with the workload's activity is 0.979% on VDD
-and 0.983% on VSS (17.7 mV), worst at ``sb2``, with the strap ends as ideal
-sources. The power is 124.4 mW (R18), an estimate because the
+The static drop of R21 at tt with the workload's activity is 0.980% on VDD
+and 0.984% on VSS (17.7 mV), worst at ``sb2``, with the strap ends as ideal
+sources. The power is 124.5 mW (R21; release 1.1: 124.4 mW), an estimate because the
 SRAMs have no characterized power and each macro is counted at 8 mW. The
 drop in the chip grid up to the strap ends adds to the block's own, so the
 two together must stay within the 3% of the specification. That leaves the
@@ -246,15 +250,18 @@ below.
    ``clk_scan``   shift clock, 40 ns, on the west edge
    =============  ====================================================================
 
-The chains of R18 are listed below (own scan check, ``doc/verification.rst``
-section 5).
+The chains of R21 are listed below (own scan check, ``doc/verification.rst``
+section 5). Release 1.2's 33 new registers joined chains 2 and 3.
 
-.. table:: Scan chains (R18)
+.. table:: Scan chains (R21)
 
    =======  =====  ==============  =========================================
    Chain    Flops  Lockup latches  Clocks
    =======  =====  ==============  =========================================
-   0 to 6   809    0               clk_core, in slices of the strip from west to east
+   0, 1     809    0               clk_core, in slices of the strip from west to east
+   2        825    0               clk_core, with 16 new registers of ``u_regs``
+   3        826    0               clk_core, with 17 new registers of ``u_sequencer``
+   4 to 6   809    0               clk_core
    7        810    2               clk_host, then clk_smp, then the clk_core flops
                                    nearest the front end
    =======  =====  ==============  =========================================
@@ -262,8 +269,8 @@ section 5).
 Each hop between clock domains in chain 7 passes a
 ``sky130_fd_sc_hd__dlxtn`` lockup latch, transparent while the launching
 clock is low. No chain ends on the first stage of a synchronizer. The scan
-shift simulation of R18 passed on all eight chains with each reset pin held
-low in turn (40 of 40 chain shifts).
+shift simulation of R21 passed on all eight chains with each reset pin held
+low in turn (40 of 40 chain shifts, 6,506 flops).
 
 Only the shift mode is constrained and signed off. Capture with
 ``scan_mode`` at 1 and ``scan_en`` at 0 was not timed, and no scan DEF is
@@ -286,12 +293,15 @@ and every input pin has an antenna gate area.
 10 Known weaknesses
 ===================
 
-The weaknesses known at R18 are listed below.
+The weaknesses known at R21 are listed below.
 
-- The clock trees keep 0.13 ns of the 3.5 ns insertion limit and 0.14 ns
-  of the 0.6 ns skew limit at ss (clk_core 3.367 ns, skew 0.460 ns). The
-  earliest sinks hang on two-register leaves that the balance on
-  global-routing parasitics cannot slow further.
+- The clock trees keep 0.10 ns of the 3.5 ns insertion limit and 0.12 ns
+  of the 0.6 ns skew limit at ss (clk_core 3.402 ns, skew 0.476 ns; release
+  1.1: 3.367 and 0.460 ns). The earliest sinks hang on two-register leaves
+  that the balance on global-routing parasitics cannot slow further.
+- Clock-pin slew at tt is 142.6 ps against the 150 ps limit (release 1.1:
+  122 ps), on ``u_regs.peak_min[13]``, a new register of release 1.2.
+- Setup at ss in func keeps 0.031 ns (release 1.1: 0.115 ns).
 - The tracker's start time (tau) and beat slope (sigma) enter the
   innovations only as one combination, so only their sum converges.
 - The host bridge's busy guard cannot be observed at the specified clocks.

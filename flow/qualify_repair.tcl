@@ -9,7 +9,8 @@
 # - Cells of the change that load an input port's net far from the port move
 #   to the nearest net of the port's buffer chain.
 # - A rebuilt net keeps its antenna diodes.
-# - Each rebuilt net is routed again from its pins.
+# - One cell of each rebuilt net moves into another global-routing cell, so
+#   that incremental global routing routes the net again.
 
 # ----------------------------------------------------------------------------
 # Loads of the change on input ports
@@ -123,18 +124,17 @@ rename odb::dbInst_destroy {}
 rename csu_dbInst_destroy odb::dbInst_destroy
 puts "eco: [llength $kept_diodes] antenna diodes kept on the rebuilt nets: $kept_diodes"
 
-# Incremental global routing takes up a net only when a pin moves to
-# another global-routing cell (6.9 um) or the net's pins change, and the new
-# buffer of a rebuilt net stands in its load's cell. R21's second round
-# rebuilt seven nets and two of them kept their old route guides, one of
-# them the 4.9 mm route around the die of R20, which detailed routing
-# followed again (4.70 ns of slew at ss). In trials on that database a
-# diode moved by one site within its cell left the guides as they were, and
-# one moved across a cell edge gave a route of 0.9 mm. So one cell on each
-# rebuilt net other than its driver, a diode if it has one and else the new
-# buffer, moves in its row to the nearest free place at least one routing
-# cell away, with a site clear on each side; the round then routes every net
-# of it again. Fill is out of the rows at this point, so its gaps are free.
+# Incremental global routing did not take up every rebuilt net: R21's
+# second round rebuilt seven nets and two of them kept their old route
+# guides, one of them the 4.9 mm route around the die of R20, which
+# detailed routing followed again (4.70 ns of slew at ss). In trials on
+# that database, a diode moved by one site within its 6.9 um global-routing
+# cell left the guides as they were, and one moved across a cell edge gave
+# a route of 0.9 mm. So one cell on each rebuilt net other than its driver,
+# a diode if it has one and else the new buffer, moves in its row to the
+# nearest free place more than one routing cell away, with a site clear on
+# each side; the round then routes every net of it again. Fill is out of
+# the rows at this point, so its gaps are free.
 set block [ord::get_db_block]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set grid [$block getGCellGrid]

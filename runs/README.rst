@@ -13,7 +13,8 @@ Hold is the worst hold slack that the flow reports at the corners named.
 Overflow is the global router's final count of tracks over capacity, and DRC
 the detailed router's violations. Cell area excludes the macros (1,804,117
 um2). ``runs/signoff.csv`` holds the figures that ``signoff run --record``
-wrote for the last recorded run (R18).
+wrote for the last recorded runs (R18 for release 1.1, R21 for release
+1.2).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -236,5 +237,15 @@ wrote for the last recorded run (R18).
      - +0.115 (1.1, sign-off); -0.081 (1.2 final, sign-off)
      - 0 (1.1)
      - +0.053 ff func, +0.079 ff shift (1.1); +0.051 ff func (1.2 edit)
+     - 0
+     - 0
+   * - R21
+     - r21_release
+     - release 1.2: second repair round on R20's first, whole sign-off (SIGNOFF PASS, own checks pass), views built and read back
+     - 57,740 placed (1.2)
+     - 581,562 (1.2)
+     - +0.031 (1.2, sign-off)
+     - 0 (1.2)
+     - +0.052 ff func, +0.077 ff shift (1.2)
      - 0
      - 0

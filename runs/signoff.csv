@@ -15,3 +15,19 @@ hawkweed_csu,setup_slack_ns,0.114596
 hawkweed_csu,synth_cells,48136
 hawkweed_csu,timed_endpoints,22484
 hawkweed_csu,wire_length_um,3.65739e+06
+hawkweed_csu_qualify,bench_chirp_cycles,4193
+hawkweed_csu_qualify,bench_dropped_chirps,0
+hawkweed_csu_qualify,bench_tracker_cycles,73
+hawkweed_csu_qualify,cell_area_um2,581562
+hawkweed_csu_qualify,core_area_um2,4.87548e+06
+hawkweed_csu_qualify,die_area_um2,5.00408e+06
+hawkweed_csu_qualify,excepted_endpoints,370
+hawkweed_csu_qualify,exceptions,11
+hawkweed_csu_qualify,hold_slack_ns,0.052377
+hawkweed_csu_qualify,max_delays_ns,10
+hawkweed_csu_qualify,period_ns,12.5
+hawkweed_csu_qualify,power_mw,124.518
+hawkweed_csu_qualify,setup_slack_ns,0.03073
+hawkweed_csu_qualify,synth_cells,48285
+hawkweed_csu_qualify,timed_endpoints,22583
+hawkweed_csu_qualify,wire_length_um,3.74597e+06

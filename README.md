@@ -12,15 +12,15 @@ coasts through a fade of the partner's direct path. The block is one flat
 level in sky130hd at an 80 MHz core clock with seven SRAM macros and three
 lanes (`LANES = 3`).
 
-![Routed layout](runs/r18_routed.png)
+![Routed layout](runs/r21_routed.png)
 
-The picture is the final layout of release 1.1 (run R18): the seven macros
+The picture is the final layout of release 1.2 (run R21): the seven macros
 in one row, the lanes (red, orange, yellow) above sb2 to hist_q, the center,
 tracker and register units in the north band, the front end (green) and part
-of the peak unit in the south band, and the clock trees (cyan) with their
-eight taps along the north band. Release 1.2's layout is not final yet.
+of the peak unit in the south band, the clock trees (cyan) with their eight
+taps along the north band, and the cells of the release 1.2 change in red.
 
-## Release 1.2: not signed off
+## Release 1.2: signed off (R21)
 
 Release 1.2 adds the peak qualification of `doc/specification.rst` section
 8.8 (`PEAK_MIN` at 0x01A, `WEAK_COUNT` at 0x01B, `STATUS[9]`) to release
@@ -29,47 +29,68 @@ case changes are the patch `eco/qualify/qualify.patch`, which make applies
 to a copy of the repository (`make qualify-source`). `flow/qualify.tcl`
 adds the cells of the change to the routed database in one incremental
 routing session, and the unchanged repair round (`flow/eco.tcl`) then runs
-on its extraction (`make qualify`). `signoff/hawkweed_csu_qualify.toml`
-judges it with the same locked limits and a `[frozen]` table against
-release 1.1's final database, and `make signoff` runs both releases'
-sign-off and own checks.
+twice, each time on sign-off's extraction of the database before it; the
+second round's repair is `flow/qualify_repair.tcl` (`make qualify`).
+`signoff/hawkweed_csu_qualify.toml` judges it with the same locked limits
+and a `[frozen]` table against release 1.1's final database, and `make
+signoff` runs both releases' sign-off and own checks.
 
-**Release 1.2 is not signed off.** Its release run R20
-(`runs/r20_release.rst`, a clean clone with an empty build folder, commit
-`0257cb8` for the release 1.2 part) built the edit and the repair round on
-it, and release 1.2's whole sign-off (`make signoff-qualify`) was running
-on the final database when this commit was made. The checks that had ended
-by then, and the checks of the edit before the repair round, are listed
-below; every figure names its check. The misses stand in `signoff/pending`.
+**Release 1.2 is signed off**: `SIGNOFF PASS hawkweed_csu_qualify: 30
+passed; not applicable: rebuilt, levels, faults, record` on the final
+database of run R21 (`runs/r21_release.rst`, `runs/r21_signoff.txt`),
+scripts of commit `ed52f23`, and every own check passed on it. R21 built
+release 1.2's second repair round on R20's edit and first round, in R20's
+clean clone (`runs/r20_release.rst`). The record check wrote release 1.2's
+figures to `runs/signoff.csv` in that run (`--record`), so it did not
+compare them. Figures that rest on the SRAMs' typical-only views (setup,
+power, IR) are estimates.
 
-| Item | Limit | Release 1.2 (R20, commit `0257cb8`) | Source |
-|---|---|---|---|
-| Bench, 11 runs (2 new, register run changed) | pass | pass, 17 of 17 items; chirp 4,193 and tracker 73 cycles, 0 dropped | sign-off bench |
-| Line and branch coverage | 90% | 99.7% lines, 98.9% branches | sign-off coverage |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (CI) | sign-off mutants |
-| Equivalence with the patched RTL | pass | pass, 6 of 6 items | sign-off equiv |
-| Frozen outline, pins and clock trees | unchanged but the 33 new registers | pass, 4 of 4 items; the edit added 228 cells and removed, resized or moved none | sign-off frozen |
-| Routing, antennas, placement, supply grid, macros | clean | pass | sign-off routing, antenna, placement, grid, macros |
-| Constraints, exceptions, corners | pass | pass | sign-off sdc, exceptions, constrained, corners |
-| Setup at ss, func | met | **-0.081 ns on 3 of 14,457 endpoints** (sb3 read data `dout1[16]` to its capture register); every other setup item passes | sign-off slack |
-| Hold at ss, tt and ff, func and shift | met | every item passes | sign-off slack |
-| Slew and capacitance | clean | **34 pins over the slew limit at ss** (worst 5.67 ns on patch net `qualify_321/A1`, with antenna diodes), 6 at tt and ff; **4 pins over their capacitance limit** at ss | sign-off electrical |
-| Port-register skew and clock-pin slew at tt | 0.5 ns, 150 ps | pass | sign-off clocks |
-| Insertion delay at ss | 3.5 ns | clk_core 2.936 to 3.405 ns, clk_smp 3.052 to 3.367 ns | own clock-tree script, run beside the sign-off |
-| Skew at ss | 0.6 ns | clk_core 0.469 ns, clk_smp 0.315 ns, both 0.469 ns | own clock-tree script, run beside the sign-off |
-| Scan shift through every chain | pass | 40 of 40 chain shifts, 6,506 flops on 8 chains (825 and 826 on chains 2 and 3) | own scan script, run beside the sign-off |
-| Four-state reset simulation | pass | pass, STATUS, PEAK_MIN and WEAK_COUNT defined and 0 after reset | own check on the patched RTL (CI) |
-| Gate-level bench, RTL check, mutants, power, IR | pass | pass (IR and power are estimates) | sign-off gatesim, rtl, mutants, power, ir |
-| LVS | clean | pass, 11 of 11 items | sign-off lvs |
-| DRC, record, hold buffers, floorplan | pass | not finished when this commit was made; `runs/signoff.csv` has no release 1.2 row yet, so its record check will fail | sign-off, own checks |
+| Item | Limit | Release 1.2 (R21) | Release 1.1 (R18) | Source |
+|---|---|---|---|---|
+| Chirp processing time / tracker latency | 5,120 / 960 cycles | 4,193 / 73 cycles | 4,193 / 73 | sign-off bench (11 runs, 2 new) |
+| Line and branch coverage | 90% | 99.7% lines, 98.9% branches | 99.7%, 98.9% | sign-off coverage |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | sign-off mutants |
+| Equivalence with the patched RTL | pass | pass, 6 of 6 items | - | sign-off equiv |
+| Frozen outline, pins and clock trees | unchanged but the 33 new registers | pass, 0 changes to each | - | sign-off frozen |
+| Setup at ss / tt / ff, func | met | +0.031 / +2.597 / +3.623 ns | +0.115 / +2.693 / +3.685 | sign-off slack |
+| Setup at ss / tt / ff, shift | met | +16.02 / +17.47 / +18.07 ns | +16.08 at ss | sign-off slack |
+| Hold at ss / tt / ff, func | met | +0.402 / +0.164 / +0.052 ns | +0.406 / +0.169 / +0.053 | sign-off slack |
+| Hold at ss / tt / ff, shift | met | +0.431 / +0.181 / +0.077 ns | +0.455 / +0.184 / +0.079 | sign-off slack |
+| Insertion delay at ss | 3.5 ns | clk_core 2.926 to 3.402 ns, clk_smp 3.052 to 3.367 ns | 2.907 to 3.367, 3.04 to 3.35 | own clock-tree check |
+| Skew at ss | 0.6 ns | clk_core 0.476 ns, clk_smp 0.315 ns, both 0.476 ns | 0.460, 0.31, 0.460 | own clock-tree check |
+| Port-register skew and clock-pin slew at tt | 0.5 ns, 150 ps | port skew 0.22 ns at worst; clock-pin slew 142.6 ps | 0.22 ns, 122 ps | sign-off clocks |
+| Slew and capacitance | clean | clean | clean | sign-off electrical |
+| Hold buffers | under 8% of cell area | 0.06% (350 um2) | 0.06% | own hold check |
+| Placed cells, cell area | - | 57,740, 581,562 um2 | 57,275, 577,578 um2 | sign-off placement |
+| Power at tt (bench activity) | - | 124.5 mW, macros 81.3 mW (estimate) | 124.4 mW | sign-off power |
+| Static IR drop | 3% per rail | 0.980% VDD, 0.984% VSS (17.7 mV) | 0.979%, 0.983% | sign-off ir |
+| Routing DRC, antennas, DRC (kit deck), LVS | clean | clean (density not checked) | clean | sign-off routing, antenna, drc, lvs |
+| Supply connection, macros, placement | pass | pass | pass | sign-off grid, macros, placement |
+| Gate-level bench, RTL check | pass | pass | pass | sign-off gatesim, rtl |
+| Scan shift through every chain | pass | 40 of 40 chain shifts, 6,506 flops (825 and 826 on chains 2 and 3) | 40 of 40, 6,473 | own scan check |
+| Four-state reset simulation | pass | pass, STATUS, PEAK_MIN and WEAK_COUNT 0 after reset | pass | own check |
+| Floorplan check, utilization | pass | 51 of 51, pass | 51 of 51, pass | own checks |
 
-The edit alone missed setup by 18.3 ns at ss and slew on 567 pins, because
-its patch cells are mapped at the smallest sizes and drive wires up to about
-1 mm. The repair round sized 93 cells and added 49 buffers, and its own
-estimate met setup and hold. After its routing and three rounds of antenna
-repair, the misses above remain: a read path of sb3 rerouted beside the
-round's new wires, and nets whose antenna diodes came after the round's
-repair. A second repair round on the final database is the next step.
+The change, from sign-off's frozen check against release 1.1's final
+database and from the two databases' cell lists:
+
+| Change | Count | Area |
+|---|---|---|
+| Cells added | 284: 195 patch cells (191 of the patch logic, 4 gates on the tracker's decodes), 33 registers, 56 repair buffers | 3,483 um2 |
+| Cells resized | 13: 10 gates and 2 registers of release 1.1, and one `clkbuf_8` on a data path swapped for `buf_8` | +47.5 um2 |
+| Antenna diodes | 181 added, 6 moved by the second round (the frozen check counts them as moved cells) | 453 um2 |
+| Cells removed or moved | none | - |
+| Nets rerouted | 2,347 (the frozen check's count, against release 1.1) | - |
+
+Cell area rose from 577,578 to 581,562 um2 (+0.69%). The edit alone
+missed setup by 18.3 ns and slew on 567 pins, because its patch cells are
+mapped at the smallest sizes (R20). The first repair round sized and
+buffered them and left setup -0.081 ns and 34 slew pins: its incremental
+global routing took three new nets across the macro row around the whole
+die. The second round moved two patch loads off the `scan_mode` port net,
+rebuilt seven nets and moved a cell of each into another global-routing
+cell so that they were routed again, and routed 59 nets in 25 minutes
+(`runs/r21_release.rst`).
 
 ## Release 1.1
 
@@ -122,37 +143,47 @@ the 124.4 mW, and the figure is an estimate.
 ## Status
 
 Closed: release 1.1, signed off by R18 and again by R20 from a clean clone,
-with the extended repair round of `f611b0a`; the specification, interface
-document, model, cases, RTL patch and bench of release 1.2, whose RTL
-sign-off checks (lock, design, bench, mutants, coverage) pass in CI; the
-build of release 1.2 through its repair round, whose final database passes
-sign-off's equivalence, frozen, routing, antenna, placement, grid and
-clocks checks and the clock-tree and scan scripts; the cause of
-the trunk-rule faults that a new router session marks
-(`runs/r19_trunk_rule_faults.rst`).
+with the extended repair round of `f611b0a`; release 1.2, signed off by
+R21 (SIGNOFF PASS, every own check passes, hand-off views built and read
+back, `doc/integration.rst` updated); the cause of the trunk-rule faults
+that a new router session marks (`runs/r19_trunk_rule_faults.rst`).
 
 Open, with the next step:
-- Release 1.2: setup -0.081 ns at ss on 3 endpoints, 34 pins over the
-  slew limit and 4 over their capacitance limit after the repair round
-  (`signoff/pending`); the whole sign-off of the final database had not
-  ended, and its own checks and hand-off views have not run. Because the
-  patch cells are mapped at the smallest sizes, the repair round resized 93
-  cells, added 49 buffers and routed 259 nets again, which took longer than
-  the edit's own routing (R20: 11,767 violations at its first iteration,
-  three antenna rounds). Sizing the patch in the edit before its routing,
-  and a second repair round on the final database, are the next steps.
-- Release 1.2's release run ran in several calls of make: `make eco`, then
-  `make -j2 signoff`, whose release 1.2 part was stopped for the two fixes
-  in R20's record, then `make qualify`. A single `make -j2 signoff` from a
-  clean checkout has not run to its end.
-- Release 1.2's 33 new registers joined existing leaves (up to 8
-  registers each). The clock-tree script gives clk_core 3.405 ns and skew
-  0.469 ns at ss (release 1.1: 3.367 and 0.460 ns), so 0.095 ns of the
-  insertion limit is left; sign-off's clocks check of the edit gives
-  clock-pin slew 132 ps at tt (release 1.1: 122 ps).
+- Release 1.2's build ran in several calls of make across two runs: R20
+  (`make eco`, `make -j2 signoff` stopped for two fixes of the edit, `make
+  qualify` through the first repair round) and R21 (the second round, which
+  took three tries, then `make signoff-qualify` and `make views`). A single
+  `make -j2 signoff` from a clean checkout, the issue's measure of done,
+  has not run: with the stage times of R20 and R21 it takes about 6.5 hours
+  at 8 threads (release 1.1 166 minutes, edit 65, two repair rounds 84 and
+  25, sign-off about 45, beside release 1.1's own sign-off).
+- R21's own run of `--record` wrote release 1.2's rows of
+  `runs/signoff.csv`; no later run has compared against them.
+- Release 1.2's margins are smaller than release 1.1's: setup at ss in func
+  +0.031 ns (release 1.1: +0.115 ns; the worst path is an SRAM read path
+  whose figure is an estimate), clk_core insertion 3.402 ns and skew 0.476 ns
+  at ss (3.367 and 0.460 ns), and clock-pin slew 142.6 ps at tt against 150
+  ps (122 ps), on a new register that joined an existing leaf.
+- The first repair round's incremental global routing took three new
+  nets around the die while the macro-row channels had room (R20); the
+  second round routes such nets again by moving a cell of each into
+  another global-routing cell (`flow/qualify_repair.tcl`). That a net is
+  taken up again only when a pin changes its routing cell is read from
+  trials, not from the router's source (`runs/r21_release.rst` section 2).
+- The patch cells are mapped at the smallest sizes, so the edit alone
+  misses setup by 18.3 ns and the first repair round resizes and buffers
+  them; sizing the patch in the edit before its routing would shorten the
+  rounds.
 - In R20's edit, one trunk-rule net of clk_smp (`clk_smp_tap_3_s_1_clk`) was
   not held and was routed again with its rule, and antenna repair gave it a
   diode; why the incremental global route dropped its wire was not found.
+  Three tap nets with the trunk rule were routed again in the edit and the
+  first round (`GRT-0273 Disabled NDR`): they keep the rule and 0.6 um wires
+  on met3 and met4, but also run up to 182 um on met1 and 751 um on met2 at
+  0.14 um, where release 1.1's tap nets use met3 and met4 only. The clock
+  trees meet their limits with them; why the first round touched two of
+  them was not found (`runs/r21_release.rst` section 6). The first round
+  held 92 of the 94 trunk-rule nets as fixed metal, the second all 94.
 - The clock trees of release 1.1 keep 0.13 ns of insertion and 0.14 ns of
   skew margin at ss. The earliest sinks hang on two-register `clkbuf_2`
   leaves that the balance on global-routing parasitics, which changes sizes
@@ -254,7 +285,7 @@ first stage whose inputs changed, judged by a hash of their contents:
     make synth | floorplan | place | cts | route | gds
     make eco                # one ECO round on the routed database (part of make signoff)
     make qualify-source     # the patched copy of release 1.2 in build/qualify/src
-    make qualify            # release 1.2: patched synthesis, the edit, the repair round, GDS
+    make qualify            # release 1.2: patched synthesis, the edit, two repair rounds, GDS
     make views              # hand-off views of release 1.2 in build/handoff, read back
     make pin-table          # tables of doc/integration.rst (also clock-table)
     make -j2 signoff        # both releases: rebuild, whole sign-off runs, own checks
@@ -271,8 +302,10 @@ and `signoff-qualify` (the release 1.2 build, its sign-off with
 `signoff/hawkweed_csu_qualify.toml` and the own checks on its database),
 which can run side by side after the base database is built. Its tables are
 `build/signoff/own.txt` and `build/signoff/own_qualify.txt`. The stage times
-of R20 are in its record; the release 1.1 build took 166 minutes and the
-release 1.2 edit 65 minutes (R20). `SIGNOFF_ARGS=--record` renews
+of R20 and R21 are in their records; the release 1.1 build took 166
+minutes, the release 1.2 edit 65 minutes and its repair rounds 84 and 25
+minutes (R20, R21), and release 1.2's sign-off 41 minutes at 12 cores
+(R21). `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`.
 
 ## Repository
@@ -285,7 +318,7 @@ release 1.2 edit 65 minutes (R20). `SIGNOFF_ARGS=--record` renews
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | generated vectors; `tests/unit/` unit testbenches; `tests/fourstate/` and `tests/scan/` the reset and scan simulations |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow from the clock tree on |
-| `flow/` | ORFS configuration (`config.mk` and the stage files `place.mk`, `cts.mk`, `route.mk`) and hook scripts, repair round (`eco.tcl`), release 1.2 edit (`qualify.tcl`, `qualify_map.tcl`, `eco_route.tcl`) |
+| `flow/` | ORFS configuration (`config.mk` and the stage files `place.mk`, `cts.mk`, `route.mk`) and hook scripts, repair round (`eco.tcl`), release 1.2 edit (`qualify.tcl`, `qualify_map.tcl`, `eco_route.tcl`) and its second round's repair (`qualify_repair.tcl`) |
 | `eco/qualify/` | release 1.2: the patch of RTL, model, bench and cases, and the patch logic (`patch.sv`) that the edit adds |
 | `signoff/` | sign-off configurations of both releases and their shared part, locked limits, pending rows |
 | `scripts/` | own sign-off checks (`scripts/signoff/`), hand-off views and their read-back (`scripts/views/`), floorplan check, layout picture, lane ROM generator |
