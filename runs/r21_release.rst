@@ -198,9 +198,15 @@ and ``make pin-table`` wrote from this database.
   congestion)``. They keep the rule in the database, and their met3 and
   met4 wires are 0.6 um wide, but they now run 54 to 182 um on met1 and 51
   to 751 um on met2 at 0.14 um, where release 1.1's tap nets use met3 and
-  met4 only (11 um of met2 on ``clk_core_tap_2_n_0_clk``). Why the first
-  round touched the two nets was not found. The clock trees meet their
-  limits with them (section 4); sign-off does not judge the rule.
+  met4 only (11 um of met2 on ``clk_core_tap_2_n_0_clk``). No cell on the
+  two nets changed between the edit's and the first round's databases
+  (their cell lists compared), and both had lost their wires by the time
+  the round held the trunk-rule nets, after its incremental global routing,
+  which printed GRT-0273 for exactly these nets. So that routing ripped
+  them up by itself, as the edit's did ``clk_smp_tap_3_s_1_clk``; why was
+  not found. Holding the trunk-rule nets before incremental global routing
+  ends, not after, is the next step. The clock trees meet their limits with
+  them (section 4); sign-off does not judge the rule.
 - The second round's log repeats eco.tcl's "N diodes removed" for diodes
   that it keeps (section 3).
 - ``flow/qualify_repair.tcl`` had comments reworded after R21 (no command

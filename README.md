@@ -174,16 +174,15 @@ Open, with the next step:
   misses setup by 18.3 ns and the first repair round resizes and buffers
   them; sizing the patch in the edit before its routing would shorten the
   rounds.
-- In R20's edit, one trunk-rule net of clk_smp (`clk_smp_tap_3_s_1_clk`) was
-  not held and was routed again with its rule, and antenna repair gave it a
-  diode; why the incremental global route dropped its wire was not found.
-  Three tap nets with the trunk rule were routed again in the edit and the
+- Three tap nets with the trunk rule were routed again in the edit and the
   first round (`GRT-0273 Disabled NDR`): they keep the rule and 0.6 um wires
   on met3 and met4, but also run up to 182 um on met1 and 751 um on met2 at
-  0.14 um, where release 1.1's tap nets use met3 and met4 only. The clock
-  trees meet their limits with them; why the first round touched two of
-  them was not found (`runs/r21_release.rst` section 6). The first round
-  held 92 of the 94 trunk-rule nets as fixed metal, the second all 94.
+  0.14 um, where release 1.1's tap nets use met3 and met4 only. No cell on
+  them changed; incremental global routing ripped them up by itself, and
+  why was not found. Holding the trunk-rule nets before that routing ends
+  is the next step. The clock trees meet their limits with them
+  (`runs/r21_release.rst` section 6). The first round held 92 of the 94
+  trunk-rule nets as fixed metal, the second all 94.
 - The clock trees of release 1.1 keep 0.13 ns of insertion and 0.14 ns of
   skew margin at ss. The earliest sinks hang on two-register `clkbuf_2`
   leaves that the balance on global-routing parasitics, which changes sizes
@@ -257,8 +256,9 @@ on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply. The threads are pinned for 15 cores: 6 for
 each of the two RTL sign-off jobs, 3 for the flow and 12 for the early run
 beside the floorplan check (`CI_SIGNOFF_THREADS`, `CI_FLOW_THREADS`,
-`CI_CHECK_THREADS`). `.ci/run` on commit `0257cb8` in a clean clone with an
-empty HOME passed 13 of 13 steps in 15.5 minutes, niced beside run R20.
+`CI_CHECK_THREADS`). `.ci/run` on commit `679da5d` in a clean clone with an
+empty HOME passed 13 of 13 steps in 15.2 minutes, niced beside a sign-off
+run of release 1.2 at 12 cores (R21).
 
 The parts of CI took the times below. Before is the run on commit `f8cbc4e`
 (8 flow threads, sign-off at 4 cores, niced beside run R13). After is
