@@ -26,6 +26,7 @@ through make.
    ``make qualify``, second round                ``ed52f23``  routed, 25 min at 8 threads (section 3)
    ``make signoff-qualify``                      ``ed52f23``  section 4
    ``make views``                                ``ed52f23``  section 5
+   second whole sign-off, without ``--record``   ``ed52f23``  31 passed, record compared (section 4)
    ============================================  ===========  ============================================
 
 2 Why a second round, and its first tries
@@ -125,7 +126,17 @@ own checks on it. The sign-off ended
 
 with ``signoff/pending`` empty, and every own check passed
 (``runs/r21_signoff.txt``). The record check wrote 16 figures of release
-1.2 to ``runs/signoff.csv`` and, so run, compared none.
+1.2 to ``runs/signoff.csv`` and, so run, compared none. A second whole
+sign-off of the same database, ``signoff run signoff/hawkweed_csu_qualify.toml
+-D work=build/flow --out build/signoff/hawkweed_csu_qualify_recheck -j 12``
+without ``--record`` (61 minutes, beside CI), gave
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hawkweed_csu_qualify: 31 passed; not applicable: rebuilt, levels, faults
+
+with the same figures.
 
 .. table:: Release 1.2 against release 1.1
 
@@ -191,7 +202,6 @@ and ``make pin-table`` wrote from this database.
 - A single ``make -j2 signoff`` from a clean checkout. R21 continued R20's
   build folder; release 1.2's database comes from make calls across both
   runs, and its second round from three tries (section 1).
-- A run that compares release 1.2's figures with ``runs/signoff.csv``.
 - Three tap nets with the trunk rule were routed again: ``clk_smp_tap_3_s_1_clk``
   in the edit, ``clk_core_tap_3_n_3_clk`` and ``clk_smp_tap_3_s_0_clk`` in
   the first round, each with ``GRT-0273 Disabled NDR (to reduce

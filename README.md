@@ -40,9 +40,11 @@ passed; not applicable: rebuilt, levels, faults, record` on the final
 database of run R21 (`runs/r21_release.rst`, `runs/r21_signoff.txt`),
 scripts of commit `ed52f23`, and every own check passed on it. R21 built
 release 1.2's second repair round on R20's edit and first round, in R20's
-clean clone (`runs/r20_release.rst`). The record check wrote release 1.2's
-figures to `runs/signoff.csv` in that run (`--record`), so it did not
-compare them. Figures that rest on the SRAMs' typical-only views (setup,
+clean clone (`runs/r20_release.rst`). That run wrote release 1.2's figures
+to `runs/signoff.csv` (`--record`); a second whole sign-off of the same
+database without `--record` gave `SIGNOFF PASS hawkweed_csu_qualify: 31
+passed; not applicable: rebuilt, levels, faults`, its record check 18 of 18
+items. Figures that rest on the SRAMs' typical-only views (setup,
 power, IR) are estimates.
 
 | Item | Limit | Release 1.2 (R21) | Release 1.1 (R18) | Source |
@@ -157,8 +159,6 @@ Open, with the next step:
   has not run: with the stage times of R20 and R21 it takes about 6.5 hours
   at 8 threads (release 1.1 166 minutes, edit 65, two repair rounds 84 and
   25, sign-off about 45, beside release 1.1's own sign-off).
-- R21's own run of `--record` wrote release 1.2's rows of
-  `runs/signoff.csv`; no later run has compared against them.
 - Release 1.2's margins are smaller than release 1.1's: setup at ss in func
   +0.031 ns (release 1.1: +0.115 ns; the worst path is an SRAM read path
   whose figure is an estimate), clk_core insertion 3.402 ns and skew 0.476 ns
