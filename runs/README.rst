@@ -249,3 +249,13 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - +0.052 ff func, +0.077 ff shift (1.2)
      - 0
      - 0
+   * - R23
+     - r23_rule_net_hold
+     - trials of release 1.2's edit on R20's build: trunk-rule nets held before incremental global routing (e11 to fill; not in the flow)
+     - not counted
+     - not counted
+     - not run
+     - not run
+     - not run
+     - not reported (GRT-0273 on 0 nets)
+     - 0 (e11)

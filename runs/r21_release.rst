@@ -217,6 +217,11 @@ and ``make pin-table`` wrote from this database.
   not found. Holding the trunk-rule nets before incremental global routing
   ends, not after, is the next step. The clock trees meet their limits with
   them (section 4); sign-off does not judge the rule.
+  Correction from R23 (``runs/r23_rule_net_hold.rst``): the comparison
+  with release 1.1 looked at one tap net only. Release 1.1's trunk-rule
+  nets also run on met1 and met2 at 0.14 um (up to 747 um of met2 on
+  ``clk_core_tap_4_s_0_clk``), which the rule allows, since it widens met3
+  and met4 only. R23 also found why the three nets were taken up.
 - The second round's log repeats eco.tcl's "N diodes removed" for diodes
   that it keeps (section 3).
 - ``flow/qualify_repair.tcl`` had comments reworded after R21 (no command

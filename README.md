@@ -175,14 +175,19 @@ Open, with the next step:
   them; sizing the patch in the edit before its routing would shorten the
   rounds.
 - Three tap nets with the trunk rule were routed again in the edit and the
-  first round (`GRT-0273 Disabled NDR`): they keep the rule and 0.6 um wires
-  on met3 and met4, but also run up to 182 um on met1 and 751 um on met2 at
-  0.14 um, where release 1.1's tap nets use met3 and met4 only. No cell on
-  them changed; incremental global routing ripped them up by itself, and
-  why was not found. Holding the trunk-rule nets before that routing ends
-  is the next step. The clock trees meet their limits with them
-  (`runs/r21_release.rst` section 6). The first round held 92 of the 94
-  trunk-rule nets as fixed metal, the second all 94.
+  first round (`GRT-0273 Disabled NDR`), with no cell on them changed. The
+  cause is known (`runs/r23_rule_net_hold.rst`): when incremental global
+  routing leaves overflow, it routes again every net that crosses an
+  overflowed edge, whether its pins moved or not, and drops the rule of a
+  congested net for that routing; the flow holds the trunk-rule nets as
+  special nets only after global routing, for detailed routing. Holding
+  them before `global_route -start_incremental` kept all 94 (trial e11 of
+  R23), but the flow does not do so yet, since that builds both releases
+  again; that is the next step. The three nets keep the rule and their
+  0.6 um met3 and met4 wires, and run 60 to 762 um at 0.14 um on met1 and
+  met2, which the rule allows (it widens met3 and met4 only) and which
+  release 1.1's trunk-rule nets also have (up to 747 um of met2). The clock
+  trees meet their limits with them (`runs/r21_release.rst` section 6).
 - The clock trees of release 1.1 keep 0.13 ns of insertion and 0.14 ns of
   skew margin at ss. The earliest sinks hang on two-register `clkbuf_2`
   leaves that the balance on global-routing parasitics, which changes sizes
