@@ -81,6 +81,38 @@ threads, beside R22 (niced).
        threads beside R22 (R20's edit: 65 min at 8 threads, two rounds of
        116 and 16 diodes)
 
+Three more trials asked whether the same hold serves the repair round
+(``flow/eco.tcl``), in which timing repair and legalization run inside the
+incremental session, and whether the router's own option does the job.
+They ran on R20's edit (``6_0_edit.odb``) with R20's extraction of it for
+the round, or on release 1.1's database for the edit, and stopped after
+global routing.
+
+.. list-table:: Trials on the repair round and with -allow_congestion
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - e12
+     - repair round 1: the 94 nets held as in e10 (pins kept) before
+       ``global_route -start_incremental``
+     - timing repair as in R20 (slow setup -18.343 to +0.132 ns, hold
+       unchanged), then legalization stopped: ``DPL-0010 Blocked layers
+       check failed (75)`` and ``DPL-0033``, on cells whose pins lie under
+       the held nets' met1 and met2 wires, which the placer now reads as
+       fixed special metal
+   * - e13
+     - repair round 1 unchanged but ``global_route -end_incremental
+       -allow_congestion``
+     - no GRT-0273; the round's own hold after global routing held all 94
+       nets (R20: 92); ``GRT-0115 Global routing finished with
+       congestion``: the overflow that the router's loop would have cleared
+       is left to detailed routing
+   * - e14
+     - the edit unchanged but ``-allow_congestion`` as in e13
+     - as e13: no GRT-0273, 94 held, GRT-0115
+
 The hold of e10 and e11, placed ahead of ``global_route -start_incremental``
 and after the search for fill gaps, which reads the trunk-rule nets' cells:
 
@@ -122,9 +154,11 @@ release 1.1 already, ``clk_core_tap_4_s_0_clk`` has 747 um of met2 and
 - Release 1.2's database is unchanged: the flow still holds the nets after
   global routing. R22 rebuilds it with the scripts of ``50d5eae``.
 - Holding the trunk-rule nets before ``global_route -start_incremental``
-  in ``flow/qualify.tcl`` and ``flow/eco.tcl`` is the next step. In the
-  repair round the hold must keep the pins on the nets, since timing
-  repair runs inside the session; that was not tried. Either change builds
-  both releases' databases again.
+  is the next step: in ``flow/qualify.tcl`` as in e11, and in
+  ``flow/eco.tcl`` only once legalization passes with the held wires
+  (e12), for example by holding only their met3 and met4 shapes until
+  detailed routing, which was not tried. ``-allow_congestion`` keeps the
+  nets too, but leaves overflow to detailed routing, which e13 and e14 did
+  not run. Any of these changes builds both releases' databases again.
 - The trials judge routing only: no extraction, timing or sign-off ran on
   their databases.

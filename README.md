@@ -181,9 +181,11 @@ Open, with the next step:
   overflowed edge, whether its pins moved or not, and drops the rule of a
   congested net for that routing; the flow holds the trunk-rule nets as
   special nets only after global routing, for detailed routing. Holding
-  them before `global_route -start_incremental` kept all 94 (trial e11 of
-  R23), but the flow does not do so yet, since that builds both releases
-  again; that is the next step. The three nets keep the rule and their
+  them before `global_route -start_incremental` kept all 94 and routed the
+  edit clean (trial e11 of R23); in the repair round the same hold stops
+  legalization on cells under the held met1 and met2 wires (e12). The flow
+  does not hold them early yet, since that builds both releases again;
+  that is the next step. The three nets keep the rule and their
   0.6 um met3 and met4 wires, and run 60 to 762 um at 0.14 um on met1 and
   met2, which the rule allows (it widens met3 and met4 only) and which
   release 1.1's trunk-rule nets also have (up to 747 um of met2). The clock
