@@ -112,6 +112,13 @@ global routing.
    * - e14
      - the edit unchanged but ``-allow_congestion`` as in e13
      - as e13: no GRT-0273, 94 held, GRT-0115
+   * - e15
+     - repair round 1: as e12, but only the met3 and met4 shapes and the
+       vias from met3 to met4 of the 94 nets copied into their special
+       wires before the session starts
+     - timing repair as in R20; legalization passed; 259 nets rewired, as
+       in R20; global routing 18 s (R20: 265 s), no GRT-0273, no GRT-0115,
+       0 of 94 nets changed
 
 The hold of e10 and e11, placed ahead of ``global_route -start_incremental``
 and after the search for fill gaps, which reads the trunk-rule nets' cells:
@@ -155,9 +162,9 @@ release 1.1 already, ``clk_core_tap_4_s_0_clk`` has 747 um of met2 and
   global routing. R22 rebuilds it with the scripts of ``50d5eae``.
 - Holding the trunk-rule nets before ``global_route -start_incremental``
   is the next step: in ``flow/qualify.tcl`` as in e11, and in
-  ``flow/eco.tcl`` only once legalization passes with the held wires
-  (e12), for example by holding only their met3 and met4 shapes until
-  detailed routing, which was not tried. ``-allow_congestion`` keeps the
+  ``flow/eco.tcl`` with only the met3 and met4 shapes held until global
+  routing ends (e15), then the whole wire and the pins taken off for
+  detailed routing as now; e15 did not run detailed routing. ``-allow_congestion`` keeps the
   nets too, but leaves overflow to detailed routing, which e13 and e14 did
   not run. Any of these changes builds both releases' databases again.
 - The trials judge routing only: no extraction, timing or sign-off ran on

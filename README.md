@@ -183,7 +183,9 @@ Open, with the next step:
   special nets only after global routing, for detailed routing. Holding
   them before `global_route -start_incremental` kept all 94 and routed the
   edit clean (trial e11 of R23); in the repair round the same hold stops
-  legalization on cells under the held met1 and met2 wires (e12). The flow
+  legalization on cells under the held met1 and met2 wires (e12), and a
+  hold of their met3 and met4 shapes only passed legalization and global
+  routing with all 94 kept (e15; detailed routing not run). The flow
   does not hold them early yet, since that builds both releases again;
   that is the next step. The three nets keep the rule and their
   0.6 um met3 and met4 wires, and run 60 to 762 um at 0.14 um on met1 and
