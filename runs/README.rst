@@ -259,3 +259,13 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - not run
      - not reported (GRT-0273 on 0 nets)
      - 0 (e11)
+   * - R22
+     - r22_clean_signoff
+     - both releases from a clean clone of 50d5eae through make (two calls); release 1.1 sign-off PASS, release 1.2 rebuilt as R20 and R21
+     - 57,275 placed (1.1)
+     - 577,578 (1.1)
+     - +0.115 (1.1, sign-off)
+     - 0 (1.1)
+     - +0.053 ff func, +0.079 ff shift (1.1)
+     - 0
+     - 0

@@ -151,14 +151,15 @@ back, `doc/integration.rst` updated); the cause of the trunk-rule faults
 that a new router session marks (`runs/r19_trunk_rule_faults.rst`).
 
 Open, with the next step:
-- Release 1.2's build ran in several calls of make across two runs: R20
-  (`make eco`, `make -j2 signoff` stopped for two fixes of the edit, `make
-  qualify` through the first repair round) and R21 (the second round, which
-  took three tries, then `make signoff-qualify` and `make views`). A single
-  `make -j2 signoff` from a clean checkout, the issue's measure of done,
-  has not run: with the stage times of R20 and R21 it takes about 6.5 hours
-  at 8 threads (release 1.1 166 minutes, edit 65, two repair rounds 84 and
-  25, sign-off about 45, beside release 1.1's own sign-off).
+- R22 builds both releases from a clean clone of `50d5eae` with an empty
+  build folder through make alone (`runs/r22_clean_signoff.rst`):
+  release 1.1 passed sign-off again (`SIGNOFF PASS hawkweed_csu: 30
+  passed`, every figure equal to R18's, every own check passed), and
+  release 1.2's edit and both repair rounds repeated R20's and R21's
+  routing iteration for iteration. Release 1.2's sign-off in R22 was
+  running at this commit. R22 is two calls of make in one clone (the
+  second from release 1.2's first repair round on, at 14 threads), not
+  one.
 - Release 1.2's margins are smaller than release 1.1's: setup at ss in func
   +0.031 ns (release 1.1: +0.115 ns; the worst path is an SRAM read path
   whose figure is an estimate), clk_core insertion 3.402 ns and skew 0.476 ns
