@@ -12,18 +12,20 @@ R22: both releases from a clean checkout
 R22 builds and signs off both releases from a clean clone of ``50d5eae``
 with an empty build folder, with the Makefile's own targets only:
 
-.. table:: Calls of make in R22
+.. list-table:: Calls of make in R22
+   :header-rows: 1
 
-   ==================================================================  =================  ==================================
-   Call                                                                Time (UTC)         What it did
-   ==================================================================  =================  ==================================
-   ``make -j2 signoff NUM_CORES=8 SIGNOFF_CORES=7``                    17:29 to 20:39     release 1.1 from synthesis to its
-                                                                                          repair round, its whole sign-off
-                                                                                          and own checks; beside them
-                                                                                          release 1.2's patched synthesis
-                                                                                          and edit; stopped after the edit
-   ``make signoff-qualify NUM_CORES=14 SIGNOFF_CORES=14``              20:39 to (running)          release 1.2's repair rounds, GDS, sign-off, own checks
-   ==================================================================  =================  ==================================
+   * - Call
+     - Time (UTC)
+     - What it did
+   * - ``make -j2 signoff NUM_CORES=8 SIGNOFF_CORES=7``
+     - 17:29 to 20:39
+     - release 1.1 from synthesis to its repair round, its whole sign-off
+       and own checks; beside them release 1.2's patched synthesis and
+       edit; stopped after the edit
+   * - ``make signoff-qualify NUM_CORES=14 SIGNOFF_CORES=14``
+     - 20:39 to (running)
+     - release 1.2's repair rounds, GDS, sign-off and own checks
 
 The first call was stopped once release 1.1's own checks had written their
 table and the edit had written its database, and the second call went on
