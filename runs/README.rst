@@ -261,11 +261,11 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - 0 (e11)
    * - R22
      - r22_clean_signoff
-     - both releases from a clean clone of 50d5eae through make (two calls); release 1.1 sign-off PASS, release 1.2 rebuilt as R20 and R21
-     - 57,275 placed (1.1)
-     - 577,578 (1.1)
-     - +0.115 (1.1, sign-off)
-     - 0 (1.1)
-     - +0.053 ff func, +0.079 ff shift (1.1)
+     - both releases from a clean clone of 50d5eae through make (two calls): SIGNOFF PASS for both, own checks pass on both, release 1.2's views built and read back; figures equal to R18 and R21
+     - 57,275 (1.1), 57,740 (1.2) placed
+     - 577,578 (1.1), 581,562 (1.2)
+     - +0.115 (1.1), +0.031 (1.2), sign-off
+     - 0
+     - +0.053 ff func, +0.079 ff shift (1.1); +0.052, +0.077 (1.2)
      - 0
      - 0

@@ -24,7 +24,7 @@ with an empty build folder, with the Makefile's own targets only:
        and own checks; beside them release 1.2's patched synthesis and
        edit; stopped after the edit
    * - ``make signoff-qualify NUM_CORES=14 SIGNOFF_CORES=14``
-     - 20:39 to (running)
+     - 20:39 to 23:34 (10,446 s, exit 0)
      - release 1.2's repair rounds, GDS, sign-off and own checks
 
 The first call was stopped once release 1.1's own checks had written their
@@ -117,14 +117,42 @@ second: -0.081 ns at ss on 3 endpoints, as R21) and the same 259 nets
 rewired by the first round, although the rounds ran at 14 threads and
 R20 and R21 at 8.
 
-Release 1.2's sign-off (``make signoff-qualify``, 14 cores) started at
-22:39 and was running when this record was written; its verdict, the own
-checks on release 1.2's database and the views follow in a later revision
-of this record.
+``SIGNOFF PASS hawkweed_csu_qualify: 30 passed; not applicable: lock,
+rebuilt, levels, faults`` (2,811 s at 14 cores, 22:39 to 23:26), with its
+record check 18 of 18 items against release 1.2's rows of
+``runs/signoff.csv`` (R21). Every figure equals R21's: setup func +0.031 /
++2.597 / +3.623 ns and shift +16.02 / +17.47 / +18.07 ns at ss / tt / ff,
+hold func +0.402 / +0.164 / +0.052 ns and shift +0.431 / +0.181 / +0.077
+ns, 57,740 placed cells, 581,562 um2, 124.5 mW with the macros 81.3 mW, IR
+0.984% (17.71 mV), port skew 0.233 ns, clock-pin slew 142.6 ps (estimates
+where they rest on the SRAMs' typical views); the frozen check's change
+list: 284 cells added, 13 resized, 6 moved, 0 removed, 2,347 nets
+rerouted.
+
+.. table:: Own checks on release 1.2 (``build/signoff/own_qualify.txt``)
+
+   ================  ======  =======================================================
+   Check             Result  Last line
+   ================  ======  =======================================================
+   signoff           PASS    SIGNOFF PASS hawkweed_csu_qualify: 30 passed
+   utilization       PASS    utilization: PASS
+   clock_tree        PASS    clk_core 2.926 to 3.402 ns, skew 0.476 ns; clk_smp 3.052 to
+                             3.367 ns, skew 0.315 ns
+   hold              PASS    hold: PASS
+   fourstate         PASS    fourstate: PASS
+   check-floorplan   PASS    51 passed, 0 failed
+   scan              PASS    40 of 40 chain shifts, 6,506 flops
+   ================  ======  =======================================================
+
+``make views VIEWS_JOBS=6`` in the clone, started once the sign-off had
+ended, built the hand-off views of release 1.2's database and read them
+back in 128 s (``readback: PASS``, 13 items).
 
 5 Not run, not checked
 ======================
 
 - One uninterrupted call of ``make -j2 signoff``: R22 is two calls in one
-  clone (section 1).
+  clone (section 1), 6 h 4 min from 17:29 to 23:34 in all.
+- ``runs/signoff.csv`` was not renewed (no ``--record``); both record checks
+  compared R22's figures with it and passed.
 - The lock check inside the clone (section 1).

@@ -20,7 +20,7 @@ tracker and register units in the north band, the front end (green) and part
 of the peak unit in the south band, the clock trees (cyan) with their eight
 taps along the north band, and the cells of the release 1.2 change in red.
 
-## Release 1.2: signed off (R21)
+## Release 1.2: signed off (R21, and again from a clean checkout by R22)
 
 Release 1.2 adds the peak qualification of `doc/specification.rst` section
 8.8 (`PEAK_MIN` at 0x01A, `WEAK_COUNT` at 0x01B, `STATUS[9]`) to release
@@ -46,6 +46,19 @@ database without `--record` gave `SIGNOFF PASS hawkweed_csu_qualify: 31
 passed; not applicable: rebuilt, levels, faults`, its record check 18 of 18
 items. Figures that rest on the SRAMs' typical-only views (setup,
 power, IR) are estimates.
+
+**R22 built both releases again from a clean clone of `50d5eae` with an
+empty build folder**, through make alone, and signed both off: `SIGNOFF
+PASS hawkweed_csu: 30 passed` and `SIGNOFF PASS hawkweed_csu_qualify: 30 passed`, every own check passing on
+both databases, the hand-off views of release 1.2 built and read back
+(`runs/r22_clean_signoff.rst`). Every figure of the table below came out
+again. `make -j2 signoff` at 8 threads built release 1.1, signed it off and
+ran release 1.2's edit; it was stopped after the edit and continued by
+`make signoff-qualify` at 14 threads, so that the run ended inside the
+working session (about 6 hours in all). The edit and both repair rounds repeated R20's
+and R21's routing iteration for iteration. In the clone, sign-off's lock
+check had no locked limits to compare (`N/A lock`); it passed in the
+project's checkout for both configurations.
 
 | Item | Limit | Release 1.2 (R21) | Release 1.1 (R18) | Source |
 |---|---|---|---|---|
@@ -103,7 +116,9 @@ sign-off again on commit `0257cb8`: `SIGNOFF PASS hawkweed_csu: 31 passed;
 not applicable: rebuilt, levels, faults`, with every figure equal to R18's,
 and every own check passed. That run also judges the repair round as
 extended after release 1.1 (`f611b0a`), which changes no cell of this
-database. **Release 1.1 is signed off.** Figures that rest on the SRAMs'
+database. R22 built and signed it off once more from a clean clone of
+`50d5eae` (`SIGNOFF PASS hawkweed_csu: 30 passed`, every figure equal to
+R18's, every own check passed). **Release 1.1 is signed off.** Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 | Target | Limit | Result (R18, equal in R20) | Source |
@@ -144,22 +159,20 @@ the 124.4 mW, and the figure is an estimate.
 
 ## Status
 
-Closed: release 1.1, signed off by R18 and again by R20 from a clean clone,
-with the extended repair round of `f611b0a`; release 1.2, signed off by
-R21 (SIGNOFF PASS, every own check passes, hand-off views built and read
-back, `doc/integration.rst` updated); the cause of the trunk-rule faults
+Closed: release 1.1, signed off by R18 and again by R20 and R22 from clean
+clones, with the extended repair round of `f611b0a`; release 1.2, signed
+off by R21 (SIGNOFF PASS, every own check passes, hand-off views built and
+read back, `doc/integration.rst` updated) and built and signed off again
+from a clean checkout by R22; the cause of the three trunk-rule nets that
+incremental global routing took up (R23); the cause of the trunk-rule faults
 that a new router session marks (`runs/r19_trunk_rule_faults.rst`).
 
 Open, with the next step:
-- R22 builds both releases from a clean clone of `50d5eae` with an empty
-  build folder through make alone (`runs/r22_clean_signoff.rst`):
-  release 1.1 passed sign-off again (`SIGNOFF PASS hawkweed_csu: 30
-  passed`, every figure equal to R18's, every own check passed), and
-  release 1.2's edit and both repair rounds repeated R20's and R21's
-  routing iteration for iteration. Release 1.2's sign-off in R22 was
-  running at this commit. R22 is two calls of make in one clone (the
-  second from release 1.2's first repair round on, at 14 threads), not
-  one.
+- R22 ran as two calls of make in one clean clone (the second from
+  release 1.2's first repair round on, at 14 threads), not one call; no
+  file changed between them. One uninterrupted `make -j2 signoff` at 8
+  threads would take about 6 hours by R22's stage times (release 1.2's
+  repair rounds and sign-off at 8 and 7 threads as in R20, R21 and R22).
 - Release 1.2's margins are smaller than release 1.1's: setup at ss in func
   +0.031 ns (release 1.1: +0.115 ns; the worst path is an SRAM read path
   whose figure is an estimate), clk_core insertion 3.402 ns and skew 0.476 ns
