@@ -36,11 +36,11 @@ between the calls; the stamps of the first call's stages were kept, and
 the second call started at release 1.2's first extraction. The threads
 differ from R20 and R21 (8) from the first repair round on.
 
-The clone lies outside the folder that holds the locked limits, so sign-off
-printed ``N/A lock: there is no ../shared/lock, so nothing was compared``
-in both runs. ``signoff run ... --only lock`` in the project's checkout,
-whose ``signoff/`` equals ``50d5eae``'s, passed for both configurations (2
-of 2 and 1 of 1 items).
+Sign-off reported its lock check as not applicable inside the clone, in
+both runs, because the locked limits lie beside the project's own checkout
+and not beside the clone, so nothing was compared there. ``signoff run ...
+--only lock`` in the project's checkout, whose ``signoff/`` equals
+``50d5eae``'s, passed for both configurations (2 of 2 and 1 of 1 items).
 
 2 Stage times
 =============
