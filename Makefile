@@ -340,19 +340,21 @@ VIEW_MODES    = func shift
 
 VIEW_SPEF  = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/spef/hawkweed_csu.$(corner).spef)
 VIEW_LIBS  = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/lib/hawkweed_csu_$(mode)_$(corner).lib))
+VIEW_SDC   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/sdc/hawkweed_csu_$(mode)_$(corner).sdc))
+VIEW_PORTS = $(patsubst $(HANDOFF)/sdc/%.sdc,$(HANDOFF_WORK)/sdc/%.ports,$(VIEW_SDC))
 VIEW_FILES = $(HANDOFF)/gds/hawkweed_csu.gds $(HANDOFF)/lef/hawkweed_csu.lef \
              $(HANDOFF)/verilog/hawkweed_csu.v $(HANDOFF)/verilog/hawkweed_csu.pg.v \
-             $(VIEW_SPEF) $(VIEW_LIBS) $(HANDOFF)/sdc/func.sdc $(HANDOFF)/sdc/shift.sdc
+             $(VIEW_SPEF) $(VIEW_LIBS) $(VIEW_SDC)
 
 OPENROAD_VIEW = openroad -no_init -no_splash -exit -threads 1
 
-.PHONY: view-files
+.PHONY: view-files view-sdc view-sdc-selftest
 views:
 	@$(MAKE) --no-print-directory -j$(VIEWS_JOBS) view-files
 	python3 scripts/views/readback.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
 	  --database $(FINAL_ODB) --signoff $(VIEWS_SIGNOFF) --jobs $(VIEWS_JOBS)
 
-view-files: $(VIEW_FILES)
+view-files: $(VIEW_FILES) $(VIEW_PORTS)
 
 # The views are made from the final database as it stands and never start
 # a flow stage, so the database must exist.
@@ -384,10 +386,35 @@ $(HANDOFF)/spef/hawkweed_csu.%.spef: $(HANDOFF_WORK)/database.sha256
 	@mkdir -p $(@D)
 	cp $(VIEWS_SIGNOFF)/parasitics/$*.spef $@
 
-# Constraints of both modes as sign-off reads them
-$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Stand-alone constraints of one mode at one corner, each in a session of
+# its own. The released constraints place every port delay against a
+# register clock pin, whose latency differs by corner, and the session
+# writes each delay as a plain number with that latency included. It also
+# writes the slack through each port, which the read-back compares with.
+define standalone_sdc
+$(HANDOFF)/sdc/hawkweed_csu_$(1)_$(2).sdc $(HANDOFF_WORK)/sdc/hawkweed_csu_$(1)_$(2).ports &: \
+    $(FINAL_ODB) $(HANDOFF_WORK)/database.sha256 \
+    $(HANDOFF)/spef/hawkweed_csu.$(2).spef constraints/$(1).sdc scripts/views/standalone_sdc.tcl \
+    scripts/signoff/session.tcl
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
+	CSU_ODB=$(FINAL_ODB) CSU_CORNER=$(2) CSU_SPEF=$(HANDOFF)/spef/hawkweed_csu.$(2).spef \
+	CSU_SDC=constraints/$(1).sdc CSU_MODE=$(1) CSU_OUT=$$@ CSU_WORK=$(HANDOFF_WORK)/sdc \
+	CSU_HASH=$$$$(cat $(HANDOFF_WORK)/database.sha256) \
+	  $(OPENROAD_VIEW) scripts/views/standalone_sdc.tcl > $(HANDOFF_WORK)/logs/sdc_$(1)_$(2).log 2>&1 || \
+	  { tail -n 20 $(HANDOFF_WORK)/logs/sdc_$(1)_$(2).log; rm -f $$@; exit 1; }
+	python3 scripts/views/readback_sdc.py --lint $$@ --source constraints/$(1).sdc || { rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call standalone_sdc,$(mode),$(corner)))))
+
+# The constraints alone, timed on the netlist against sign-off's figures,
+# and the same comparison on a mutated copy, which must fail
+view-sdc: $(VIEW_SDC) $(VIEW_PORTS)
+	python3 scripts/views/readback_sdc.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
+	  --signoff $(VIEWS_SIGNOFF) --jobs $(VIEWS_JOBS)
+
+view-sdc-selftest: $(VIEW_SDC) $(VIEW_PORTS)
+	python3 scripts/views/readback_sdc.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
+	  --signoff $(VIEWS_SIGNOFF) --jobs $(VIEWS_JOBS) --selftest
 
 # The model's constraints drop the driving cell at the clock ports, which
 # the model writer would otherwise count into every arc of that clock.

@@ -47,7 +47,7 @@ read back once by the tool that consumes it, and the result goes into
    ``verilog/hawkweed_csu.pg.v``             the same with supply pins
    ``spef/hawkweed_csu.CORNER.spef``         sign-off's extraction at ss (max RC), tt and ff (min RC)
    ``lib/hawkweed_csu_MODE_CORNER.lib``      timing model of mode func and shift at ss, tt and ff
-   ``sdc/func.sdc``, ``sdc/shift.sdc``       constraints of both modes as sign-off reads them
+   ``sdc/hawkweed_csu_MODE_CORNER.sdc``      stand-alone constraints of mode func and shift at ss, tt and ff
    ========================================  ==================================================================
 
 The corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V,
@@ -62,9 +62,47 @@ The shift models are delivered because the test controller's connection to
 ``scan_in`` and ``scan_out`` is timed against clk_scan, which the functional
 model does not contain.
 
-The constraints source ``/opt/signoff/sdc.tcl`` of the sign-off command,
-which places each port delay against the register clock pin nearest the
-mean clock arrival. They need the routed database and parasitics to resolve.
+The constraints that sign-off reads (``constraints/func.sdc`` and
+``constraints/shift.sdc``) place each port delay against the register clock
+pin nearest the mean clock arrival, which only the routed database and its
+parasitics can resolve. The hand-off constraints are therefore written out
+with every value resolved, one file for each mode and corner, because the
+clock latency in each port delay differs by corner. Each file is written in
+an OpenROAD session of its own (``scripts/views/standalone_sdc.tcl``) from
+the final database, the corner's SPEF and the mode's constraints. It keeps
+the clocks, uncertainties, case analysis, derates, driving cell, loads, slew
+limit and path exceptions of the mode, sources no other file and holds no
+Tcl variable. Each port delay in it is a plain number against the clock
+edge at the clock port, made up as given below.
+
+.. table:: Port delays in the hand-off constraints
+
+   ===============  ====================================================
+   Delay            Value in the file
+   ===============  ====================================================
+   input, -max      budget + late latency of the reference pin
+   input, -min      budget + early latency of the reference pin
+   output, -max     budget - late latency of the reference pin
+   output, -min     budget - early latency of the reference pin
+   ===============  ====================================================
+
+The budgets are those of section 4, and the latencies include the 5%
+derate. The header of each file names the reference pin of each clock and
+its two latencies at that corner. The files use the library names of the
+kit's Liberty files and of the typical SRAM views, hold the clocks as
+propagated and set on-chip variation analysis, so they time this netlist
+with its SPEF and are not valid for another netlist or corner.
+
+Each file is read back by OpenSTA alone, on ``verilog/hawkweed_csu.v`` and
+the SPEF of its corner with the kit's Liberty of that corner and the
+typical SRAM views, and with recovery, removal and clock-gating checks on
+as in sign-off (``scripts/views/readback_sdc.py``, run by ``make views``).
+Its worst setup and hold slack must lie within 5 ps of sign-off's
+figures for that mode and corner, and the slack through each data port
+within 5 ps of the slack with the released constraints on the final
+database. A missing file, a message while the file is read, a failed
+session or a missing figure fails the read-back. On release 1.2 the two
+differ by at most 0.000001 ns in both modes at every corner (R24).
 
 2 Pins
 ======
@@ -119,7 +157,8 @@ The budgets below are those of ``constraints/func.sdc`` and
 the time after the clock edge at which the input is valid (max) and until
 which it holds (min). Output delays are the time that the receiver needs
 before the next edge (max) and the negative of its hold time (min). Every
-delay counts from the mean clock arrival at the block's registers. Every
+delay counts from the mean clock arrival at the block's registers, which
+the hand-off constraints include in each delay (section 1). Every
 input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 20 fF.
 The input pins load their driver with 4 to 152 fF on ``adc_data`` and at
 most 67 fF on every other input (func model at ss, R14).
@@ -178,9 +217,24 @@ the IR analysis of the block fed them there and nowhere else.
 
 The static drop of R21 at tt with the workload's activity is 0.980% on VDD
 and 0.984% on VSS (17.7 mV), worst at ``sb2``, with the strap ends as ideal
-sources. The power is 124.5 mW (R21; release 1.1: 124.4 mW), an estimate because the
-SRAMs have no characterized power and each macro is counted at 8 mW. The
-drop in the chip grid up to the strap ends adds to the block's own, so the
+sources. The power behind it is given below in three parts, from sign-off's
+power check at tt with the testbench workload's activity (release 1.2, R22,
+equal to R21). The SRAMs have no characterized power, so the total is an
+estimate. Release 1.1 draws 124.4 mW in all (R18).
+
+.. table:: Power at tt (release 1.2, R22, equal to R21)
+
+   ==============================  =========  ====================================================
+   Part                            Power      What it is
+   ==============================  =========  ====================================================
+   standard cells                  43.18 mW   sign-off's ``power_mw`` less its ``macro_power_mw``
+   SRAM macros, fixed part         56.0 mW    the specification's 8 mW for each of the seven
+   SRAM macros, views' own figure  25.33 mW   clock-pin energy of the typical views, which does
+                                              not depend on the access (estimate)
+   total                           124.52 mW  sign-off's ``power_mw``, the sum of the three
+   ==============================  =========  ====================================================
+
+The drop in the chip grid up to the strap ends adds to the block's own, so the
 two together must stay within the 3% of the specification. That leaves the
 chip grid at most 2.0% (36 mV) at the strap ends at this power.
 
@@ -272,8 +326,9 @@ clock is low. No chain ends on the first stage of a synchronizer. The scan
 shift simulation of R21 passed on all eight chains with each reset pin held
 low in turn (40 of 40 chain shifts, 6,506 flops).
 
-Only the shift mode is constrained and signed off. Capture with
-``scan_mode`` at 1 and ``scan_en`` at 0 was not timed, and no scan DEF is
+Only the shift mode is constrained and signed off, and its hand-off
+constraints are ``sdc/hawkweed_csu_shift_CORNER.sdc`` (section 1). Capture
+with ``scan_mode`` at 1 and ``scan_en`` at 0 was not timed, and no scan DEF is
 delivered, so the chain order must be taken from the netlist. The SRAM
 macros are on no chain and have no bypass, so their inputs are not observed
 and their outputs not controlled in test.
@@ -285,8 +340,9 @@ The kit gives the SRAM macros a Liberty view at the typical corner only
 (1.8 V, 25 C). That view is used at every corner with a derate of 10%, so
 every figure through an SRAM (read data to its capture register, address
 and data setup and hold at the macro) is an estimate, in sign-off and in
-the timing models. The SRAM power is not characterized and is counted at
-8 mW per macro in the power and IR figures. The flow reads copies of the
+the timing models. The SRAM power is not characterized, so sign-off adds the
+specification's 8 mW per macro to each typical view's own figure in the power
+and IR figures (section 5). The flow reads copies of the
 views in which the 0.04 ns slew limit on ``addr`` and ``wmask`` is removed
 and every input pin has an antenna gate area.
 
@@ -310,5 +366,6 @@ The weaknesses known at R21 are listed below.
 - The planned size of about 48,100 synthesized cells is above the first
   estimate of 38,000 placed cells.
 - The timing models carry no derate and count the input driver, the
-  constraints need the sign-off command's ``sdc.tcl``, capture is not timed
-  and no scan DEF is delivered (sections 1, 4 and 8).
+  hand-off constraints hold this layout's clock latencies and were read back
+  by OpenSTA only, capture is not timed and no scan DEF is delivered
+  (sections 1, 4 and 8).

@@ -269,3 +269,13 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - +0.053 ff func, +0.079 ff shift (1.1); +0.052, +0.077 (1.2)
      - 0
      - 0
+   * - R24
+     - r24_handoff_sdc
+     - release 1.2's hand-off constraints written stand-alone, one per mode and corner, and read back by OpenSTA on the netlist: worst setup and hold equal to sign-off's to 0.000001 ns; no flow stage
+     - not counted
+     - not counted
+     - +0.031 (1.2, read-back)
+     - not run
+     - +0.052 ff func, +0.077 ff shift (1.2, read-back)
+     - not run
+     - not run

@@ -29,7 +29,7 @@ def views(handoff):
         "verilog": [handoff / "verilog" / f"{TOP}.v", handoff / "verilog" / f"{TOP}.pg.v"],
         "spef": [handoff / "spef" / f"{TOP}.{corner}.spef" for corner in CORNERS],
         "lib": [handoff / "lib" / f"{TOP}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS],
-        "sdc": [handoff / "sdc" / f"{mode}.sdc" for mode in MODES],
+        "sdc": [handoff / "sdc" / f"{TOP}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS],
     }
     return files
 
@@ -58,8 +58,8 @@ def run(name, command, log, settings=None):
 
 
 def results(output):
-    """The PASS and FAIL lines of a read-back."""
-    return [line for line in output.splitlines() if re.match(r"^(PASS|FAIL)  ", line)]
+    """The PASS and FAIL lines of a read-back, with the heading of a table."""
+    return [line for line in output.splitlines() if re.match(r"^(PASS|FAIL)  |^ {6}Mode ", line)]
 
 
 def port_timing(output):
@@ -117,6 +117,12 @@ def main():
                  work / "gds.log", None))
     with ThreadPoolExecutor(max_workers=options.jobs) as pool:
         done += list(pool.map(lambda job: run(*job), jobs))
+
+    # Stand-alone constraints on the netlist, after the others because it
+    # runs its own sessions in parallel
+    command = [python, str(HERE / "readback_sdc.py"), "--handoff", str(handoff), "--work", options.work,
+               "--signoff", options.signoff, "--jobs", str(options.jobs)]
+    done.append(run("sdc", command, work / "sdc.log"))
 
     # Corners in order
     # Each model is written in a session of its own. A model that took
@@ -217,8 +223,8 @@ def main():
         lines += [""]
     lines += [
         "", "5 Not read back", "===============", "",
-        "- The SDC files are copies of ``constraints/``. They source the sign-off command's ``sdc.tcl`` and were read, without the "
-        "clock ports' driving cell, only in the model sessions.",
+        "- The SDC files were read only by OpenSTA, each on the netlist and SPEF of its corner, and compared with sign-off's worst "
+        "setup and hold and with the slack through each data port under ``constraints/`` (section 3). No other tool read them.",
         "- The models carry no derate, and the data inputs' arcs include the ``buf_4`` driver that the constraints place at every input.",
         "- No model was compared with the flat timing of the block, and no view was read by a tool of the chip's own flow.",
         "- DRC and LVS of the GDS are the sign-off run's, and hold for this GDS only where its hash is listed above.",
