@@ -280,6 +280,60 @@ $(STAMPS)/qualify.done: $(STAMPS)/qualify_round1.done $(STAMPS)/qualify_repair.s
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Power recovery of release 1.3
+# ----------------------------------------------------------------------------
+
+# flow/power.tcl downsizes cells of release 1.2's final database in one
+# incremental routing session. It reads sign-off's extraction and the
+# workload's activity of that database, from a run of sign-off's parasitics
+# and power checks of its own, so that it never waits for release 1.2's
+# whole sign-off. Sign-off's extraction of the result then shows whether a
+# repair round has anything to do, and the stage ends by comparing every
+# trunk-rule net with release 1.2's.
+POWER_RESULTS      = $(WORK)/results/sky130hd/hawkweed_csu/power
+POWER_SIGNOFF     ?= signoff/hawkweed_csu_power.toml
+POWER_START        = build/signoff/power_start
+POWER_ROUND        = build/signoff/power_round
+POWER_RULE_NETS    = build/signoff/power_rule_nets
+POWER_INPUTS       = flow/power.tcl flow/power_recover.tcl flow/power_repair.tcl flow/eco_route.tcl \
+                     scripts/power/rule_nets.tcl \
+                     scripts/power/compare_rule_nets.py
+
+$(eval $(call stamp,power,$(POWER_INPUTS)))
+
+define power_round
+	CSU_POWER_START=$(CURDIR)/$(1) \
+	CSU_POWER_SPEF_slow=$(CURDIR)/$(2)/parasitics/ss_100C_1v60.spef \
+	CSU_POWER_SPEF_fast=$(CURDIR)/$(2)/parasitics/ff_n40C_1v95.spef \
+	CSU_POWER_ACTIVITY=$(CURDIR)/$(POWER_START)/activity/activity.tcl \
+	CSU_POWER_MODE=$(3) CSU_POWER_RESULT=$(CURDIR)/$(4) \
+	$(ORFS) FLOW_VARIANT=power RUN_SCRIPT=$(CURDIR)/flow/power.tcl RUN_LOG_NAME_STEM=$(5) run
+endef
+
+.PHONY: power
+power: qualify-source
+	@$(MAKE) --no-print-directory $(STAMPS)/power.done
+
+$(STAMPS)/power_recover.done: $(STAMPS)/power.sha256 $(STAMPS)/qualify.done
+	signoff run $(QUALIFY_SIGNOFF) --only parasitics,power -D work=$(WORK) \
+	  --out $(POWER_START) -j $(NUM_CORES)
+	@mkdir -p $(POWER_RESULTS)
+	rm -f $(POWER_RESULTS)/6_*
+	$(call power_round,$(QUALIFY_RESULTS)/6_final.odb,$(POWER_START),recover,$(POWER_RESULTS)/6_1_recover.odb,6_0_power)
+	touch $@
+
+$(STAMPS)/power.done: $(STAMPS)/power_recover.done
+	signoff run $(POWER_SIGNOFF) --only parasitics -D work=$(WORK) -D stage=6_1_recover \
+	  --out $(POWER_ROUND) -j $(NUM_CORES)
+	rm -f $(POWER_RESULTS)/6_1_fill.* $(POWER_RESULTS)/6_final.*
+	$(call power_round,$(POWER_RESULTS)/6_1_recover.odb,$(POWER_ROUND),repair,$(POWER_RESULTS)/6_1_fill.odb,6_1_power_repair)
+	python3 scripts/power/compare_rule_nets.py --work $(POWER_RULE_NETS) \
+	  $(QUALIFY_RESULTS)/6_final.odb $(POWER_RESULTS)/6_1_fill.odb
+	cp $(POWER_RESULTS)/6_1_fill.sdc $(POWER_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=power do-6_report do-gds
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Checks on the placed design
 # ----------------------------------------------------------------------------
 

@@ -58,14 +58,14 @@ own_check-floorplan = $(MAKE) --no-print-directory -o place check-floorplan WORK
 
 # Every check runs, whatever the one before gave, and the target fails at the
 # end if any row of a table is not PASS. Release 1.1 is judged on the layout
-# of its repair round, and release 1.2 on the repair round after the peak
-# qualification edit, each with its own sign-off configuration and table.
-# The two parts share only the base database and can run side by side
-# (make -j2 signoff).
-.PHONY: signoff-base signoff-qualify
-signoff: signoff-base signoff-qualify
-	@echo; cat $(OWN_TABLE) $(QUALIFY_OWN_TABLE)
-	@! tail -q -n +6 $(OWN_TABLE) $(QUALIFY_OWN_TABLE) | grep -qv '^[^ ]* *PASS '
+# of its repair round, release 1.2 on the repair round after the peak
+# qualification edit, and release 1.3 on the power stage after it, each with
+# its own sign-off configuration and table. With make -j3 signoff each
+# release's sign-off runs beside the build of the next.
+.PHONY: signoff-base signoff-qualify signoff-power qualify-built
+signoff: signoff-base signoff-qualify signoff-power
+	@echo; cat $(OWN_TABLE) $(QUALIFY_OWN_TABLE) $(POWER_OWN_TABLE)
+	@! tail -q -n +6 $(OWN_TABLE) $(QUALIFY_OWN_TABLE) $(POWER_OWN_TABLE) | grep -qv '^[^ ]* *PASS '
 
 signoff-base: eco
 	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)"
@@ -76,9 +76,23 @@ QUALIFY_OWN = SIGNOFF=$(QUALIFY_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_
               OWN_LOGS=build/signoff/own_qualify OWN_TABLE=$(QUALIFY_OWN_TABLE) \
               OWN_SCAN=build/signoff/scan_qualify OWN_SOURCE=$(QUALIFY_SOURCE)
 
-signoff-qualify: eco
+# Release 1.2 is built once, in the parent make, and then judged beside the
+# build of release 1.3, which starts from it.
+qualify-built: eco
 	-@$(MAKE) --no-print-directory qualify
+
+signoff-qualify: qualify-built
 	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)" $(QUALIFY_OWN)
+
+POWER_OWN_TABLE = build/signoff/own_power.txt
+POWER_OWN = SIGNOFF=$(POWER_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_power \
+            OWN_ODB=$(POWER_RESULTS)/6_final.odb OWN_FLOORPLAN_ODB=$(POWER_RESULTS)/6_final.odb \
+            OWN_LOGS=build/signoff/own_power OWN_TABLE=$(POWER_OWN_TABLE) \
+            OWN_SCAN=build/signoff/scan_power OWN_SOURCE=$(QUALIFY_SOURCE)
+
+signoff-power: qualify-built
+	-@$(MAKE) --no-print-directory power
+	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)" $(POWER_OWN)
 
 own-checks:
 	@mkdir -p $(OWN_LOGS)
