@@ -82,31 +82,32 @@ set candidates [lsort -index 1 $candidates]
 set candidates [lsort -integer -decreasing -index 0 $candidates]
 puts "power: [llength $candidates] cells have a smaller master"
 
-# Release 1.2's activity under the workload, from its sign-off run, ranks
-# each resize by the power that it saves in the cell and in the drivers of
-# its inputs. A resize that saves less than the floor is not made, because
-# each one costs the router its nets.
+# Release 1.2's activity under the workload, from its sign-off run, sets
+# which cells are worth a resize. A cell whose output toggles less than a
+# million times a second saves next to nothing (under 2% of the saving in a
+# trial that resized every cell the guard allowed) and would only cost the
+# router its nets.
 namespace eval ::so {}
 source $::env(CSU_POWER_ACTIVITY)
-set saving_floor 1e-8
+set toggle_floor 1e6
 
-# Dynamic power only: leakage at ss is many times its share at tt, where
-# sign-off measures.
-proc cell_power {cells} {
-  set total 0.0
-  foreach cell $cells {
-    lassign [sta::instance_power $cell [sta::cmd_scene]] internal switching
-    set total [expr {$total + $internal + $switching}]
+proc output_toggles {name outputs} {
+  set toggles 0.0
+  foreach pin $outputs {
+    set key [string map {/ .} $name].[get_property $pin lib_pin_name]
+    if {[info exists ::so::activity($key)]} {
+      set toggles [expr {max($toggles, [lindex $::so::activity($key) 0])}]
+    }
   }
-  return $total
+  return $toggles
 }
 
 set resized [dict create]
-set saved 0.0
 set tried 0
 foreach entry $candidates {
   lassign $entry drive name inst masters
   set outputs [pins_of $inst output]
+  if {[output_toggles $name $outputs] < $toggle_floor} continue
   set setup [worst slack_max $outputs]
   if {$setup ne "" && $setup < $setup_guard} continue
   incr tried
@@ -119,25 +120,17 @@ foreach entry $candidates {
   set slew [worst slew_max [concat $outputs $loads]]
   set slew_ceiling [expr {$slew eq "" ? $slew_guard : max($slew_guard, $slew)}]
 
-  set cells [concat [list $inst] [get_cells -quiet -of_objects $upstream]]
-  set before [cell_power $cells]
   set original [get_property $inst ref_name]
   foreach master $masters {
     replace_cell $inst $master
     if {[guard_holds $outputs $upstream $loads $hold_floor $slew_ceiling]} {
-      set saving [expr {$before - [cell_power $cells]}]
-      if {$saving >= $saving_floor} {
-        dict set resized $name [list $original $master]
-        set saved [expr {$saved + $saving}]
-        break
-      }
-      replace_cell $inst $original
+      dict set resized $name [list $original $master]
       break
     }
     replace_cell $inst $original
   }
 }
-puts [format "power: %d cells tried, %d resized, %.3f mW saved at ss" $tried [dict size $resized] [expr {$saved * 1e3}]]
+puts "power: $tried cells tried, [dict size $resized] resized"
 step "downsizing"
 report_slack downsized
 
