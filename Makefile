@@ -314,9 +314,12 @@ endef
 power: qualify-source
 	@$(MAKE) --no-print-directory $(STAMPS)/power.done
 
-$(STAMPS)/power_recover.done: $(STAMPS)/power.sha256 $(STAMPS)/qualify.done
+$(STAMPS)/power_start.done: $(STAMPS)/qualify.done
 	signoff run $(QUALIFY_SIGNOFF) --only parasitics,power -D work=$(WORK) \
 	  --out $(POWER_START) -j $(NUM_CORES)
+	touch $@
+
+$(STAMPS)/power_recover.done: $(STAMPS)/power.sha256 $(STAMPS)/power_start.done
 	@mkdir -p $(POWER_RESULTS)
 	rm -f $(POWER_RESULTS)/6_*
 	$(call power_round,$(QUALIFY_RESULTS)/6_final.odb,$(POWER_START),recover,$(POWER_RESULTS)/6_1_recover.odb,6_0_power)
@@ -378,16 +381,18 @@ formal:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The final database of release 1.2: the repair round after the peak
-# qualification edit. FINAL_RESULTS=$(ECO_RESULTS) with
-# VIEWS_SIGNOFF=build/signoff/hawkweed_csu gives release 1.1's views.
-FINAL_RESULTS ?= $(QUALIFY_RESULTS)
+# The final database of release 1.3: the power stage on release 1.2.
+# FINAL_RESULTS=$(QUALIFY_RESULTS) with
+# VIEWS_SIGNOFF=build/signoff/hawkweed_csu_qualify gives release 1.2's
+# views, and FINAL_RESULTS=$(ECO_RESULTS) with
+# VIEWS_SIGNOFF=build/signoff/hawkweed_csu release 1.1's.
+FINAL_RESULTS ?= $(POWER_RESULTS)
 
 FINAL_ODB     = $(FINAL_RESULTS)/6_final.odb
 FINAL_GDS     = $(FINAL_RESULTS)/6_final.gds
 HANDOFF       = build/handoff
 HANDOFF_WORK  = build/handoff_work
-VIEWS_SIGNOFF ?= build/signoff/hawkweed_csu_qualify
+VIEWS_SIGNOFF ?= build/signoff/hawkweed_csu_power
 VIEWS_JOBS    ?= 3
 VIEW_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES    = func shift
