@@ -215,14 +215,12 @@ if {[info exists ::env(CSU_POWER_TRIAL)]} {
 }
 
 # ----------------------------------------------------------------------------
-# Placement and clock-tree check
+# Clock-tree check
 # ----------------------------------------------------------------------------
 
-# Antenna diodes may stand beside a tie cell within its padding, so
-# legality is read without it. The kit's DRC judges the spacing itself.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement -verbose
-
+# Placement is checked once the held nets are released and the fill is
+# back, because the checker takes held shapes over their own cells' pins
+# for blockages (78 cells in a trial).
 set changed_clock_cells {}
 foreach net [sta::find_all_clk_nets] {
   foreach iterm [$net getITerms] {
@@ -309,6 +307,9 @@ release_rule_nets
 # Fill and result
 # ----------------------------------------------------------------------------
 
+# Antenna diodes may stand beside a tie cell within its padding, so
+# legality is read without it. The kit's DRC judges the spacing itself.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
