@@ -102,14 +102,83 @@ proc output_toggles {name outputs} {
   return $toggles
 }
 
+# ----------------------------------------------------------------------------
+# Cells beside held metal
+# ----------------------------------------------------------------------------
+
+# A pin under a held li1 or met1 shape of a trunk-rule net may have no
+# access left once its net is routed again (a trial ended with two met1
+# shorts against a tap net), so a cell is not resized when a pin of any of
+# its nets lies within 1 um of such a shape.
+set dbu [$block getDbUnitsPerMicron]
+set bucket [expr {10 * $dbu}]
+set clearance [expr {1 * $dbu}]
+set held_boxes [dict create]
+foreach net $held_nets {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getVia] }
+        set via [$via getBottomLayer]
+        set layer [$via getName]
+      } else {
+        set layer [[$box getTechLayer] getName]
+      }
+      if {$layer ni {li1 met1}} continue
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set i [expr {[$box xMin] / $bucket}]} {$i <= [$box xMax] / $bucket} {incr i} {
+        for {set j [expr {[$box yMin] / $bucket}]} {$j <= [$box yMax] / $bucket} {incr j} {
+          dict lappend held_boxes "$i $j" $rect
+        }
+      }
+    }
+  }
+}
+
+proc near_held_metal {rect} {
+  lassign $rect x0 y0 x1 y1
+  set x0 [expr {$x0 - $::clearance}]
+  set y0 [expr {$y0 - $::clearance}]
+  set x1 [expr {$x1 + $::clearance}]
+  set y1 [expr {$y1 + $::clearance}]
+  for {set i [expr {$x0 / $::bucket}]} {$i <= $x1 / $::bucket} {incr i} {
+    for {set j [expr {$y0 / $::bucket}]} {$j <= $y1 / $::bucket} {incr j} {
+      if {![dict exists $::held_boxes "$i $j"]} continue
+      foreach box [dict get $::held_boxes "$i $j"] {
+        lassign $box a0 b0 a1 b1
+        if {$a0 <= $x1 && $a1 >= $x0 && $b0 <= $y1 && $b1 >= $y0} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
+proc pins_near_held_metal {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach pin [$net getITerms] {
+      set box [$pin getBBox]
+      if {[near_held_metal [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} { return 1 }
+    }
+  }
+  return 0
+}
+
 set resized [dict create]
 set tried 0
+set beside_held 0
 foreach entry $candidates {
   lassign $entry drive name inst masters
   set outputs [pins_of $inst output]
   if {[output_toggles $name $outputs] < $toggle_floor} continue
   set setup [worst slack_max $outputs]
   if {$setup ne "" && $setup < $setup_guard} continue
+  if {[pins_near_held_metal [$block findInst $name]]} {
+    incr beside_held
+    continue
+  }
   incr tried
 
   set nets [get_nets -quiet -of_objects [pins_of $inst input]]
@@ -130,7 +199,7 @@ foreach entry $candidates {
     replace_cell $inst $original
   }
 }
-puts "power: $tried cells tried, [dict size $resized] resized"
+puts "power: $beside_held cells beside held metal left out, $tried cells tried, [dict size $resized] resized"
 step "downsizing"
 report_slack downsized
 
