@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   }
   set box  [$inst getBBox]
   set kind [expr {[$master isBlock] ? "macro" : "cell"}]
-  puts $out "$kind,[expr {[$box xMin] / double($dbu)}],[expr {[$box yMin] / double($dbu)}],[expr {[$box xMax] / double($dbu)}],[expr {[$box yMax] / double($dbu)}],[$inst getName]"
+  puts $out "$kind,[expr {[$box xMin] / double($dbu)}],[expr {[$box yMin] / double($dbu)}],[expr {[$box xMax] / double($dbu)}],[expr {[$box yMax] / double($dbu)}],[$inst getName],[$master getName]"
 }
 
 close $out

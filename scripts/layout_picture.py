@@ -65,9 +65,16 @@ def write_png(path, image):
         handle.write(chunk(b"IEND", b""))
 
 
-def main(csv_path, png_path, width=1400):
+def main(csv_path, png_path, reference_path=None, width=1400):
     with open(csv_path) as handle:
         rows = list(csv.reader(handle))
+    changed = set()
+    if reference_path:
+        with open(reference_path) as handle:
+            reference = {row[5]: (row[1:5], row[6]) for row in csv.reader(handle) if row[0] == "cell"}
+        for row in rows[1:]:
+            if row[0] == "cell" and reference.get(row[5]) != (row[1:5], row[6]):
+                changed.add(row[5])
     x0, y0, x1, y1 = (float(value) for value in rows[0][1:5])
     scale = width / (x1 - x0)
     height = int(round((y1 - y0) * scale)) + 1
@@ -95,8 +102,14 @@ def main(csv_path, png_path, width=1400):
             left, bottom, right, top = (float(value) for value in row[1:5])
             image[box(left - 4, bottom - 4, right + 4, top + 4)] = CLOCK
 
+    # Cells new, moved or resized against a reference dump, drawn 2 um larger
+    for row in rows[1:]:
+        if row[0] == "cell" and row[5] in changed:
+            left, bottom, right, top = (float(value) for value in row[1:5])
+            image[box(left - 2, bottom - 2, right + 2, top + 2)] = CHANGE_RGB
+
     write_png(png_path, image)
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(*sys.argv[1:4])
