@@ -455,13 +455,14 @@ $(HANDOFF)/sdc/hawkweed_csu_$(1)_$(2).sdc $(HANDOFF_WORK)/sdc/hawkweed_csu_$(1)_
     $(FINAL_ODB) $(HANDOFF_WORK)/database.sha256 \
     $(HANDOFF)/spef/hawkweed_csu.$(2).spef constraints/$(1).sdc scripts/views/standalone_sdc.tcl \
     scripts/signoff/session.tcl
-	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
+	@mkdir -p $(HANDOFF)/sdc $(HANDOFF_WORK)/sdc $(HANDOFF_WORK)/logs
 	CSU_ODB=$(FINAL_ODB) CSU_CORNER=$(2) CSU_SPEF=$(HANDOFF)/spef/hawkweed_csu.$(2).spef \
-	CSU_SDC=constraints/$(1).sdc CSU_MODE=$(1) CSU_OUT=$$@ CSU_WORK=$(HANDOFF_WORK)/sdc \
+	CSU_SDC=constraints/$(1).sdc CSU_MODE=$(1) CSU_OUT=$(HANDOFF)/sdc/hawkweed_csu_$(1)_$(2).sdc CSU_WORK=$(HANDOFF_WORK)/sdc \
 	CSU_HASH=$$$$(cat $(HANDOFF_WORK)/database.sha256) \
 	  $(OPENROAD_VIEW) scripts/views/standalone_sdc.tcl > $(HANDOFF_WORK)/logs/sdc_$(1)_$(2).log 2>&1 || \
-	  { tail -n 20 $(HANDOFF_WORK)/logs/sdc_$(1)_$(2).log; rm -f $$@; exit 1; }
-	python3 scripts/views/readback_sdc.py --lint $$@ --source constraints/$(1).sdc || { rm -f $$@; exit 1; }
+	  { tail -n 20 $(HANDOFF_WORK)/logs/sdc_$(1)_$(2).log; rm -f $(HANDOFF)/sdc/hawkweed_csu_$(1)_$(2).sdc; exit 1; }
+	python3 scripts/views/readback_sdc.py --lint $(HANDOFF)/sdc/hawkweed_csu_$(1)_$(2).sdc --source constraints/$(1).sdc || \
+	  { rm -f $(HANDOFF)/sdc/hawkweed_csu_$(1)_$(2).sdc; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call standalone_sdc,$(mode),$(corner)))))
 
@@ -488,7 +489,7 @@ $(HANDOFF_WORK)/%_model.sdc: constraints/%.sdc
 define timing_model
 $(HANDOFF)/lib/hawkweed_csu_$(1)_$(2).lib: $(FINAL_ODB) $(HANDOFF)/spef/hawkweed_csu.$(2).spef \
     $(HANDOFF_WORK)/$(1)_model.sdc scripts/views/timing_model.tcl scripts/signoff/session.tcl
-	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
+	@mkdir -p $(HANDOFF)/sdc $(HANDOFF_WORK)/sdc $(HANDOFF_WORK)/logs
 	CSU_ODB=$(FINAL_ODB) CSU_CORNER=$(2) CSU_SPEF=$(HANDOFF)/spef/hawkweed_csu.$(2).spef \
 	CSU_SDC=$(HANDOFF_WORK)/$(1)_model.sdc CSU_MODE=$(1) CSU_LIB=$$@ \
 	  $(OPENROAD_VIEW) scripts/views/timing_model.tcl > $(HANDOFF_WORK)/logs/model_$(1)_$(2).log 2>&1 || \
