@@ -270,3 +270,51 @@ configuration. The cases below held, and the plan was changed as stated.
      - The register run is updated for the two addresses, and unchanged behaviour is claimed for chirp processing at threshold 0.
      - the patched register run
      - run ``regs`` of the patched bench passes (sign-off bench in CI)
+
+6 Power recovery review
+=======================
+
+The plan of the power recovery of release 1.3, an ECO on release 1.2's
+routed database, was worked through against release 1.2's clock trees, its
+slack at every corner, its power report and the trunk-rule nets of its
+edit. The cases below held, and the plan was changed as stated.
+
+.. list-table:: Power recovery review
+   :header-rows: 1
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+     - Status
+   * - P1
+     - minor
+     - The clock-path slew limit was read as binding at every corner. It binds at tt only (sign-off's 150 ps), since neither mode's SDC sets a clock-path limit, but release 1.2 already reaches 142.6 ps there, so a smaller leaf driver has no room.
+     - Every cell on a clock net, every register, clock gate, delay cell and port cell keeps its master (``flow/power.tcl``, cells that stay), and the stage stops (FLW-912) if a clock-tree cell has moved or changed master.
+     - sign-off's clocks check and the frozen clock-tree comparison of ``hawkweed_csu_power``
+     - R25: no clock-tree cell moved or changed master in either session; sign-off's clocks check (16 of 16) and the frozen clock-tree comparison (0 changes) pass on release 1.3
+   * - P2
+     - serious
+     - An acceptance test of hold at tt and ff only, without fanout, passes a change that misses hold at ss on a clk_smp to clk_core transfer.
+     - A resize is kept only when the paths through the cell keep 0.15 ns of setup and the paths through the drivers of its inputs keep 0.10 ns of hold, or lose none below it, at ss and at ff on sign-off's own extraction, and when no pin of its output net is slower than 1.0 ns. The flow's slack on that extraction lies within 1.4 ps of sign-off's on release 1.2. No buffer is removed, so fanout does not change.
+     - sign-off's slack and electrical checks of ``hawkweed_csu_power``, and the flow's slack against sign-off's in ``runs/r25_power.rst``
+     - R25: sign-off's extraction of the recovered database showed setup -0.009 ns at ss on one sb3 read endpoint whose nets were routed again for another pin (``runs/r25_power.rst`` section 3), which the guard does not judge; the repair round mended it, and sign-off's slack (36 of 36) and electrical (19 of 19) checks pass on release 1.3 in both modes at every corner (``doc/releases.rst`` section 4.6)
+   * - P3
+     - minor
+     - A goal on the rounded total passes a smaller cut, and the macro figure mixes the specification's 8 mW with the views' own clock-pin energy.
+     - The goal is ``power_mw - macro_power_mw`` at 90% of release 1.2's exact figure (``signoff/hawkweed_csu_power.toml``). The README and ``doc/integration.rst`` give standard cells, the macros' 8 mW each and the views' own figure on separate lines.
+     - sign-off's goals check of ``hawkweed_csu_power`` and the power rows of the README
+     - the goal stands in the configuration and the README and ``doc/integration.rst`` give the three parts; release 1.3 misses it (42.61 mW against 38.87 mW), listed in ``signoff/pending`` with its cause (``doc/releases.rst`` section 4.4)
+   * - P4
+     - serious
+     - Antenna repair before the repair round lets antenna faults on new wires of that round reach the GDS.
+     - Detailed routing and antenna repair end the recovery session, and a repair round, which runs only where sign-off's extraction of the result shows a miss, has its own incremental routing and antenna repair before fill and GDS.
+     - sign-off's antenna and routing checks of ``hawkweed_csu_power``
+     - R25: four antenna rounds in the recovery session took 111 nets to 0, and the repair round's own routing left none; sign-off's antenna (1 of 1) and routing (6 of 6) checks pass on release 1.3
+   * - P5
+     - serious
+     - Release 1.2 passed its frozen check with three tap nets routed again, because the clock-tree comparison judges cells and connections, not wires.
+     - All 94 trunk-rule nets are held as fixed metal before incremental global routing starts, and ``make power`` ends by comparing their wires, layers, rule and pins with release 1.2's (``scripts/power/compare_rule_nets.py``), which fails on any difference.
+     - that comparison, seen to fail on a copy of release 1.2's database with one wire changed (``--selftest``)
+     - R25: ``same 94, changed 0`` after the repair round, and the selftest fails on a copy with one wire changed (``runs/r25_power.rst`` section 4)

@@ -24,6 +24,14 @@ The change is an ECO on release 1.1's final database, so every cell of
 release 1.1 keeps its place (284 cells added, 13 resized, 6 antenna diodes
 moved, none removed; R21).
 
+Release 1.3 recovers standard-cell power with the same function, outline,
+pins, clock trees, registers and scan chains as release 1.2 (1,926 cells
+resized in place and 366 antenna diodes added, none moved or removed; R25),
+and ``make views`` builds its views by default. Its power, IR drop and
+stand-alone constraints are given for release 1.3 (R25) in sections 1 and 5.
+Every other figure of this document is release 1.2's, and release 1.3's
+slack and clock figures are in ``doc/releases.rst`` section 4.
+
 The figures in this document come from run R21 (``runs/r21_release.rst``),
 the release run of release 1.2, on the final database of its second repair
 round, except where a section names R18 (release 1.1) or R14. Setup and
@@ -215,24 +223,25 @@ every 27.14 um), the met1 rails and the met4 rings of the SRAM macros. The
 chip grid must join every strap at both the west and the east edge, because
 the IR analysis of the block fed them there and nowhere else.
 
-The static drop of R21 at tt with the workload's activity is 0.980% on VDD
-and 0.984% on VSS (17.7 mV), worst at ``sb2``, with the strap ends as ideal
-sources. The power behind it is given below in three parts, from sign-off's
-power check at tt with the testbench workload's activity (release 1.2, R22,
-equal to R21). The SRAMs have no characterized power, so the total is an
-estimate. Release 1.1 draws 124.4 mW in all (R18).
+The static drop of release 1.3 (R25) at tt with the workload's activity is
+0.976% on VDD and 0.980% on VSS (17.6 mV), worst at ``sb2``, with the strap
+ends as ideal sources. The power behind it is given below in three parts,
+from sign-off's power check at tt with the testbench workload's activity,
+for release 1.3 (R25) and release 1.2 (R22, equal to R21). The SRAMs have no
+characterized power, so the total is an estimate. Release 1.1 draws
+124.4 mW in all (R18).
 
-.. table:: Power at tt (release 1.2, R22, equal to R21)
+.. table:: Power at tt
 
-   ==============================  =========  ====================================================
-   Part                            Power      What it is
-   ==============================  =========  ====================================================
-   standard cells                  43.18 mW   sign-off's ``power_mw`` less its ``macro_power_mw``
-   SRAM macros, fixed part         56.0 mW    the specification's 8 mW for each of the seven
-   SRAM macros, views' own figure  25.33 mW   clock-pin energy of the typical views, which does
-                                              not depend on the access (estimate)
-   total                           124.52 mW  sign-off's ``power_mw``, the sum of the three
-   ==============================  =========  ====================================================
+   ==============================  =========  =========  ====================================================
+   Part                            1.3 (R25)  1.2 (R22)  What it is
+   ==============================  =========  =========  ====================================================
+   standard cells                  42.61 mW   43.18 mW   sign-off's ``power_mw`` less its ``macro_power_mw``
+   SRAM macros, fixed part         56.0 mW    56.0 mW    the specification's 8 mW for each of the seven
+   SRAM macros, views' own figure  25.34 mW   25.33 mW   clock-pin energy of the typical views, which does
+                                                         not depend on the access (estimate)
+   total                           123.95 mW  124.52 mW  sign-off's ``power_mw``, the sum of the three
+   ==============================  =========  =========  ====================================================
 
 The drop in the chip grid up to the strap ends adds to the block's own, so the
 two together must stay within the 3% of the specification. That leaves the

@@ -35,9 +35,9 @@ releases are listed below.
      - signed off
    * - 1.3
      - power recovery, ECO on release 1.2's routed database
-     - not yet
-     - not yet
-     - in work
+     - ``14a77cf`` (stage), ``49ac53c`` (sign-off)
+     - R25
+     - not signed off: power goal missed (listed), record renewed after the run
 
 Release 1.1's RTL of commit ``6b24372`` is frozen, and with it the outline:
 a die of 4,999.28 x 1,000.96 um (5,004,079 um2) and a core of 4,979.04 x
@@ -479,15 +479,374 @@ of the 124.4 mW, and the figure is an estimate.
 4 Release 1.3
 =============
 
-Release 1.3 is a power recovery ECO on release 1.2's routed database. It is
-in work and not signed off, and its figures will be given here once its
-sign-off has run.
+4.1 Change and flow
+-------------------
+
+Release 1.3 recovers standard-cell power as an ECO on release 1.2's final
+database, with no change to function, outline, pins, clock gating or
+register count. ``flow/power.tcl`` (``make power``) reads sign-off's own
+extraction and the workload's activity of release 1.2 from a run of
+sign-off's parasitics and power checks, holds all 94 trunk-rule nets as
+fixed metal, starts one incremental global-routing session, downsizes cells
+(``flow/power_recover.tcl``), removes the wires of every net on a resized
+cell, and routes them in the same session with detailed routing and antenna
+repair. Sign-off's extraction of the result decides whether the repair round
+(``flow/power_repair.tcl``) has anything to do. Fill and GDS end the stage,
+and ``scripts/power/compare_rule_nets.py`` then compares the wires, layers,
+rule and pins of the 94 trunk-rule nets with release 1.2's and fails the
+stage on any difference. ``signoff/hawkweed_csu_power.toml`` judges the
+result with the same locked limits, release 1.2's patched RTL, testbench and
+cases, a ``[frozen]`` table against release 1.2's final database and the
+power goal.
+
+A cell keeps its master when it lies on a clock net, is a register, clock
+gate, delay cell or tie cell, or touches a port or a trunk-rule net. Every
+other cell of a family with a smaller drive of no greater width is a
+candidate (10,106 cells). A candidate is resized when its output toggles at
+least a million times a second under release 1.2's workload, when the paths
+through it keep the setup guard and the paths through the drivers of its
+inputs keep the hold guard (or lose no hold slack below it) at ss and ff,
+and when no pin of its output net is slower than the slew guard. The
+smallest master that passes is taken. A smaller master keeps the cell's
+origin and fits inside its old width, so no cell moves, and the fill is
+placed again around it. No buffer is removed.
+
+4.2 Power of release 1.2 by group and class
+-------------------------------------------
+
+Release 1.2's standard cells draw 43.184 mW at tt under the workload
+(sign-off's power check, run R22, equal to R21). The table below splits it
+by cell class, as ``scripts/power/breakdown.py`` reads sign-off's instance
+table. The columns headed "above" hold the part in cells whose drive exceeds
+the smallest of their family.
+
+.. list-table:: Standard-cell power of release 1.2 by class (mW)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Internal
+     - Switching
+     - Total
+     - Cells above
+     - Internal above
+   * - Registers and latches
+     - 6,508
+     - 11.706
+     - 1.280
+     - 12.987
+     - 866
+     - 1.554
+   * - Clock gates
+     - 994
+     - 3.762
+     - 1.751
+     - 5.513
+     - 994
+     - 3.762
+   * - Clock-tree buffers and inverters
+     - 1,046
+     - 3.404
+     - 7.172
+     - 10.577
+     - 1,046
+     - 3.404
+   * - Data buffers
+     - 6,106
+     - 1.160
+     - 4.674
+     - 5.834
+     - 6,084
+     - 1.160
+   * - Logic
+     - 38,391
+     - 3.527
+     - 4.714
+     - 8.241
+     - 4,149
+     - 0.461
+   * - Delay cells
+     - 311
+     - 0.019
+     - 0.014
+     - 0.032
+     - 0
+     - 0
+   * - Total
+     - 53,356
+     - 23.578
+     - 19.606
+     - 43.184
+     - 13,139
+     - 10.340
+
+Registers, clock gates and clock-tree cells draw 29.08 mW, 67% of the
+standard-cell power, and the plan keeps all of them. The goal asks for
+4.318 mW, which is 31% of the 14.08 mW that is left. Of that, 9.39 mW is the
+switching power of data buffers and logic, which follows the wires and the
+input pins that they drive, and only 1.62 mW of internal power sits in cells
+above their smallest drive. By unit, 40% of the power carries no unit name
+(flattened logic, repair buffers and clock-tree cells), and the three lanes
+draw 30%. Tie cells, antenna diodes, fill and taps draw no power.
+
+4.3 Guard band
+--------------
+
+The stage times both corners of mode func in one session on sign-off's own
+extraction of the database, with the flow's constraints (``constraints/
+flow.sdc``, which sources ``func.sdc``). On release 1.2's final database its
+worst slack lies within 1.4 ps of sign-off's, as the table below shows
+(the stage prints to 1 ps).
+
+.. list-table:: The flow's slack against sign-off's on release 1.2 (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Flow
+     - Sign-off (R22)
+   * - Setup, func, ss
+     - 0.031
+     - 0.0307
+   * - Hold, func, ss
+     - 0.402
+     - 0.4018
+   * - Setup, func, ff
+     - 3.623
+     - 3.6231
+   * - Hold, func, ff
+     - 0.051
+     - 0.0524
+
+The rest of each guard is for the wires of the touched nets, which are
+routed again from new pin shapes. A resize is kept only with 0.15 ns of
+setup on the paths through the cell, the flow's own setup margin of 0.1 ns
+and 0.05 ns more. The paths through the drivers of its inputs keep 0.10 ns
+of hold, twice the flow's hold margin, or lose none where they had less
+before. No pin of the output net may be slower than 1.0 ns, two thirds of
+the 1.5 ns limit. Mode shift and the tt corner are not timed in the stage
+and are left to sign-off.
+
+4.4 Attempts on the goal
+------------------------
+
+Three methods were tried on trial databases of release 1.2 before the stage
+was built. Each trial wrote its database after the edits and before any
+wire changed, and ``scripts/power/estimate.tcl`` summed its standard-cell
+power as sign-off's power check does, with release 1.2's tt extraction for
+the wires and its workload activity. On release 1.2 itself the script gives
+43.1842 mW, sign-off's figure. The trials ran on release 1.2's database of
+R22 in a flow variant of their own (4 threads each).
+
+.. list-table:: Attempts on the power goal (estimates ahead of routing)
+   :header-rows: 1
+
+   * - Attempt
+     - Cells changed
+     - Standard cells
+     - Against release 1.2
+     - Timing and limits in the flow
+   * - 1: guarded downsizing (section 4.1) without the activity floor
+     - 7,425 resized
+     - 42.282 mW
+     - 97.9% (-0.902 mW)
+     - setup +0.050 ns at ss, hold +0.051 ns at ff, no slew or capacitance miss
+   * - 2: OpenROAD's ``repair_timing -recover_power 100 -setup_margin 0.15``
+     - 3,894 resized
+     - 42.854 mW
+     - 99.2% (-0.330 mW)
+     - setup +0.015 ns at ss, 11,226 slew and capacitance misses, worst slew 6.15 ns
+   * - 3: every candidate at its smallest master, with no guard
+     - 10,106 resized
+     - 41.939 mW
+     - 97.1% (-1.245 mW)
+     - 46,567 slew and capacitance misses, worst slew 8.68 ns
+   * - 3, and every one of the 6,102 data buffers removed
+     - 16,208
+     - 41.45 mW at best
+     - 96.0% (-1.73 mW)
+     - not timed
+
+The removal in the last row is a bound, not a trial figure. A trial that
+removed the buffers gave 39.18 mW, but the merged nets keep only the input
+part of their wire in release 1.2's extraction, so that figure leaves out
+the output wires, which stay on the chip. Removing a buffer saves at most
+its own internal power and the switching of its input pin, which are
+0.333 mW and 0.157 mW for the 6,102 buffers after attempt 3 (the pin
+switching from a 2.3 fF input and the pin's toggle rate).
+
+So the goal of 38.866 mW is out of reach of downsizing and buffer removal
+even with no timing guard at all, by 2.58 mW at the least. The cause is
+the split of section 4.2: the clock trees, clock gates and registers, which
+the plan keeps, draw two thirds of the standard-cell power, and most of the
+rest is the switching of wires. Attempt 2 saved less than attempt 1 and
+broke the slew limit, so attempt 1 was built, with two changes found on
+the way. The activity floor of section 4.1 leaves out cells that save next
+to nothing (1.7% of attempt 1's saving, half its resized cells). Cells with
+a pin within 1 um of a held li1 or met1 shape of a trunk-rule net are left
+out, because a first build ended with two met1 shorts between a rerouted
+net and the held tap net ``clk_smp_tap_3_s_0_clk``.
+
+4.5 Sign-off
+------------
+
+Run R25 built release 1.3 (``runs/r25_power.rst``) and judged it with
+``make signoff-power`` at 14 sign-off threads, with the configuration of
+commit ``49ac53c``. Sign-off reported ``SIGNOFF FAIL hawkweed_csu_power (not
+signed off): 29 passed; failed: goals, record; not applicable: rebuilt,
+levels, faults``. The goals check failed on the power goal (42.61 mW against
+at most 38.866 mW), which stands in ``signoff/pending`` as a miss after the
+three attempts of section 4.4. The record check failed because
+``runs/signoff.csv`` held no row for the new configuration. Its figures were
+then written by a run of the checks that give them with ``--record``
+(section 4.8). Every other check passed, the lock check among them. Every
+own check passed on the final database with sign-off's extraction of it,
+and ``make views`` built release 1.3's hand-off views and read them back
+(``readback: PASS``, the stand-alone constraints within 0.000004 ns of
+sign-off's figures at every mode and corner).
+
+4.6 Results against release 1.2
+-------------------------------
+
+The figures of release 1.3 (R25) are given below against release 1.2's
+(R21, equal in R22). Slack figures at ss that touch an SRAM path are
+estimates, because the SRAM views are typical only.
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Setup func at ss / tt / ff
+     - +0.031 / +2.597 / +3.623 ns
+     - +0.125 / +2.496 / +3.536 ns
+   * - Hold func at ss / tt / ff
+     - +0.402 / +0.164 / +0.052 ns
+     - +0.422 / +0.159 / +0.052 ns
+   * - Setup shift at ss / tt / ff
+     - +16.020 / +17.469 / +18.067 ns
+     - +16.022 / +17.471 / +18.067 ns
+   * - Hold shift at ss / tt / ff
+     - +0.431 / +0.181 / +0.077 ns
+     - +0.433 / +0.176 / +0.073 ns
+   * - clk_core insertion and skew at ss (own check)
+     - 2.926 to 3.402 ns, 0.476 ns
+     - 2.925 to 3.401 ns, 0.476 ns
+   * - clk_smp insertion and skew at ss (own check)
+     - 3.052 to 3.367 ns, 0.315 ns
+     - 3.041 to 3.372 ns, 0.330 ns
+   * - Clock-pin slew at tt
+     - 142.6 ps
+     - 141.8 ps
+   * - Port-register skew, func at ss, clk_core and clk_smp
+     - 0.225 and 0.185 ns
+     - 0.220 and 0.192 ns
+   * - Hold buffers and delay cells (own check)
+     - 350 um2, 0.06%
+     - 375 um2, 0.07%
+   * - Static IR drop at tt, VDD and VSS
+     - 0.980% and 0.984%
+     - 0.976% and 0.980%
+   * - Placed cells and cell area
+     - 57,740, 581,562 um2
+     - 58,106, 574,303 um2
+   * - Standard cells at tt
+     - 43.184 mW
+     - 42.610 mW
+   * - Clock network, registers, combinational at tt
+     - 16.118, 12.987, 14.079 mW
+     - 16.117, 12.975, 13.518 mW
+   * - SRAM macros at tt, fixed part and views' own figure
+     - 56.0 and 25.334 mW
+     - 56.0 and 25.335 mW
+   * - Total power at tt
+     - 124.518 mW
+     - 123.946 mW
+
+Setup at ss rose from +0.031 to +0.125 ns, because the repair round resized
+the gates of the one path that the recovery's rerouting had taken below
+zero, with the flow's setup margin of 0.1 ns. The worst setup at tt and ff
+fell by 0.101 and 0.087 ns, and the worst hold at tt and ff by at most
+5 ps. Which paths moved was not analysed. The clock figures moved by at
+most 15 ps although no clock-tree cell or clock wire changed, most likely
+through the coupling of clock wires to the rerouted wires beside them,
+which was not analysed either. Standard-cell power fell by 0.574 mW
+(1.33%), nearly all of it in combinational cells (0.561 mW), as section 4.2
+leads one to expect.
+
+4.7 Change list
+---------------
+
+The change below is taken from sign-off's frozen check against release 1.2's
+final database and from the cell lists of the two databases.
+
+.. list-table:: Change of release 1.3
+   :header-rows: 1
+
+   * - Change
+     - Count
+     - Area
+   * - Cells resized
+     - 1,926: 1,924 downsized by the recovery, and the 14 gates of the repair
+       round, of which 12 were downsized before
+     - -8,175 um2
+   * - Antenna diodes added
+     - 366 ``diode_2``, by antenna repair on the rerouted nets
+     - +916 um2
+   * - Cells added, removed or moved
+     - none (frozen check)
+     - none
+   * - Nets rerouted
+     - 4,724 (the frozen check's count, against release 1.2)
+     - not applicable
+
+Cell area fell from 581,562 to 574,303 um2 (-1.25%). The frozen check kept
+the clock trees, the logic, the pins and the outline with 0 changes, and
+equivalence with release 1.2's patched RTL passed on every output, register,
+clock, reset and macro input.
+
+4.8 Record
+----------
+
+R25's whole sign-off run found no row for ``hawkweed_csu_power`` in
+``runs/signoff.csv``. The checks that give the recorded figures (size,
+bench, placement, slack, power, routing, constrained, exceptions and goals)
+then ran again on the same database with ``--record``, which wrote 17
+figures, and ended ``SIGNOFF PARTIAL hawkweed_csu_power (not signed off):
+8 passed; open: goals; not applicable: record``. Every figure equalled the
+whole run's, and the goal counted as open through its row in
+``signoff/pending``. A whole run with the record in place has not been
+made.
 
 5 Open items
 ============
 
-The items below are open for the signed-off releases, each with its next
-step where one is known.
+The items below are open, each with its next step where one is known.
+Release 1.3 comes first.
+
+- Release 1.3 misses its power goal: 42.61 mW of standard cells against
+  38.866 mW. Three attempts (section 4.4) show the goal out of reach of
+  downsizing and buffer removal, because the clock trees, clock gates and
+  registers that stay draw two thirds of the power. The row stands in
+  ``signoff/pending``. A further cut needs a change that the plan excludes,
+  such as smaller registers, clock gates on more registers or shorter
+  clock wires.
+- Release 1.3's whole sign-off has not run since ``runs/signoff.csv`` got
+  its row (section 4.8), so no run has yet given its verdict with the record
+  in place. R25's whole run failed only on the goal and on the missing row.
+- The recovery's guard judges the paths through a resized cell, but a net is
+  routed again whenever any of its pins changes, and that can move a path
+  through none of the resized cells. In R25 one such path fell to -0.009 ns
+  at ss, and only the repair round on sign-off's extraction caught it.
+- No clean-checkout ``make -j3 signoff`` of all three releases has run.
+  Release 1.3's stage was built on a copy of R22's build folder.
+- The stand-alone hand-off constraints hold this layout's clock latencies,
+  so they are valid only for this netlist at their corner, and only OpenSTA
+  has read them (``runs/r24_handoff_sdc.rst``).
+- ``doc/integration.rst`` gives release 1.3's power, IR drop and
+  constraints, and release 1.2's figures elsewhere, which release 1.3's
+  frozen outline, pins, clock trees and registers keep in most part but
+  which were not measured again.
 
 - R22 ran as two calls of make in one clean clone (the second from release
   1.2's first repair round on, at 14 threads), not as one. No file changed
@@ -519,9 +878,9 @@ step where one is known.
   clean (trial e11 of R23). In the repair round the same hold stops
   legalization on cells under the held met1 and met2 wires (e12), and a hold
   of their met3 and met4 shapes only passed legalization and global routing
-  with all 94 kept (e15, detailed routing not run). The flow does not hold
-  them early yet, because that builds both releases again, and it is the
-  next step. The three nets keep the rule and their 0.6 um met3 and met4
+  with all 94 kept (e15). Release 1.3's stage holds them early in both of its
+  sessions, the repair round with the met3 and met4 shapes first, and kept
+  all 94 (R25). The scripts of releases 1.1 and 1.2 stay as released. The three nets keep the rule and their 0.6 um met3 and met4
   wires, and run 60 to 762 um at 0.14 um on met1 and met2. The rule allows
   this, since it widens met3 and met4 only, and release 1.1's trunk-rule
   nets also have it (up to 747 um of met2). The clock trees meet their
@@ -641,10 +1000,14 @@ was about 13 minutes (flow and early run in sequence, 12.8 minutes).
 =============
 
 ``make signoff`` runs ``signoff-base`` (release 1.1's sign-off and own
-checks) and ``signoff-qualify`` (the release 1.2 build, its sign-off with
-``signoff/hawkweed_csu_qualify.toml`` and the own checks on its database),
-which can run side by side once the base database is built. Their tables are
-``build/signoff/own.txt`` and ``build/signoff/own_qualify.txt``.
+checks), ``signoff-qualify`` (the release 1.2 build, its sign-off with
+``signoff/hawkweed_csu_qualify.toml`` and the own checks on its database)
+and ``signoff-power`` (the release 1.3 build, its sign-off with
+``signoff/hawkweed_csu_power.toml`` and its own checks). With ``make -j3
+signoff`` each release's sign-off runs beside the build of the next. Their
+tables are ``build/signoff/own.txt``, ``build/signoff/own_qualify.txt`` and
+``build/signoff/own_power.txt``. No clean-checkout run of all three has been
+made yet.
 ``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``. The stage times of
 R20, R21 and R22 are in their records, and the main ones are given below.
 
@@ -669,6 +1032,18 @@ R20, R21 and R22 are in their records, and the main ones are given below.
    * - release 1.2 sign-off, 12 cores
      - 41 min
      - R21
+   * - release 1.3 extraction and power of release 1.2, 8 threads
+     - 14 min
+     - R25
+   * - release 1.3 recovery session, 8 threads
+     - 53 min
+     - R25
+   * - release 1.3 extraction, repair round, report and GDS
+     - 25 min
+     - R25
+   * - release 1.3 sign-off, 14 cores
+     - 66 min
+     - R25
 
 8 Repository
 ============

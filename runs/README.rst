@@ -14,7 +14,7 @@ Overflow is the global router's final count of tracks over capacity, and DRC
 the detailed router's violations. Cell area excludes the macros (1,804,117
 um2). ``runs/signoff.csv`` holds the figures that ``signoff run --record``
 wrote for the last recorded runs (R18 for release 1.1, R21 for release
-1.2).
+1.2, R25 for release 1.3).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -279,3 +279,13 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - +0.052 ff func, +0.077 ff shift (1.2, read-back)
      - not run
      - not run
+   * - R25
+     - r25_power
+     - release 1.3 power stage on R22's release 1.2 (make power), repair round, GDS, sign-off (FAIL on the listed power goal and the missing record row only), own checks pass, views built and read back; standard cells 42.610 mW against 43.184 mW
+     - 58,106 placed (366 diodes added)
+     - 574,303
+     - +0.125 (sign-off)
+     - 0
+     - +0.052 ff func, +0.073 ff shift (sign-off)
+     - not reported
+     - 0

@@ -128,3 +128,54 @@ standard cells, 98.67% of release 1.2's 43.184 mW. The trial of attempt 1
 without the floor gave 42.282 mW with 7,425 resized cells on release 1.2's
 wires. The routed figure also carries the 366 antenna diodes that the
 rerouted nets took.
+
+7 Sign-off and own checks
+=========================
+
+``make signoff-power NUM_CORES=8 SIGNOFF_CORES=14 OWN_THREADS=2`` judged the
+final database (66 min of sign-off, 18 min of own checks):
+
+::
+
+   SIGNOFF FAIL hawkweed_csu_power (not signed off): 29 passed; failed: goals, record; not applicable: rebuilt, levels, faults
+   fail standard_cell_power_mw: 42.61 (at most 38.866)
+   error run: runs/signoff.csv has no row for hawkweed_csu_power: run once with --record, and commit it
+
+The goal stands in ``signoff/pending`` as a miss (``doc/releases.rst``
+section 4.4). The record row was then written by a run of the checks that
+give its figures with ``--record``, which ended ``SIGNOFF PARTIAL
+hawkweed_csu_power (not signed off): 8 passed; open: goals; not applicable:
+record``. The own checks are given below.
+
+.. table:: Own checks on release 1.3 (``build/signoff/own_power.txt``)
+
+   ================  ======  =======================================================
+   Check             Result  Figures  
+   ================  ======  =======================================================
+   signoff           FAIL    the verdict above
+   utilization       PASS    utilization: PASS
+   clock_tree        PASS    clk_core 2.925 to 3.401 ns, skew 0.476 ns; clk_smp 3.041 to
+                             3.372 ns, skew 0.330 ns; both 0.476 ns
+   hold              PASS    0.07% hold-cell area (375 um2), no endpoint below 0
+   fourstate         PASS    fourstate: PASS
+   check-floorplan   PASS    51 passed, 0 failed
+   scan              PASS    40 of 40 chain shifts, 6,506 flops
+   ================  ======  =======================================================
+
+``make views VIEWS_JOBS=6`` built release 1.3's hand-off views and read
+them back (``readback: PASS``). The first call stopped on the lint of a
+``.ports`` file, because the grouped rule of the stand-alone constraints
+wrote and linted ``$@``, which was that file when make started the rule
+from it. The rule now names its SDC file, and the second call passed, with
+every stand-alone constraint file within 0.000004 ns of sign-off's setup
+and hold and of the slack through each port.
+
+8 Not run, not checked
+======================
+
+- A whole sign-off run with ``runs/signoff.csv`` holding release 1.3's row.
+- ``make -j3 signoff`` from a clean checkout: release 1.3 was built on a
+  copy of R22's build folder, so releases 1.1 and 1.2 were not built again.
+- Which paths moved at tt and ff, and why the clock figures moved by up to
+  15 ps with no clock cell or clock wire changed.
+- Mode shift and the tt corner are not timed inside the stage.

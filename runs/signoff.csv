@@ -15,6 +15,23 @@ hawkweed_csu,setup_slack_ns,0.114596
 hawkweed_csu,synth_cells,48136
 hawkweed_csu,timed_endpoints,22484
 hawkweed_csu,wire_length_um,3.65739e+06
+hawkweed_csu_power,bench_chirp_cycles,4193
+hawkweed_csu_power,bench_dropped_chirps,0
+hawkweed_csu_power,bench_tracker_cycles,73
+hawkweed_csu_power,cell_area_um2,574303
+hawkweed_csu_power,core_area_um2,4.87548e+06
+hawkweed_csu_power,die_area_um2,5.00408e+06
+hawkweed_csu_power,excepted_endpoints,370
+hawkweed_csu_power,exceptions,11
+hawkweed_csu_power,hold_slack_ns,0.052109
+hawkweed_csu_power,max_delays_ns,10
+hawkweed_csu_power,period_ns,12.5
+hawkweed_csu_power,power_mw,123.946
+hawkweed_csu_power,setup_slack_ns,0.125016
+hawkweed_csu_power,standard_cell_power_mw,42.6102
+hawkweed_csu_power,synth_cells,48285
+hawkweed_csu_power,timed_endpoints,22583
+hawkweed_csu_power,wire_length_um,3.74352e+06
 hawkweed_csu_qualify,bench_chirp_cycles,4193
 hawkweed_csu_qualify,bench_dropped_chirps,0
 hawkweed_csu_qualify,bench_tracker_cycles,73

@@ -8,86 +8,107 @@ three-state Kalman tracker of slope, start time and carrier offset. After
 every chirp it sends a 96-bit correction word to the DSP subsystem. Release
 1.2 adds peak qualification, so a chirp whose peak magnitude is below the
 threshold `PEAK_MIN` leaves the tracker's states unchanged and the tracker
-coasts through a fade of the partner's direct path. The block is one flat
-level in sky130hd at an 80 MHz core clock with seven SRAM macros and three
-lanes (`LANES = 3`).
+coasts through a fade of the partner's direct path. Release 1.3 recovers
+standard-cell power as an ECO on release 1.2's routed database, with the
+same function, outline, pins and clock trees. The block is one flat level in
+sky130hd at an 80 MHz core clock with seven SRAM macros and three lanes
+(`LANES = 3`).
 
-![Routed layout](runs/r21_routed.png)
+![Routed layout](runs/r25_routed.png)
 
-Final layout of release 1.2 in run R21, with the cells of its change in red.
+Final layout of release 1.3 in run R25, with the cells that its power stage
+resized in red.
 
 ## Results
 
-The figures are those of release 1.2, the latest signed-off release, on
-the final database of run R21 (commit `ed52f23`). Run R22 built it again
-from a clean clone of commit `50d5eae` and gave every figure again. Limits
-are the specification's, at ss (1.60 V, 100 C) unless a corner is named.
-Figures that rest on the SRAMs' typical-only views (SRAM paths, power and IR
-drop) are estimates.
+Release 1.3 is the latest release, built by run R25 (`make power`, stage
+scripts of commit `14a77cf`) on release 1.2's final database of run R22
+and judged by sign-off with the configuration of commit `49ac53c`. Release
+1.2's figures are those of run R21 (commit `ed52f23`), which R22 repeated
+from a clean clone of commit `50d5eae`. Limits are the specification's, at ss (1.60 V, 100 C)
+unless a corner is named. Figures that rest on the SRAMs' typical-only views
+(SRAM paths, power and IR drop) are estimates.
 
-| Target | Limit | Release 1.2 (R21, R22) | Check |
-|---|---|---|---|
-| Chirp time, tracker latency, dropped chirps | 5,120, 960 cycles, 0 | 4,193, 73 cycles, 0 | bench |
-| Line and branch coverage | 90% | 99.7%, 98.9% | coverage |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | mutants |
-| Equivalence, frozen outline, pins and clock trees | pass | pass | equiv, frozen |
-| Setup func at ss / tt / ff | met | +0.031 / +2.597 / +3.623 ns | slack |
-| Setup shift at ss / tt / ff | met | +16.02 / +17.47 / +18.07 ns | slack |
-| Hold func at ss / tt / ff | met | +0.402 / +0.164 / +0.052 ns | slack |
-| Hold shift at ss / tt / ff | met | +0.431 / +0.181 / +0.077 ns | slack |
-| Hold buffers | under 8% of cell area | 0.06% (350 um2) | own hold |
-| Insertion delay | 3.5 ns | clk_core 2.926 to 3.402 ns, clk_smp 3.052 to 3.367 ns | own clock_tree |
-| Skew | 0.6 ns | clk_core 0.476 ns, clk_smp 0.315 ns, both 0.476 ns | own clock_tree |
-| Port-register skew, func | 0.5 ns on clk_core | 0.225 ns clk_core, 0.185 ns clk_smp | clocks |
-| Clock-pin slew at tt | 150 ps | 142.6 ps | clocks |
-| Static IR drop at tt | 3% per rail | 0.980% VDD, 0.984% VSS (17.7 mV) | ir |
-| Slew and capacitance | clean | clean | electrical |
-| Routing DRC, antennas, DRC, LVS | clean | clean (density not checked) | routing, antenna, drc, lvs |
-| Supplies, macros, placement, gate-level bench, RTL | pass | pass | grid, macros, placement, gatesim, rtl |
-| Cells | ceiling 76,000 | 48,285 synthesized, 57,740 placed (581,562 um2) | size, placement |
-| Floorplan check, utilization | pass | 51 of 51, pass | own check-floorplan, utilization |
-| Scan shift through every chain | pass | 40 of 40 shifts, 6,506 flops | own scan |
-| Four-state reset simulation | pass | pass | own fourstate |
-| Standard-cell power at tt | - | 43.18 mW (`power_mw` less `macro_power_mw`) | power |
-| SRAM macros, fixed part at tt | - | 56.0 mW (the specification's 8 mW each) | power |
-| SRAM macros, views' own figure at tt | - | 25.33 mW, estimate (typical views' clock-pin energy, independent of access) | power |
-| Total power at tt | - | 124.52 mW (`power_mw`, the sum of the three) | power |
+| Target | Limit | Release 1.2 (R21, R22) | Release 1.3 (R25) | Check |
+|---|---|---|---|---|
+| Chirp time, tracker latency, dropped chirps | 5,120, 960 cycles, 0 | 4,193, 73 cycles, 0 | 4,193, 73 cycles, 0 | bench |
+| Line and branch coverage | 90% | 99.7%, 98.9% | 99.7%, 98.9% | coverage |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | mutants |
+| Equivalence, frozen outline, pins and clock trees | pass | pass | pass (logic frozen too) | equiv, frozen |
+| Setup func at ss / tt / ff | met | +0.031 / +2.597 / +3.623 ns | +0.125 / +2.496 / +3.536 ns | slack |
+| Setup shift at ss / tt / ff | met | +16.02 / +17.47 / +18.07 ns | +16.02 / +17.47 / +18.07 ns | slack |
+| Hold func at ss / tt / ff | met | +0.402 / +0.164 / +0.052 ns | +0.422 / +0.159 / +0.052 ns | slack |
+| Hold shift at ss / tt / ff | met | +0.431 / +0.181 / +0.077 ns | +0.433 / +0.176 / +0.073 ns | slack |
+| Hold buffers | under 8% of cell area | 0.06% (350 um2) | 0.07% (375 um2) | own hold |
+| Insertion delay | 3.5 ns | clk_core 2.926 to 3.402 ns, clk_smp 3.052 to 3.367 ns | clk_core 2.925 to 3.401 ns, clk_smp 3.041 to 3.372 ns | own clock_tree |
+| Skew | 0.6 ns | clk_core 0.476 ns, clk_smp 0.315 ns, both 0.476 ns | clk_core 0.476 ns, clk_smp 0.330 ns, both 0.476 ns | own clock_tree |
+| Port-register skew, func | 0.5 ns on clk_core | 0.225 ns clk_core, 0.185 ns clk_smp | 0.220 ns clk_core, 0.192 ns clk_smp | clocks |
+| Clock-pin slew at tt | 150 ps | 142.6 ps | 141.8 ps | clocks |
+| Static IR drop at tt | 3% per rail | 0.980% VDD, 0.984% VSS (17.7 mV) | 0.976% VDD, 0.980% VSS (17.6 mV) | ir |
+| Slew and capacitance | clean | clean | clean | electrical |
+| Routing DRC, antennas, DRC, LVS | clean | clean (density not checked) | clean (density not checked) | routing, antenna, drc, lvs |
+| Supplies, macros, placement, gate-level bench, RTL | pass | pass | pass | grid, macros, placement, gatesim, rtl |
+| Cells | ceiling 76,000 | 48,285 synthesized, 57,740 placed (581,562 um2) | 48,285 synthesized, 58,106 placed (574,303 um2) | size, placement |
+| Change against the release before | - | 284 cells added, 13 resized, 2,347 nets rerouted | 1,926 cells resized, 366 antenna diodes added, 4,724 nets rerouted | frozen |
+| Floorplan check, utilization | pass | 51 of 51, pass | 51 of 51, pass | own check-floorplan, utilization |
+| Scan shift through every chain | pass | 40 of 40 shifts, 6,506 flops | 40 of 40 shifts, 6,506 flops | own scan |
+| Four-state reset simulation | pass | pass | pass | own fourstate |
+| Standard-cell power at tt | 38.866 mW (90% of release 1.2) | 43.184 mW | 42.610 mW (98.67%), goal missed | power, goals |
+| Standard cells: clock network, registers, combinational | - | 16.118, 12.987, 14.079 mW | 16.117, 12.975, 13.518 mW | power |
+| SRAM macros, fixed part at tt | - | 56.0 mW (the specification's 8 mW each) | 56.0 mW | power |
+| SRAM macros, views' own figure at tt | - | 25.33 mW, estimate (typical views' clock-pin energy, independent of access) | 25.34 mW, estimate | power |
+| Total power at tt | - | 124.52 mW (`power_mw`) | 123.95 mW (`power_mw`) | power |
 
-Power is at tt with the testbench workload's activity (R22, equal to R21).
-Checks marked own are the project's scripts, the rest sign-off's. Both
-releases side by side, the change list and the sign-off history are in
-[doc/releases.rst](doc/releases.rst).
+Power is at tt with the testbench workload's activity. Checks marked own are
+the project's scripts, the rest sign-off's. The power breakdown by class,
+the attempts on the power goal, the change list and the releases' histories
+are in [doc/releases.rst](doc/releases.rst).
 
 ## Status
 
 A release counts as signed off only when the installed `signoff` command
 reports SIGNOFF PASS for it.
 
+- Release 1.3 is not signed off. R25's whole sign-off gave `SIGNOFF FAIL
+  hawkweed_csu_power (not signed off): 29 passed; failed: goals, record`.
+  The power goal is missed and listed in `signoff/pending`, and the record
+  failed for want of a row in `runs/signoff.csv`, which a run of the
+  checks that give its figures has since written (`--record`).
+  Every own check passes, and the hand-off views of release 1.3 are built
+  and read back, their stand-alone constraints within 0.000004 ns of
+  sign-off's slack.
 - Release 1.2 is signed off by R21 and again by R22, every own check
   passing, the hand-off views built and read back.
 - Release 1.1 (commit `de6d0cc`) is signed off by R18, again by R20 and R22.
-- Release 1.3 (in work) is a power recovery ECO on release 1.2's routed
-  database. It is not signed off yet, and its figures will follow.
-- The causes of the trunk-rule faults (R19) and of the three trunk-rule nets
-  routed again (R23) are found.
+- The hand-off constraints of every release stand alone, one file for each
+  mode and corner (R24).
 
 Open items, detailed with next steps in
 [doc/releases.rst](doc/releases.rst) section 5:
 
-- R22 was two calls of make in one clone, not one `make -j2 signoff`.
+- Release 1.3 misses the power goal by 3.74 mW. Clock trees, clock gates
+  and registers, which stay, draw 67% of standard-cell power, and even with
+  no timing guard downsizing and buffer removal reach 41.45 mW at best.
+- No whole sign-off of release 1.3 has run with its record in place, and no
+  clean-checkout `make -j3 signoff` of all three releases has run.
+- The recovery's guard does not judge paths whose nets are routed again for
+  another pin. The repair round caught the one such miss of R25.
 - Release 1.2 has less margin than 1.1: setup +0.031 ns at ss (SRAM path,
   estimate), clk_core insertion 3.402 ns and skew 0.476 ns, clock-pin slew
-  142.6 ps.
-- The first repair round took three nets around the die (R20). The second
-  round's fix rests on a router rule read from trials.
-- Patch cells at the smallest sizes lengthen the repair rounds.
-- Three trunk-rule tap nets were routed again (R23). The flow does not yet
-  hold them before routing.
+  142.6 ps. Release 1.3 keeps the clock figures and has +0.125 ns at ss.
+- The first repair round of release 1.2 took three nets around the die
+  (R20), and its second round's fix rests on a router rule read from trials.
+  Patch cells at the smallest sizes lengthen those rounds.
+- Three trunk-rule tap nets were routed again in release 1.2 (R23). Release
+  1.3's stage holds all 94 before routing, and the released scripts of
+  releases 1.1 and 1.2 stay as they are.
 - Release 1.1's trees keep 0.13 ns insertion and 0.14 ns skew margin at ss.
 - The router reads trunk wires at the default width (R19), so those nets are
   held as fixed metal.
 - The clock balance takes 26 minutes, and its wire values need refitting
   after a placement change.
+- The hand-off constraints are valid only for this netlist at their corner
+  and have been read by OpenSTA alone.
 - Only the sum of tau and sigma converges, the busy guard cannot be
   observed, four mutants survive (masked), the size is above the first
   estimate, and two release 1.2 cases lack a top-level test.
@@ -111,9 +132,11 @@ the first stage whose inputs changed, judged by a hash of their contents.
     make eco              # one ECO round on the routed design
     make qualify-source   # patched copy of release 1.2 in build/qualify/src
     make qualify          # release 1.2: synthesis, edit, two repair rounds, GDS
-    make views            # hand-off views in build/handoff, read back
+    make power            # release 1.3: power recovery, repair round, GDS
+    make views            # hand-off views of release 1.3 in build/handoff, read back
+    make view-sdc-selftest  # stand-alone constraints against a mutated copy
     make pin-table        # tables of doc/integration.rst (also clock-table)
-    make -j2 signoff      # both releases: rebuild, sign-off, own checks
+    make -j3 signoff      # all three releases: rebuild, sign-off, own checks
     make own-checks       # own checks alone on an existing build
     make place-global     # CI's placement
     make early            # signoff --early on the placed database
