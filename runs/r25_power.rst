@@ -82,7 +82,12 @@ pin of theirs changed, and the guard judges only the paths through a
 resized cell. The repair round resized 14 gates (sizing only, no buffer),
 which took setup at ss to +0.125 ns in the flow, legalized the 9 cells that
 grew without moving any, and routed 19 nets in 165, 15, 12 and 0 router
-violations with no antenna violation after it.
+violations with no antenna violation after it. Two long-wire buffers
+(``wire11917``, ``wire12009``) left the round as ``dlymetal6s2s_1`` in place
+of ``buf_6``, since the resizer chooses among every cell of a buffer's
+function. The own hold check counts them among the delay cells (10 in
+place of 8), and the breakdown of ``scripts/power/breakdown.py`` moves them
+from the data buffers to the delay cells.
 
 4 Trunk-rule nets
 =================
@@ -128,6 +133,45 @@ standard cells, 98.67% of release 1.2's 43.184 mW. The trial of attempt 1
 without the floor gave 42.282 mW with 7,425 resized cells on release 1.2's
 wires. The routed figure also carries the 366 antenna diodes that the
 rerouted nets took.
+
+Sign-off's power check of the final database gives 42.610 mW. The change by
+class, from ``scripts/power/breakdown.py --before`` release 1.2's run
+``--after`` R25's, is given below in mW.
+
+.. list-table:: Standard-cell power by class, release 1.2 and 1.3
+   :header-rows: 1
+
+   * - Class
+     - Internal, 1.2 / 1.3
+     - Switching, 1.2 / 1.3
+     - Change
+   * - Registers and latches
+     - 11.706 / 11.706
+     - 1.280 / 1.269
+     - -0.012
+   * - Clock gates
+     - 3.762 / 3.762
+     - 1.751 / 1.751
+     - 0.000
+   * - Clock-tree buffers and inverters
+     - 3.404 / 3.404
+     - 7.172 / 7.171
+     - -0.001
+   * - Data buffers
+     - 1.160 / 0.732
+     - 4.674 / 4.617
+     - -0.486
+   * - Logic
+     - 3.527 / 3.474
+     - 4.714 / 4.690
+     - -0.078
+   * - Delay cells
+     - 0.019 / 0.019
+     - 0.014 / 0.015
+     - +0.001
+
+Most of the saving is the internal power of data buffers, which the
+downsizing cut by 37%.
 
 7 Sign-off and own checks
 =========================
