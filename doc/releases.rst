@@ -37,7 +37,7 @@ releases are listed below.
      - power recovery, ECO on release 1.2's routed database
      - ``14a77cf`` (stage), ``49ac53c`` (sign-off)
      - R25
-     - not signed off: power goal missed (listed), record renewed after the run
+     - not signed off: power goal missed (listed), SIGNOFF OPEN
 
 Release 1.1's RTL of commit ``6b24372`` is frozen, and with it the outline:
 a die of 4,999.28 x 1,000.96 um (5,004,079 um2) and a core of 4,979.04 x
@@ -815,8 +815,9 @@ then ran again on the same database with ``--record``, which wrote 17
 figures, and ended ``SIGNOFF PARTIAL hawkweed_csu_power (not signed off):
 8 passed; open: goals; not applicable: record``. Every figure equalled the
 whole run's, and the goal counted as open through its row in
-``signoff/pending``. A whole run with the record in place has not been
-made.
+``signoff/pending``. A second whole run with the record in place then gave
+``SIGNOFF OPEN hawkweed_csu_power (not signed off): 30 passed; open: goals;
+not applicable: rebuilt, levels, faults``, with the record check passing.
 
 5 Open items
 ============
@@ -831,9 +832,6 @@ Release 1.3 comes first.
   ``signoff/pending``. A further cut needs a change that the plan excludes,
   such as smaller registers, clock gates on more registers or shorter
   clock wires.
-- Release 1.3's whole sign-off has not run since ``runs/signoff.csv`` got
-  its row (section 4.8), so no run has yet given its verdict with the record
-  in place. R25's whole run failed only on the goal and on the missing row.
 - The recovery's guard judges the paths through a resized cell, but a net is
   routed again whenever any of its pins changes, and that can move a path
   through none of the resized cells. In R25 one such path fell to -0.009 ns

@@ -189,7 +189,14 @@ The goal stands in ``signoff/pending`` as a miss (``doc/releases.rst``
 section 4.4). The record row was then written by a run of the checks that
 give its figures with ``--record``, which ended ``SIGNOFF PARTIAL
 hawkweed_csu_power (not signed off): 8 passed; open: goals; not applicable:
-record``. The own checks are given below.
+record``. A second whole run (68 min at 14 cores), with the record in
+place and no file changed, gave:
+
+::
+
+   SIGNOFF OPEN hawkweed_csu_power (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+
+The own checks are given below.
 
 .. table:: Own checks on release 1.3 (``build/signoff/own_power.txt``)
 
@@ -217,7 +224,6 @@ and hold and of the slack through each port.
 8 Not run, not checked
 ======================
 
-- A whole sign-off run with ``runs/signoff.csv`` holding release 1.3's row.
 - ``make -j3 signoff`` from a clean checkout: release 1.3 was built on a
   copy of R22's build folder, so releases 1.1 and 1.2 were not built again.
 - Which paths moved at tt and ff, and why the clock figures moved by up to

@@ -69,11 +69,12 @@ are in [doc/releases.rst](doc/releases.rst).
 A release counts as signed off only when the installed `signoff` command
 reports SIGNOFF PASS for it.
 
-- Release 1.3 is not signed off. R25's whole sign-off gave `SIGNOFF FAIL
-  hawkweed_csu_power (not signed off): 29 passed; failed: goals, record`.
-  The power goal is missed and listed in `signoff/pending`, and the record
-  failed for want of a row in `runs/signoff.csv`, which a run of the
-  checks that give its figures has since written (`--record`).
+- Release 1.3 is not signed off: its power goal is missed. A whole
+  sign-off run with the record in place gave `SIGNOFF OPEN
+  hawkweed_csu_power (not signed off): 30 passed; open: goals; not
+  applicable: rebuilt, levels, faults`, the goal being the listed miss in
+  `signoff/pending`. (R25's first whole run also failed the record check,
+  for want of a row in `runs/signoff.csv`, which `--record` then wrote.)
   Every own check passes, and the hand-off views of release 1.3 are built
   and read back, their stand-alone constraints within 0.000004 ns of
   sign-off's slack.
@@ -89,8 +90,7 @@ Open items, detailed with next steps in
 - Release 1.3 misses the power goal by 3.74 mW. Clock trees, clock gates
   and registers, which stay, draw 67% of standard-cell power, and even with
   no timing guard downsizing and buffer removal reach 41.45 mW at best.
-- No whole sign-off of release 1.3 has run with its record in place, and no
-  clean-checkout `make -j3 signoff` of all three releases has run.
+- No clean-checkout `make -j3 signoff` of all three releases has run.
 - The recovery's guard does not judge paths whose nets are routed again for
   another pin. The repair round caught the one such miss of R25.
 - Release 1.2 has less margin than 1.1: setup +0.031 ns at ss (SRAM path,
