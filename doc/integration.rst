@@ -11,8 +11,8 @@ Hawkweed-CSU integration datasheet
 
 ``hawkweed_csu`` is one flat hard block in sky130hd, a strip of 4,999.28 x
 1,000.96 um between the ADC block on the south and the DSP subsystem on the
-north. It holds seven SRAM macros and 57,740 placed cells (R21) and
-runs at an 80 MHz core clock. Its function and registers are given in the
+north. It holds seven SRAM macros and 58,106 placed cells (release 1.3, R25)
+and runs at an 80 MHz core clock. Its function and registers are given in the
 Hawkweed-CSU functional specification and in the ports and registers
 document.
 
@@ -27,17 +27,17 @@ moved, none removed; R21).
 Release 1.3 recovers standard-cell power with the same function, outline,
 pins, clock trees, registers and scan chains as release 1.2 (1,926 cells
 resized in place and 366 antenna diodes added, none moved or removed; R25),
-and ``make views`` builds its views by default. Its power, IR drop and
-stand-alone constraints are given for release 1.3 (R25) in sections 1 and 5.
-Every other figure of this document is release 1.2's, and release 1.3's
-slack and clock figures are in ``doc/releases.rst`` section 4.
+and ``make views`` builds its views by default.
 
-The figures in this document come from run R21 (``runs/r21_release.rst``),
-the release run of release 1.2, on the final database of its second repair
-round, except where a section names R18 (release 1.1) or R14. Setup and
-hold are met in both modes at every corner, and the clock trees meet their
-insertion and skew limits at ss. Release 1.1's views are those of R18
-(``FINAL_RESULTS`` and ``VIEWS_SIGNOFF`` in the ``Makefile`` select them).
+This document describes release 1.3. Its figures come from run R25
+(``runs/r25_power.rst``) on the final database of the power stage, except
+where a section names another run: R21 and R22 (release 1.2), R18 (release
+1.1) or R14. Setup and hold are met in both modes at every corner, and the
+clock trees meet their insertion and skew limits at ss. Release 1.3's slack
+against release 1.2's is given in ``doc/releases.rst`` section 4. The views
+of release 1.2 are those of its final database and sign-off run, and those
+of release 1.1 are R18's (``FINAL_RESULTS`` and ``VIEWS_SIGNOFF`` in the
+``Makefile`` select them).
 
 ``make views`` writes the hand-off views below into ``build/handoff``. Each
 is made from the final database (``FINAL_RESULTS`` in the ``Makefile``) and
@@ -110,7 +110,8 @@ figures for that mode and corner, and the slack through each data port
 within 5 ps of the slack with the released constraints on the final
 database. A missing file, a message while the file is read, a failed
 session or a missing figure fails the read-back. On release 1.2 the two
-differ by at most 0.000001 ns in both modes at every corner (R24).
+differ by at most 0.000001 ns in both modes at every corner (R24), and on
+release 1.3 by at most 0.000004 ns (R25).
 
 2 Pins
 ======
@@ -121,8 +122,8 @@ east edge carries no signal pins. The supply pins are the met5 straps, which
 reach the west and east edges.
 
 The pins are listed below by edge. The table is generated from the final
-database of run R21 by ``scripts/views/pin_table.tcl`` (``make pin-table``).
-The pins are those of release 1.1.
+database of run R25 by ``scripts/views/pin_table.tcl`` (``make pin-table``).
+The pins are those of release 1.1, which no later release changed.
 Positions are pin centres along the edge, given as x from the west end on
 the north and south edges and as y from the south end on the west and east
 edges. Every bit of a bus lies between the two positions given, and the LEF
@@ -142,7 +143,7 @@ and replaces all three in shift mode through the clock muxes ``u_core_mux``,
 
 The neighbours' clock trees are matched to the block's insertion delay,
 which the specification limits to 3.5 ns at ss on clk_core and clk_smp. The
-insertion delay at every register clock pin in sign-off's timing of R21 is
+insertion delay at every register clock pin in sign-off's timing of R25 is
 given below, midway between the early and the late arrival, so without the
 5% derate. The table is generated from sign-off's timing reports by
 ``scripts/views/clock_table.py`` (``make clock-table``).
@@ -150,18 +151,20 @@ given below, midway between the early and the late arrival, so without the
 .. include:: integration_clocks.rst
 
 At ss the mean of clk_core is 3.00 ns and its latest register 3.24 ns,
-within the neighbours' 3.5 ns, and clk_smp reaches 3.24 ns (R21; release
-1.1, R18: 2.99, 3.21 and 3.24 ns). With the late arrival and the 5% derate,
-the own clock-tree check of R21 gives 2.926 to 3.402 ns on clk_core and
-3.052 to 3.367 ns on clk_smp at ss (R18: 2.907 to 3.367 and 3.04 to 3.35
-ns). The port budgets of section 4 count from the mean, so the neighbours'
+within the neighbours' 3.5 ns, and clk_smp reaches 3.25 ns (R25; release
+1.2, R21: 3.00, 3.24 and 3.24 ns; release 1.1, R18: 2.99, 3.21 and 3.24
+ns). The clock trees are those of release 1.2; their figures moved by up
+to 0.01 ns with the resized cells beside them. With the late arrival and
+the 5% derate, the own clock-tree check of R25 gives 2.925 to 3.401 ns on
+clk_core and 3.041 to 3.372 ns on clk_smp at ss (R21: 2.926 to 3.402 and
+3.052 to 3.367 ns; R18: 2.907 to 3.367 and 3.04 to 3.35 ns). The port budgets of section 4 count from the mean, so the neighbours'
 registers must be clocked at the block's mean arrival given above.
 
 4 Port budgets
 ==============
 
 The budgets below are those of ``constraints/func.sdc`` and
-``constraints/shift.sdc`` with which sign-off timed R18 and R21. Input delays are
+``constraints/shift.sdc`` with which sign-off timed R18, R21 and R25. Input delays are
 the time after the clock edge at which the input is valid (max) and until
 which it holds (min). Output delays are the time that the receiver needs
 before the next edge (max) and the negative of its hold time (min). Every
@@ -313,10 +316,11 @@ below.
    ``clk_scan``   shift clock, 40 ns, on the west edge
    =============  ====================================================================
 
-The chains of R21 are listed below (own scan check, ``doc/verification.rst``
-section 5). Release 1.2's 33 new registers joined chains 2 and 3.
+The chains of R25 are listed below (own scan check, ``doc/verification.rst``
+section 5). They are release 1.2's, in which 33 new registers joined chains
+2 and 3; release 1.3 changed no register and no chain.
 
-.. table:: Scan chains (R21)
+.. table:: Scan chains (R25, as R21)
 
    =======  =====  ==============  =========================================
    Chain    Flops  Lockup latches  Clocks
@@ -332,8 +336,8 @@ section 5). Release 1.2's 33 new registers joined chains 2 and 3.
 Each hop between clock domains in chain 7 passes a
 ``sky130_fd_sc_hd__dlxtn`` lockup latch, transparent while the launching
 clock is low. No chain ends on the first stage of a synchronizer. The scan
-shift simulation of R21 passed on all eight chains with each reset pin held
-low in turn (40 of 40 chain shifts, 6,506 flops).
+shift simulation of R25 passed on all eight chains with each reset pin held
+low in turn (40 of 40 chain shifts, 6,506 flops), as did R21's.
 
 Only the shift mode is constrained and signed off, and its hand-off
 constraints are ``sdc/hawkweed_csu_shift_CORNER.sdc`` (section 1). Capture
@@ -358,15 +362,19 @@ and every input pin has an antenna gate area.
 10 Known weaknesses
 ===================
 
-The weaknesses known at R21 are listed below.
+The weaknesses known at R25 are listed below.
 
 - The clock trees keep 0.10 ns of the 3.5 ns insertion limit and 0.12 ns
-  of the 0.6 ns skew limit at ss (clk_core 3.402 ns, skew 0.476 ns; release
-  1.1: 3.367 and 0.460 ns). The earliest sinks hang on two-register leaves
+  of the 0.6 ns skew limit at ss (clk_core 3.401 ns, skew 0.476 ns; release
+  1.2: 3.402 and 0.476 ns; release 1.1: 3.367 and 0.460 ns). The earliest sinks hang on two-register leaves
   that the balance on global-routing parasitics cannot slow further.
-- Clock-pin slew at tt is 142.6 ps against the 150 ps limit (release 1.1:
-  122 ps), on ``u_regs.peak_min[13]``, a new register of release 1.2.
-- Setup at ss in func keeps 0.031 ns (release 1.1: 0.115 ns).
+- Clock-pin slew at tt is 141.8 ps against the 150 ps limit (release 1.2:
+  142.6 ps; release 1.1: 122 ps), on ``u_regs.peak_min[13]``, a new
+  register of release 1.2.
+- Setup at ss in func keeps 0.125 ns (release 1.2: 0.031 ns; release 1.1:
+  0.115 ns).
+- Release 1.3's standard cells draw 42.61 mW against the goal of 38.87 mW
+  (``doc/releases.rst`` section 4.4).
 - The tracker's start time (tau) and beat slope (sigma) enter the
   innovations only as one combination, so only their sum converges.
 - The host bridge's busy guard cannot be observed at the specified clocks.

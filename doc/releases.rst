@@ -841,10 +841,10 @@ Release 1.3 comes first.
 - The stand-alone hand-off constraints hold this layout's clock latencies,
   so they are valid only for this netlist at their corner, and only OpenSTA
   has read them (``runs/r24_handoff_sdc.rst``).
-- ``doc/integration.rst`` gives release 1.3's power, IR drop and
-  constraints, and release 1.2's figures elsewhere, which release 1.3's
-  frozen outline, pins, clock trees and registers keep in most part but
-  which were not measured again.
+- ``doc/integration.rst`` gives release 1.3's figures (R25), with its pin
+  and clock tables generated again from R25's database and sign-off run.
+  The input pins' loads and the driver delay in the timing models' input
+  arcs are R14's figures and were not measured again.
 
 - R22 ran as two calls of make in one clean clone (the second from release
   1.2's first repair round on, at 14 threads), not as one. No file changed
