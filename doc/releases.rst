@@ -836,8 +836,13 @@ Release 1.3 comes first.
   routed again whenever any of its pins changes, and that can move a path
   through none of the resized cells. In R25 one such path fell to -0.009 ns
   at ss, and only the repair round on sign-off's extraction caught it.
-- No clean-checkout ``make -j3 signoff`` of all three releases has run.
-  Release 1.3's stage was built on a copy of R22's build folder.
+- R26 (``runs/r26_clean_signoff.rst``), a clean-checkout ``make -j3
+  signoff`` of all three releases from commit ``f6617dd``, has signed off
+  release 1.1 again with the lock check inside the clone (31 passed, every
+  figure equal to R22's) and built release 1.2 through both repair rounds as
+  R22 did. Release 1.2's sign-off and release 1.3's stage and sign-off had
+  not ended when this was written; release 1.3's R25 stage was built on a
+  copy of R22's build folder.
 - The stand-alone hand-off constraints hold this layout's clock latencies,
   so they are valid only for this netlist at their corner, and only OpenSTA
   has read them (``runs/r24_handoff_sdc.rst``).

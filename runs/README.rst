@@ -289,3 +289,13 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - +0.052 ff func, +0.073 ff shift (sign-off)
      - not reported
      - 0
+   * - R26
+     - r26_clean_signoff
+     - all three releases from a clean clone of f6617dd through make -j3 signoff (in progress): release 1.1 SIGNOFF PASS with the lock check, 99 of 99 figures equal to R22's, own checks pass; release 1.2 built as R22
+     - 57,275 (1.1) placed
+     - 577,578 (1.1)
+     - +0.115 (1.1), sign-off
+     - 0
+     - +0.053 ff func, +0.079 ff shift (1.1)
+     - not reported
+     - 0

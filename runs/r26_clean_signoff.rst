@@ -1,0 +1,112 @@
+.. ============================================================================
+.. r26_clean_signoff.rst   All three releases from a clean checkout
+.. ============================================================================
+
+=====================================================
+R26: all three releases from a clean checkout
+=====================================================
+
+1 Run
+=====
+
+R26 builds and signs off releases 1.1, 1.2 and 1.3 from a clean clone of
+commit ``f6617dd`` with an empty build folder, with the Makefile's own
+targets only. The clone stands beside the project's checkout, so that
+sign-off finds the locked limits and its lock check applies (R22's clone did
+not, section 5).
+
+.. list-table:: Calls of make in R26
+   :header-rows: 1
+
+   * - Call
+     - Time (UTC, 2026-12-27)
+     - What it did
+   * - ``make -j3 signoff NUM_CORES=11 SIGNOFF_CORES=4``
+     - from 06:38
+     - release 1.1 from synthesis to its repair round, its whole sign-off
+       and own checks; beside them release 1.2's patched synthesis, edit
+       and repair rounds
+
+The thread counts are fixed for the whole call. Each release's sign-off
+runs beside the build of the next (``signoff.mk``).
+
+2 Release 1.1
+=============
+
+.. table:: Release 1.1 stages (11 threads; from 09:22 beside the build of
+   release 1.2)
+
+   ==============================  ==================================
+   Stage                           Time (from the logs' times)
+   ==============================  ==================================
+   synthesis (Yosys)               7 min (06:38 to 06:45)
+   floorplan, scan, macros, grid   1 min
+   global placement                36 min (06:46 to 07:22)
+   resizing, detailed placement    2 min
+   clock tree                      7 min
+   global routing with balance     49 min (07:31 to 08:20)
+   detailed routing                44 min (08:20 to 09:04)
+   fill, report, GDS               5 min
+   repair round, report, GDS       9 min, with its extraction
+   release 1.1 to its GDS          160 min (06:38 to 09:18)
+   sign-off, 4 cores               52.5 min (3,149 s)
+   own checks                      about 11 min
+   ==============================  ==================================
+
+``SIGNOFF PASS hawkweed_csu: 31 passed; not applicable: rebuilt, levels,
+faults``. The lock check passed inside the clone. Every one of the report's
+99 figures other than tool times equals R22's (compared by name and value),
+so every figure equals R18's as well.
+
+.. table:: Own checks on release 1.1 (``build/signoff/own.txt``)
+
+   ================  ======  =======================================================
+   Check             Result  Last line
+   ================  ======  =======================================================
+   signoff           PASS    SIGNOFF PASS hawkweed_csu: 31 passed
+   utilization       PASS    utilization: PASS
+   clock_tree        PASS    clk_core 2.907 to 3.367 ns, skew 0.460 ns; clk_smp 3.040 to
+                             3.351 ns, skew 0.311 ns
+   hold              PASS    hold cells 0.06% (350 um2)
+   fourstate         PASS    fourstate: PASS
+   check-floorplan   PASS    51 passed, 0 failed
+   scan              PASS    40 of 40 chain shifts, 6,473 flops
+   ================  ======  =======================================================
+
+3 Release 1.2
+=============
+
+.. table:: Release 1.2 stages (11 threads, beside the sign-off of release
+   1.1 until 10:50)
+
+   ==================================  ======================================
+   Stage                               Time
+   ==================================  ======================================
+   patched synthesis                   4 min (09:18 to 09:22)
+   edit                                55 min (09:22 to 10:17)
+   extraction of the edit              about 4 min
+   first repair round                  74.9 min (4,492 s; R22 75.6 min at 14)
+   extraction of the first round       about 4 min
+   second repair round                 29.7 min (1,784 s; R22 25.5 min at 14)
+   report and GDS                      from 12:09
+   ==================================  ======================================
+
+The edit and the rounds repeat R22's: the same ``GRT-0273`` in the edit,
+the first round starting at -18.343 ns at ss (84 endpoints) and ending its
+repair at +0.132 ns before routing, the same 259 nets rewired (11 of them
+clock nets), and the second round starting at -0.081 ns at ss on 3
+endpoints. Release 1.2's sign-off and own checks and the build of release
+1.3 were running when this record was written.
+
+4 Release 1.3
+=============
+
+Not yet started when this record was written.
+
+5 Not run, not checked
+======================
+
+- Releases 1.2 and 1.3 had not ended when this record was written (sections
+  3 and 4).
+- ``runs/signoff.csv`` is not renewed (no ``--record``); the record check
+  compares R26's figures with it.

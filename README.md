@@ -90,7 +90,12 @@ Open items, detailed with next steps in
 - Release 1.3 misses the power goal by 3.74 mW. Clock trees, clock gates
   and registers, which stay, draw 67% of standard-cell power, and even with
   no timing guard downsizing and buffer removal reach 41.45 mW at best.
-- No clean-checkout `make -j3 signoff` of all three releases has run.
+- The clean-checkout `make -j3 signoff` of all three releases (R26, clone of
+  commit `f6617dd`, `runs/r26_clean_signoff.rst`) has signed off release 1.1
+  again (`SIGNOFF PASS hawkweed_csu: 31 passed`, lock check included, every
+  figure equal to R22's, every own check passing) and built release 1.2 as
+  R22 did; release 1.2's sign-off and release 1.3 had not ended at this
+  commit.
 - The recovery's guard does not judge paths whose nets are routed again for
   another pin. The repair round caught the one such miss of R25.
 - Release 1.2 has less margin than 1.1: setup +0.031 ns at ss (SRAM path,
