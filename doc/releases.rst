@@ -838,11 +838,11 @@ Release 1.3 comes first.
   at ss, and only the repair round on sign-off's extraction caught it.
 - R26 (``runs/r26_clean_signoff.rst``), a clean-checkout ``make -j3
   signoff`` of all three releases from commit ``f6617dd``, has signed off
-  release 1.1 again with the lock check inside the clone (31 passed, every
-  figure equal to R22's) and built release 1.2 through both repair rounds as
-  R22 did. Release 1.2's sign-off and release 1.3's stage and sign-off had
-  not ended when this was written; release 1.3's R25 stage was built on a
-  copy of R22's build folder.
+  releases 1.1 and 1.2 again with the lock check inside the clone (31
+  passed each, every figure equal to R22's, every own check passing) and
+  built release 1.3 with the same log lines as R25. Release 1.3's sign-off,
+  own checks and views had not ended when this was written; R25's stage was
+  built on a copy of R22's build folder.
 - The stand-alone hand-off constraints hold this layout's clock latencies,
   so they are valid only for this netlist at their corner, and only OpenSTA
   has read them (``runs/r24_handoff_sdc.rst``).

@@ -291,11 +291,11 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - 0
    * - R26
      - r26_clean_signoff
-     - all three releases from a clean clone of f6617dd through make -j3 signoff (in progress): release 1.1 SIGNOFF PASS with the lock check, 99 of 99 figures equal to R22's, own checks pass; release 1.2 built as R22
-     - 57,275 (1.1) placed
-     - 577,578 (1.1)
-     - +0.115 (1.1), sign-off
+     - all three releases from a clean clone of f6617dd through make -j3 signoff (release 1.3's sign-off not ended): releases 1.1 and 1.2 SIGNOFF PASS with the lock check, 99 of 99 figures each equal to R22's, own checks pass; release 1.3 built as R25
+     - 57,275 (1.1), 57,740 (1.2) placed
+     - 577,578 (1.1), 581,562 (1.2)
+     - +0.115 (1.1), +0.031 (1.2), sign-off
      - 0
-     - +0.053 ff func, +0.079 ff shift (1.1)
+     - +0.053 ff func, +0.079 ff shift (1.1); +0.052, +0.077 (1.2)
      - not reported
      - 0

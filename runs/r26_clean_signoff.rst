@@ -25,7 +25,8 @@ not, section 5).
      - from 06:38
      - release 1.1 from synthesis to its repair round, its whole sign-off
        and own checks; beside them release 1.2's patched synthesis, edit
-       and repair rounds
+       and repair rounds; release 1.2's sign-off and own checks beside the
+       power stage of release 1.3; release 1.3's sign-off from 13:17
 
 The thread counts are fixed for the whole call. Each release's sign-off
 runs beside the build of the next (``signoff.mk``).
@@ -88,25 +89,66 @@ so every figure equals R18's as well.
    first repair round                  74.9 min (4,492 s; R22 75.6 min at 14)
    extraction of the first round       about 4 min
    second repair round                 29.7 min (1,784 s; R22 25.5 min at 14)
-   report and GDS                      from 12:09
+   report and GDS                      5 min (12:09 to 12:14)
+   sign-off, 4 cores                   65.3 min (3,918 s), beside release 1.3
+   own checks                          about 14 min
    ==================================  ======================================
 
 The edit and the rounds repeat R22's: the same ``GRT-0273`` in the edit,
 the first round starting at -18.343 ns at ss (84 endpoints) and ending its
 repair at +0.132 ns before routing, the same 259 nets rewired (11 of them
 clock nets), and the second round starting at -0.081 ns at ss on 3
-endpoints. Release 1.2's sign-off and own checks and the build of release
-1.3 were running when this record was written.
+endpoints.
+
+``SIGNOFF PASS hawkweed_csu_qualify: 31 passed; not applicable: rebuilt,
+levels, faults``, with the lock check passed inside the clone. Every one of
+the report's 99 figures other than tool times equals R22's, so they equal
+R21's too. The databases are not equal byte for byte; their figures are.
+
+.. table:: Own checks on release 1.2 (``build/signoff/own_qualify.txt``)
+
+   ================  ======  =======================================================
+   Check             Result  Last line
+   ================  ======  =======================================================
+   signoff           PASS    SIGNOFF PASS hawkweed_csu_qualify: 31 passed
+   utilization       PASS    utilization: PASS
+   clock_tree        PASS    clock_tree: PASS
+   hold              PASS    hold: PASS
+   fourstate         PASS    fourstate: PASS
+   check-floorplan   PASS    51 passed, 0 failed
+   scan              PASS    40 of 40 chain shifts, 6,506 flops
+   ================  ======  =======================================================
 
 4 Release 1.3
 =============
 
-Not yet started when this record was written.
+.. table:: Release 1.3 stages (11 threads, beside the sign-off of release
+   1.2)
+
+   ==================================  ======================================
+   Stage                               Time
+   ==================================  ======================================
+   sign-off's parasitics and power     from 12:14, on release 1.2's database
+   recovery session                    38.2 min (2,293 s; R25 3,176 s at 8)
+   extraction of the result            about 4 min
+   repair round                        7.1 min (428 s; R25 638 s at 8)
+   comparison, report and GDS          to 13:16
+   ==================================  ======================================
+
+The stage repeats R25's line for line: 10,106 cells with a smaller master,
+41 left out beside held metal, 2,683 tried and 1,924 resized, 3,716 nets
+rewired, four antenna rounds; on sign-off's extraction one endpoint at
+-0.009 ns at ss, which the repair round took to +0.125 ns with 19 nets
+rewired. The trunk-rule comparison passed (``RULE NETS PASS: all 94 nets
+with a non-default rule unchanged``). Release 1.3's sign-off started at
+13:17 and was running when this record was written.
 
 5 Not run, not checked
 ======================
 
-- Releases 1.2 and 1.3 had not ended when this record was written (sections
-  3 and 4).
+- Release 1.3's sign-off and own checks, and ``make views`` on its
+  database, had not ended when this record was written (section 4).
 - ``runs/signoff.csv`` is not renewed (no ``--record``); the record check
   compares R26's figures with it.
+- R22's clone stood inside the build cache, where sign-off reported its
+  lock check as not applicable; R26's clone stands beside the checkout.

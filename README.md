@@ -91,11 +91,11 @@ Open items, detailed with next steps in
   and registers, which stay, draw 67% of standard-cell power, and even with
   no timing guard downsizing and buffer removal reach 41.45 mW at best.
 - The clean-checkout `make -j3 signoff` of all three releases (R26, clone of
-  commit `f6617dd`, `runs/r26_clean_signoff.rst`) has signed off release 1.1
-  again (`SIGNOFF PASS hawkweed_csu: 31 passed`, lock check included, every
-  figure equal to R22's, every own check passing) and built release 1.2 as
-  R22 did; release 1.2's sign-off and release 1.3 had not ended at this
-  commit.
+  commit `f6617dd`, `runs/r26_clean_signoff.rst`) has signed off releases 1.1
+  and 1.2 again (`SIGNOFF PASS`, 31 passed each, lock check included, every
+  figure equal to R22's, every own check passing) and built release 1.3 as
+  R25 did; release 1.3's sign-off, own checks and views had not ended at
+  this commit.
 - The recovery's guard does not judge paths whose nets are routed again for
   another pin. The repair round caught the one such miss of R25.
 - Release 1.2 has less margin than 1.1: setup +0.031 ns at ss (SRAM path,
