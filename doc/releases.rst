@@ -840,9 +840,10 @@ Release 1.3 comes first.
   signoff`` of all three releases from commit ``f6617dd``, has signed off
   releases 1.1 and 1.2 again with the lock check inside the clone (31
   passed each, every figure equal to R22's, every own check passing) and
-  built release 1.3 with the same log lines as R25. Release 1.3's sign-off,
-  own checks and views had not ended when this was written; R25's stage was
-  built on a copy of R22's build folder.
+  built release 1.3 with the same log lines as R25. Release 1.3's sign-off
+  gave SIGNOFF OPEN (30 passed; open: the listed power goal) with every
+  figure equal to R25's; its own checks and views had not ended when this
+  was written.
 - The stand-alone hand-off constraints hold this layout's clock latencies,
   so they are valid only for this netlist at their corner, and only OpenSTA
   has read them (``runs/r24_handoff_sdc.rst``).

@@ -140,14 +140,20 @@ The stage repeats R25's line for line: 10,106 cells with a smaller master,
 rewired, four antenna rounds; on sign-off's extraction one endpoint at
 -0.009 ns at ss, which the repair round took to +0.125 ns with 19 nets
 rewired. The trunk-rule comparison passed (``RULE NETS PASS: all 94 nets
-with a non-default rule unchanged``). Release 1.3's sign-off started at
-13:17 and was running when this record was written.
+with a non-default rule unchanged``). Release 1.3's sign-off ran from 13:17 to 14:19 (4 cores; drc 3,074 s):
+``SIGNOFF OPEN hawkweed_csu_power (not signed off): 30 passed; open: goals;
+not applicable: rebuilt, levels, faults``. The lock check passed (2 of 2
+items), the record check passed, and goals holds only the listed power goal
+(42.61 mW of standard cells against 38.866 mW). Every one of the report's
+100 figures other than tool times equals R25's, the frozen change list
+included. Release 1.3's own checks were running when this record was
+written.
 
 5 Not run, not checked
 ======================
 
-- Release 1.3's sign-off and own checks, and ``make views`` on its
-  database, had not ended when this record was written (section 4).
+- Release 1.3's own checks and ``make views`` on its database had not
+  ended when this record was written (section 4).
 - ``runs/signoff.csv`` is not renewed (no ``--record``); the record check
   compares R26's figures with it.
 - R22's clone stood inside the build cache, where sign-off reported its
