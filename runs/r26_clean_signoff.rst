@@ -146,8 +146,10 @@ not applicable: rebuilt, levels, faults``. The lock check passed (2 of 2
 items), the record check passed, and goals holds only the listed power goal
 (42.61 mW of standard cells against 38.866 mW). Every one of the report's
 100 figures other than tool times equals R25's, the frozen change list
-included. Release 1.3's own checks were running when this record was
-written.
+included. Release 1.3's own checks then gave utilization, clock_tree,
+hold, fourstate and check-floorplan PASS (51 of 51); the scan check was
+running when this record was written. The own table's signoff row reads
+FAIL, because it passes only on SIGNOFF PASS.
 
 5 Not run, not checked
 ======================
