@@ -147,15 +147,17 @@ items), the record check passed, and goals holds only the listed power goal
 (42.61 mW of standard cells against 38.866 mW). Every one of the report's
 100 figures other than tool times equals R25's, the frozen change list
 included. Release 1.3's own checks then gave utilization, clock_tree,
-hold, fourstate and check-floorplan PASS (51 of 51); the scan check was
-running when this record was written. The own table's signoff row reads
-FAIL, because it passes only on SIGNOFF PASS.
+hold, fourstate, check-floorplan (51 of 51) and scan (40 of 40 chain
+shifts, 6,506 flops) PASS, with clk_core 2.925 to 3.401 ns, skew 0.476 ns,
+and clk_smp 3.041 to 3.372 ns, skew 0.330 ns, as R25. The own table's
+signoff row reads FAIL, because it passes only on SIGNOFF PASS, so the one
+call of make ended with exit status 2 at 14:30:49 after 28,346 s (7 h 52
+min), on that row alone.
 
 5 Not run, not checked
 ======================
 
-- Release 1.3's own checks and ``make views`` on its database had not
-  ended when this record was written (section 4).
+- ``make views`` on release 1.3's database was not run in the clone.
 - ``runs/signoff.csv`` is not renewed (no ``--record``); the record check
   compares R26's figures with it.
 - R22's clone stood inside the build cache, where sign-off reported its

@@ -95,8 +95,8 @@ Open items, detailed with next steps in
   and 1.2 again (`SIGNOFF PASS`, 31 passed each, lock check included, every
   figure equal to R22's, every own check passing) and built release 1.3 as
   R25 did, whose sign-off gave `SIGNOFF OPEN hawkweed_csu_power: 30 passed;
-  open: goals` with every figure equal to R25's; its own checks and views
-  had not ended at this commit.
+  open: goals` with every figure equal to R25's and every own check
+  passing, in one call of make (7 h 52 min); views not built in the clone.
 - The recovery's guard does not judge paths whose nets are routed again for
   another pin. The repair round caught the one such miss of R25.
 - Release 1.2 has less margin than 1.1: setup +0.031 ns at ss (SRAM path,
