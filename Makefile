@@ -489,7 +489,7 @@ $(HANDOFF_WORK)/%_model.sdc: constraints/%.sdc
 define timing_model
 $(HANDOFF)/lib/hawkweed_csu_$(1)_$(2).lib: $(FINAL_ODB) $(HANDOFF)/spef/hawkweed_csu.$(2).spef \
     $(HANDOFF_WORK)/$(1)_model.sdc scripts/views/timing_model.tcl scripts/signoff/session.tcl
-	@mkdir -p $(HANDOFF)/sdc $(HANDOFF_WORK)/sdc $(HANDOFF_WORK)/logs
+	@mkdir -p $(HANDOFF)/lib $(HANDOFF_WORK)/logs
 	CSU_ODB=$(FINAL_ODB) CSU_CORNER=$(2) CSU_SPEF=$(HANDOFF)/spef/hawkweed_csu.$(2).spef \
 	CSU_SDC=$(HANDOFF_WORK)/$(1)_model.sdc CSU_MODE=$(1) CSU_LIB=$$@ \
 	  $(OPENROAD_VIEW) scripts/views/timing_model.tcl > $(HANDOFF_WORK)/logs/model_$(1)_$(2).log 2>&1 || \
