@@ -842,8 +842,12 @@ Release 1.3 comes first.
   passed each, every figure equal to R22's, every own check passing) and
   built release 1.3 with the same log lines as R25. Release 1.3's sign-off
   gave SIGNOFF OPEN (30 passed; open: the listed power goal) with every
-  figure equal to R25's; its own checks and views had not ended when this
-  was written.
+  figure equal to R25's, and every own check passed. Its hand-off views,
+  built in the clone after a fix to the views' Makefile rule (commit
+  ``3c8d4cf``), read back with PASS, the stand-alone constraints within
+  0.000004 ns of sign-off's slack; the LEF, netlists and Liberty models are
+  the same bytes as R25's (``runs/r26_clean_signoff.rst`` section 5).
+  Release 1.3 stays OPEN on the power goal alone.
 - The stand-alone hand-off constraints hold this layout's clock latencies,
   so they are valid only for this netlist at their corner, and only OpenSTA
   has read them (``runs/r24_handoff_sdc.rst``).

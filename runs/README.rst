@@ -291,7 +291,7 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - 0
    * - R26
      - r26_clean_signoff
-     - all three releases from a clean clone of f6617dd through make -j3 signoff: releases 1.1 and 1.2 SIGNOFF PASS with the lock check, 99 of 99 figures each equal to R22's, own checks pass; release 1.3 built as R25, SIGNOFF OPEN (listed power goal only), 100 of 100 figures equal to R25's, own checks not ended
+     - all three releases from a clean clone of f6617dd through make -j3 signoff: releases 1.1 and 1.2 SIGNOFF PASS with the lock check, 99 of 99 figures each equal to R22's, own checks pass; release 1.3 built as R25, SIGNOFF OPEN (listed power goal only), 100 of 100 figures equal to R25's, own checks pass, views built and read back (PASS)
      - 57,275 (1.1), 57,740 (1.2) placed
      - 577,578 (1.1), 581,562 (1.2)
      - +0.115 (1.1), +0.031 (1.2), sign-off

@@ -27,6 +27,11 @@ not, section 5).
        and own checks; beside them release 1.2's patched synthesis, edit
        and repair rounds; release 1.2's sign-off and own checks beside the
        power stage of release 1.3; release 1.3's sign-off from 13:17
+   * - ``make views VIEWS_JOBS=6``, then ``make view-sdc-selftest VIEWS_JOBS=6``
+     - 14:45, again 14:52 to 14:54
+     - release 1.3's hand-off views and their read-back (section 5); the
+       clone was first moved to commit ``3c8d4cf``, which changes one
+       Makefile line of the views alone
 
 The thread counts are fixed for the whole call. Each release's sign-off
 runs beside the build of the next (``signoff.mk``).
@@ -154,10 +159,58 @@ signoff row reads FAIL, because it passes only on SIGNOFF PASS, so the one
 call of make ended with exit status 2 at 14:30:49 after 28,346 s (7 h 52
 min), on that row alone.
 
-5 Not run, not checked
+5 Hand-off views of release 1.3
+===============================
+
+The first ``make views VIEWS_JOBS=6`` in the clone (14:45) stopped after
+1 min 50 s: every Liberty write failed with ``cannot write file
+build/handoff/lib/...``, because the rule of the timing models made the
+``sdc`` folder but not ``lib``; R25 had not met this, since its build
+folder held the folder from earlier views. Commit ``3c8d4cf`` makes the
+rule create its own folder. The clone was moved to that commit (a fast
+forward; no flow or sign-off input changed) and the same call was made
+again at 14:52. It built every view from R26's release 1.3 database in
+1 min 47 s and read them back: ``readback: PASS`` (LEF with both
+netlists, six Liberty models, GDS, the stand-alone constraints, output
+order across corners, database and GDS named in sign-off's report).
+
+.. table:: Stand-alone constraints against sign-off's slack, R26 release 1.3
+   (``scripts/views/readback_sdc.py``; ns)
+
+   =====  ============  =======  =========  =========  ==========
+   Mode   Corner        Check    Hand-off   Sign-off   Difference
+   =====  ============  =======  =========  =========  ==========
+   func   ss_100C_1v60  setup     0.125016   0.125016   +0.000000
+   func   ss_100C_1v60  hold      0.421854   0.421853   +0.000001
+   func   tt_025C_1v80  setup     2.496276   2.496276   +0.000000
+   func   tt_025C_1v80  hold      0.158585   0.158586   -0.000001
+   func   ff_n40C_1v95  setup     3.535629   3.535629   +0.000000
+   func   ff_n40C_1v95  hold      0.052108   0.052109   -0.000001
+   shift  ss_100C_1v60  setup    16.022009  16.022009   +0.000000
+   shift  ss_100C_1v60  hold      0.432977   0.432977   +0.000000
+   shift  tt_025C_1v80  setup    17.470596  17.470596   +0.000000
+   shift  tt_025C_1v80  hold      0.176409   0.176409   +0.000000
+   shift  ff_n40C_1v95  setup    18.067376  18.067375   +0.000001
+   shift  ff_n40C_1v95  hold      0.072727   0.072727   +0.000000
+   =====  ============  =======  =========  =========  ==========
+
+Slack through each port agrees within 0.000004 ns (311 ports in func, 313
+in shift). ``make view-sdc-selftest`` then passed: the unchanged file
+passes, and the comparison fails against another corner's figures, with
+one port's ``-min`` input delay lowered by 0.1 ns, with a line naming a
+port that the netlist lacks, and with the file missing.
+
+Against R25's views (``sha256sum`` of each file): the LEF, both netlists
+and all six Liberty models are the same bytes. The constraints and SPEF
+differ only in the database hash in their header and in the SPEF's date
+line. The GDS files differ in 3,306 bytes, the first of them in the
+library's date field; the count fits the date fields of the library and
+its 550 cell records, which were not read one by one. KLayout's
+``LayoutDiff`` found no difference in cells, instances or shapes.
+
+6 Not run, not checked
 ======================
 
-- ``make views`` on release 1.3's database was not run in the clone.
 - ``runs/signoff.csv`` is not renewed (no ``--record``); the record check
   compares R26's figures with it.
 - R22's clone stood inside the build cache, where sign-off reported its

@@ -96,7 +96,8 @@ Open items, detailed with next steps in
   figure equal to R22's, every own check passing) and built release 1.3 as
   R25 did, whose sign-off gave `SIGNOFF OPEN hawkweed_csu_power: 30 passed;
   open: goals` with every figure equal to R25's and every own check
-  passing, in one call of make (7 h 52 min); views not built in the clone.
+  passing, in one call of make (7 h 52 min). Release 1.3's views, built
+  there afterwards, read back with PASS and equal R25's.
 - The recovery's guard does not judge paths whose nets are routed again for
   another pin. The repair round caught the one such miss of R25.
 - Release 1.2 has less margin than 1.1: setup +0.031 ns at ss (SRAM path,
