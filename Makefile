@@ -499,7 +499,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timi
 
 # Tables of doc/integration.rst, written from the final database and from
 # sign-off's timing of it, and committed with the document.
-.PHONY: pin-table clock-table
+.PHONY: pin-table clock-table driver-table
 pin-table: $(HANDOFF_WORK)/database.sha256
 	CSU_ODB=$(FINAL_ODB) CSU_HASH=$$(cat $<) CSU_OUT=doc/integration_pins.rst \
 	  $(OPENROAD_VIEW) scripts/views/pin_table.tcl
@@ -507,3 +507,11 @@ pin-table: $(HANDOFF_WORK)/database.sha256
 clock-table:
 	python3 scripts/views/clock_table.py --timing $(VIEWS_SIGNOFF)/timing \
 	  --source $(FINAL_ODB) --out doc/integration_clocks.rst
+
+# Input-pin loads and the delay of the constraints' driving cell in the
+# models' input arcs, from a second func model at ss without the driver
+DRIVER_CORNER = ss_100C_1v60
+driver-table: $(HANDOFF)/lib/hawkweed_csu_func_$(DRIVER_CORNER).lib $(HANDOFF)/spef/hawkweed_csu.$(DRIVER_CORNER).spef
+	python3 scripts/views/driver_table.py --odb $(FINAL_ODB) --spef $(HANDOFF)/spef/hawkweed_csu.$(DRIVER_CORNER).spef \
+	  --sdc constraints/func.sdc --mode func --corner $(DRIVER_CORNER) --model $< \
+	  --work $(HANDOFF_WORK)/driver --out doc/integration_drivers.rst

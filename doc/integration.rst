@@ -31,8 +31,8 @@ and ``make views`` builds its views by default.
 
 This document describes release 1.3. Its figures come from run R25
 (``runs/r25_power.rst``) on the final database of the power stage, except
-where a section names another run: R21 and R22 (release 1.2), R18 (release
-1.1) or R14. Setup and hold are met in both modes at every corner, and the
+where a section names another run: R21 and R22 (release 1.2) or R18 (release
+1.1). Setup and hold are met in both modes at every corner, and the
 clock trees meet their insertion and skew limits at ss. Release 1.3's slack
 against release 1.2's is given in ``doc/releases.rst`` section 4. The views
 of release 1.2 are those of its final database and sign-off run, and those
@@ -171,8 +171,8 @@ before the next edge (max) and the negative of its hold time (min). Every
 delay counts from the mean clock arrival at the block's registers, which
 the hand-off constraints include in each delay (section 1). Every
 input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 20 fF.
-The input pins load their driver with 4 to 152 fF on ``adc_data`` and at
-most 67 fF on every other input (func model at ss, R14).
+The input pins load their driver with 4.7 to 92.4 fF on ``adc_data`` and at
+most 65.9 fF on every other input (func model at ss, R25; table below).
 
 .. table:: Port budgets in mode func (ns)
 
@@ -199,9 +199,20 @@ and output is timed against clk_scan with a budget of 10 ns (max) and 0 ns
 
 The timing models turn these paths into arcs at the block's pins. Their
 data-input arcs include the delay of the ``buf_4`` that the constraints
-place at every input, which adds 0.03 to 0.50 ns to the setup arcs at ss
-against a model without drivers (R14). Chip timing that counts its own
-driver at these pins counts this delay twice. The reset pins get a setup
+place at every input. Against a func model at ss written from the same
+constraints without the driving cell (``make driver-table``, on R25's
+database and views), it adds 0.029 to 0.447 ns to the setup arcs and
+takes the same from the hold arcs, the most on the ``adc_data`` bits with
+the largest load. Chip timing that counts its own driver at these pins
+counts this delay twice. The clock ports carry no driver in either model,
+and their insertion arcs are equal in both.
+
+.. include:: integration_drivers.rst
+
+The other modes and corners were not compared this way. The script stops
+with FAIL, and was seen to, on constraints without the driving-cell line,
+on a model that lacks one input pin and on a model with one value that
+does not read as a number. The reset pins get a setup
 arc from the model writer, and chip timing should bound them as
 asynchronous inputs, as above.
 

@@ -851,10 +851,11 @@ Release 1.3 comes first.
 - The stand-alone hand-off constraints hold this layout's clock latencies,
   so they are valid only for this netlist at their corner, and only OpenSTA
   has read them (``runs/r24_handoff_sdc.rst``).
-- ``doc/integration.rst`` gives release 1.3's figures (R25), with its pin
-  and clock tables generated again from R25's database and sign-off run.
-  The input pins' loads and the driver delay in the timing models' input
-  arcs are R14's figures and were not measured again.
+- ``doc/integration.rst`` gives release 1.3's figures (R25), with its pin,
+  clock and input-load tables generated from R25's database and sign-off
+  run. The driver delay in the models' input arcs was measured again on
+  func at ss only (``make driver-table``), not on the other modes and
+  corners.
 
 - R22 ran as two calls of make in one clean clone (the second from release
   1.2's first repair round on, at 14 threads), not as one. No file changed

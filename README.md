@@ -142,7 +142,7 @@ the first stage whose inputs changed, judged by a hash of their contents.
     make power            # release 1.3: power recovery, repair round, GDS
     make views            # hand-off views of release 1.3 in build/handoff, read back
     make view-sdc-selftest  # stand-alone constraints against a mutated copy
-    make pin-table        # tables of doc/integration.rst (also clock-table)
+    make pin-table        # tables of doc/integration.rst (also clock-table, driver-table)
     make -j3 signoff      # all three releases: rebuild, sign-off, own checks
     make own-checks       # own checks alone on an existing build
     make place-global     # CI's placement
