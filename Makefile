@@ -337,6 +337,121 @@ $(STAMPS)/power.done: $(STAMPS)/power_recover.done
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Release 2.0: release 1.2's function with a clock structure for power
+# ----------------------------------------------------------------------------
+
+# Flow variant release2 (flow/release2/config.mk): release 1.2's synthesized
+# netlist (the qualify variant's synthesis of the patched RTL), the released
+# floorplan with release 1.2's outline and pins read from its final
+# database, the released placement, and a clock stage, balance and
+# global-routing hook of its own. The released scripts are read unchanged,
+# so releases 1.1 to 1.3 keep their stamps. Release 1.2's final database is
+# a prerequisite: its outline and pins are copied, and the sign-off's frozen
+# check compares with it.
+RELEASE2_RESULTS   = $(WORK)/results/sky130hd/hawkweed_csu/release2
+RELEASE2_FLOORPLAN = $(RELEASE2_RESULTS)/frozen_floorplan.tcl
+RELEASE2_DIR       = flow/release2
+
+RELEASE2_ORFS = CSU_FROZEN_FLOORPLAN=$(CURDIR)/$(RELEASE2_FLOORPLAN) \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(RELEASE2_DIR)/config.mk \
+  WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=release2 \
+  VERILOG_FILES="$(abspath $(QUALIFY_RTL))"
+
+RELEASE2_FLOORPLAN_INPUTS = $(FLOORPLAN_INPUTS) flow/config.mk $(RELEASE2_DIR)/config.mk \
+                            $(RELEASE2_DIR)/outline.tcl $(RELEASE2_DIR)/floorplan.tcl
+RELEASE2_PLACE_INPUTS     = $(PLACE_INPUTS) $(RELEASE2_DIR)/place_stitch.tcl
+RELEASE2_CTS_INPUTS       = flow/cts.mk $(RELEASE2_DIR)/cts.mk $(RELEASE2_DIR)/clock_tree.tcl \
+                            flow/clock_balance.tcl $(RELEASE2_DIR)/clock_balance.tcl \
+                            $(RELEASE2_DIR)/post_cts.tcl constraints/flow.sdc
+RELEASE2_GRT_INPUTS       = flow/route.mk flow/global_route.tcl $(RELEASE2_DIR)/global_route.tcl
+
+$(eval $(call stamp,release2_place,$(RELEASE2_PLACE_INPUTS)))
+$(eval $(call stamp,release2_cts,$(RELEASE2_CTS_INPUTS)))
+$(eval $(call stamp,release2_grt,$(RELEASE2_GRT_INPUTS)))
+
+.PHONY: release2 release2-floorplan release2-place release2-cts release2-grt
+release2-floorplan release2-place release2-cts release2-grt: qualify-source
+	@$(MAKE) --no-print-directory $(STAMPS)/$(subst -,_,$@).done
+
+# Release 1.2's outline and pins, rewritten only when they change
+$(RELEASE2_FLOORPLAN): $(STAMPS)/qualify.done scripts/release2/floorplan_dump.tcl
+	@mkdir -p $(@D)
+	CSU_ODB=$(QUALIFY_RESULTS)/6_final.odb CSU_OUT=$@.dump \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/release2/floorplan_dump.tcl
+	cmp -s $@.dump $@ && rm $@.dump || mv $@.dump $@
+
+# The floorplan's stamp holds the copied outline and pins too, so it is made
+# after them.
+$(STAMPS)/release2_floorplan.sha256: $(RELEASE2_FLOORPLAN) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(RELEASE2_FLOORPLAN_INPUTS) $< | sed 's| $(RELEASE2_RESULTS)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "release2_floorplan: inputs changed"; fi
+
+# Synthesis is release 1.2's: the qualify variant's netlist of the patched
+# RTL with the released settings.
+$(STAMPS)/release2_synth.done: $(STAMPS)/qualify_synth.done
+	@mkdir -p $(RELEASE2_RESULTS)
+	cp $(QUALIFY_RESULTS)/1_synth.odb $(QUALIFY_RESULTS)/1_synth.sdc $(QUALIFY_RESULTS)/1_2_yosys.v \
+	   $(QUALIFY_RESULTS)/1_2_yosys.sdc $(RELEASE2_RESULTS)/
+	touch $@
+
+$(STAMPS)/release2_floorplan.done: $(STAMPS)/release2_floorplan.sha256 $(STAMPS)/release2_synth.done
+	$(RELEASE2_ORFS) do-floorplan
+	touch $@
+
+# Placement as released, without place_pins: the pins stand where release
+# 1.2 has them since the floorplan.
+$(STAMPS)/release2_place.done: $(STAMPS)/release2_place.sha256 $(STAMPS)/release2_floorplan.done
+	$(RELEASE2_ORFS) do-3_1_place_gp_skip_io
+	cp $(RELEASE2_RESULTS)/3_1_place_gp_skip_io.odb $(RELEASE2_RESULTS)/3_2_place_iop.odb
+	$(RELEASE2_ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(STAMPS)/release2_cts.done: $(STAMPS)/release2_cts.sha256 $(STAMPS)/release2_place.done
+	$(RELEASE2_ORFS) do-cts
+	touch $@
+
+# Global routing ends a trial (doc/releases.rst, section 9), which
+# scripts/release2/trial.py judges.
+$(STAMPS)/release2_grt.done: $(STAMPS)/release2_grt.sha256 $(STAMPS)/release2_cts.done
+	$(RELEASE2_ORFS) do-5_1_grt
+	touch $@
+
+RELEASE2_TRIAL = build/signoff/release2_trial
+.PHONY: release2-trial
+release2-trial: release2-grt
+	python3 scripts/release2/trial.py --odb $(RELEASE2_RESULTS)/5_1_grt.odb --out $(RELEASE2_TRIAL)
+
+$(STAMPS)/release2_route.done: $(STAMPS)/release2_grt.done
+	$(RELEASE2_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# The released repair round (flow/eco.tcl, unchanged) on sign-off's
+# extraction of the routed database, then the final report and GDS.
+RELEASE2_SIGNOFF    ?= signoff/hawkweed_csu_release2.toml
+RELEASE2_PARASITICS  = build/signoff/release2_parasitics
+
+.PHONY: release2-route
+release2-route: qualify-source
+	@$(MAKE) --no-print-directory $(STAMPS)/release2_route.done
+release2: qualify-source
+	@$(MAKE) --no-print-directory $(STAMPS)/release2.done
+
+$(STAMPS)/release2.done: $(STAMPS)/release2_route.done $(STAMPS)/eco.sha256
+	signoff run $(RELEASE2_SIGNOFF) --only parasitics -D work=$(WORK) -D stage=5_route \
+	  --out $(RELEASE2_PARASITICS) -j $(NUM_CORES)
+	rm -f $(RELEASE2_RESULTS)/6_*
+	CSU_ECO_START=$(CURDIR)/$(RELEASE2_RESULTS)/5_route.odb \
+	CSU_ECO_SPEF_slow=$(CURDIR)/$(RELEASE2_PARASITICS)/parasitics/ss_100C_1v60.spef \
+	CSU_ECO_SPEF_fast=$(CURDIR)/$(RELEASE2_PARASITICS)/parasitics/ff_n40C_1v95.spef \
+	CSU_ECO_RESULT=$(CURDIR)/$(RELEASE2_RESULTS)/6_1_fill.odb \
+	$(RELEASE2_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(RELEASE2_RESULTS)/6_1_fill.sdc $(RELEASE2_RESULTS)/6_final.sdc
+	$(RELEASE2_ORFS) do-6_report do-gds
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Checks on the placed design
 # ----------------------------------------------------------------------------
 

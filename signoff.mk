@@ -59,13 +59,14 @@ own_check-floorplan = $(MAKE) --no-print-directory -o place check-floorplan WORK
 # Every check runs, whatever the one before gave, and the target fails at the
 # end if any row of a table is not PASS. Release 1.1 is judged on the layout
 # of its repair round, release 1.2 on the repair round after the peak
-# qualification edit, and release 1.3 on the power stage after it, each with
-# its own sign-off configuration and table. With make -j3 signoff each
-# release's sign-off runs beside the build of the next.
+# qualification edit, release 1.3 on the power stage after it, and release
+# 2.0 on its own implementation of release 1.2's function, each with its own
+# sign-off configuration and table. With make -j4 signoff each release's
+# sign-off runs beside the build of the next.
 .PHONY: signoff-base signoff-qualify signoff-power qualify-built
-signoff: signoff-base signoff-qualify signoff-power
-	@echo; cat $(OWN_TABLE) $(QUALIFY_OWN_TABLE) $(POWER_OWN_TABLE)
-	@! tail -q -n +6 $(OWN_TABLE) $(QUALIFY_OWN_TABLE) $(POWER_OWN_TABLE) | grep -qv '^[^ ]* *PASS '
+signoff: signoff-base signoff-qualify signoff-power signoff-release2
+	@echo; cat $(OWN_TABLE) $(QUALIFY_OWN_TABLE) $(POWER_OWN_TABLE) $(RELEASE2_OWN_TABLE)
+	@! tail -q -n +6 $(OWN_TABLE) $(QUALIFY_OWN_TABLE) $(POWER_OWN_TABLE) $(RELEASE2_OWN_TABLE) | grep -qv '^[^ ]* *PASS '
 
 signoff-base: eco
 	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)"
@@ -93,6 +94,22 @@ POWER_OWN = SIGNOFF=$(POWER_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_powe
 signoff-power: qualify-built
 	-@$(MAKE) --no-print-directory power
 	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)" $(POWER_OWN)
+
+# Release 2.0 is built beside release 1.3 from release 1.2's final database
+# (its outline and pins), and judged with its own configuration and table.
+# Its utilization and floorplan checks read its own synthesis, floorplan and
+# final database.
+RELEASE2_OWN_TABLE = build/signoff/own_release2.txt
+RELEASE2_OWN = SIGNOFF=$(RELEASE2_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_release2 \
+               RESULTS=$(RELEASE2_RESULTS) \
+               OWN_ODB=$(RELEASE2_RESULTS)/6_final.odb OWN_FLOORPLAN_ODB=$(RELEASE2_RESULTS)/6_final.odb \
+               OWN_LOGS=build/signoff/own_release2 OWN_TABLE=$(RELEASE2_OWN_TABLE) \
+               OWN_SCAN=build/signoff/scan_release2 OWN_SOURCE=$(QUALIFY_SOURCE)
+
+.PHONY: signoff-release2
+signoff-release2: qualify-built
+	-@$(MAKE) --no-print-directory release2
+	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)" $(RELEASE2_OWN)
 
 own-checks:
 	@mkdir -p $(OWN_LOGS)

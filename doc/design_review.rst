@@ -318,3 +318,53 @@ edit. The cases below held, and the plan was changed as stated.
      - All 94 trunk-rule nets are held as fixed metal before incremental global routing starts, and ``make power`` ends by comparing their wires, layers, rule and pins with release 1.2's (``scripts/power/compare_rule_nets.py``), which fails on any difference.
      - that comparison, seen to fail on a copy of release 1.2's database with one wire changed (``--selftest``)
      - R25: ``same 94, changed 0`` after the repair round, and the selftest fails on a copy with one wire changed (``runs/r25_power.rst`` section 4)
+
+7 Release 2.0 review
+====================
+
+The plan of release 2.0 (section 13 of the plan: release 1.2's function
+implemented again with a clock structure designed for power) was worked
+through against release 1.2's clock trees, the library's gate and buffer
+tables at ss and ff, the released balance and power estimate, and the
+released pin placement. The cases below held, and the plan was changed as
+stated. Release 2.0's record is ``runs/r27_release2.rst``.
+
+.. list-table:: Release 2.0 review
+   :header-rows: 1
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+     - Status
+   * - V1
+     - serious
+     - A gate in the second-stage slot driving all of a group's leaves (8 leaves, 90 to 150 fF) takes 0.63 to 0.82 ns at ss with a slow output slew, lifts the gated branch 0.31 to 0.60 ns over the released pair and the insertion delay to about 3.7 to 4.0 ns.
+     - A gate drives at most ``CSU_R2_GATE_LEAVES`` (2) leaf buffers within ``CSU_R2_GATE_LOAD`` (30 fF, pins and a wire estimate) and ``CSU_R2_GATE_SPAN`` (``flow/release2/cts.mk``); the gate count follows. ``scripts/release2/trial_timing.tcl`` reports each gate's CLK-to-GCLK delay as the gate row of the insertion budget.
+     - the own clock-tree check (3.5 ns, release 1.2's 3.402 ns as the target) and the gate row of each trial
+     - open: at global routing (``runs/r27_release2.rst`` section 4) gates of up to two leaves took 0.35 to 0.55 ns at ss and clk_core reached 3.344 ns (T1), gates of up to three leaves 0.38 to 0.63 ns and 3.414 ns, over release 1.2's 3.402 ns (T4); release 2.0 is not routed, and the own clock-tree check has not run on it
+   * - V2
+     - serious
+     - A tree balanced at ss alone leaves free registers 0.056 to 0.077 ns after gated ones at ff, which takes a gated-to-free scan hop in shift to about zero hold and a functional gated-to-free path below zero.
+     - ``flow/release2/clock_balance.tcl`` replaces the released balance's walk: a leaf is a cell that drives a register, latch or macro clock pin, and a gate is a node whose children are its leaf buffers. Each balance run reports gated and free leaves apart, late at ss and early at ff, and each trial reports hold at ff in both modes.
+     - sign-off's hold at ff in both modes and the own scan shift simulation
+     - open: at global routing the balance put gated and free leaves within 0.03 ns of each other at ff (T1: gated 0.971 to 1.116 ns, free 1.000 to 1.130 ns), and hold at ff was +0.045 ns func and +0.078 ns shift before the repair round; sign-off's hold and the scan shift simulation have not run on release 2.0
+   * - V3
+     - serious
+     - The released estimate reads release 1.2's extraction and activity by name; a new netlist renames its nets, so new clock nets would get no wire and gated leaves default activity, about 2 mW of error each.
+     - ``scripts/power/clock_power.tcl`` routes the trial globally in its own session and takes the activity of the trial's own netlist from sign-off's workload simulation (``scripts/release2/trial.py``); the method was calibrated once on release 1.2 (45.866 mW against sign-off's 43.184 mW).
+     - the calibration in ``runs/r27_release2.rst`` section 2 and sign-off's power check of release 2.0
+     - calibration done (R27: 45.866 mW against 43.184 mW, ``runs/r27_release2.rst`` section 2) and used on every trial; sign-off's power check has not run on release 2.0
+   * - V4
+     - serious
+     - The released flow spreads most pins by ``place_pins`` after a global placement, so a new netlist moves them and the frozen pins check against release 1.2 fails.
+     - ``flow/release2/floorplan.tcl`` copies every signal pin's layer, shape, position and status from release 1.2's final database (``scripts/release2/floorplan_dump.tcl``), the outline is read from it too, and ``make release2`` does not run ``place_pins``.
+     - sign-off's frozen check (pins, outline) of ``hawkweed_csu_release2``
+     - the floorplan copies 314 signal pins and the outline from release 1.2 (R27); sign-off's frozen check has not run on release 2.0
+   * - V5
+     - minor
+     - Release 2.0's sign-off reads release 1.2's final database, which a clean run has only hours in, and the whole run grows by about 2.5 to 3 hours.
+     - The Makefile names release 1.2's final database (its stamp ``qualify.done``) as a prerequisite of release 2.0's floorplan, and the record states the time of a clean run and whether it took a second call of make.
+     - the clean-checkout ``make signoff`` run
+     - the prerequisite stands in the Makefile; no clean-checkout run of release 2.0 has been made

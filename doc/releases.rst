@@ -1100,3 +1100,62 @@ The folders of the repository are listed below.
        ROM generator
    * - ``runs/``
      - run table, run records and layout pictures
+
+9 Release 2.0
+=============
+
+9.1 Plan and state
+------------------
+
+Release 2.0 implements release 1.2's function again through the whole
+flow, on the released floorplan, with a clock structure designed for power
+(plan section 13; review items V1 to V5 in ``doc/design_review.rst``
+section 7). Its RTL, testbench, cases and patch are release 1.2's, locked,
+so the workload and its activity are release 1.2's. Release 1.3 stays the
+hand-off until release 2.0 is signed off.
+
+Release 2.0 is not built to sign-off. What stands: the measurement of
+release 1.2's clock power by part and of the gate duties, the calibrated
+estimate at global routing, the expected saving of each lever, the flow
+variant through global routing, and the trials, all in
+``runs/r27_release2.rst`` (R27).
+
+9.2 Flow variant
+----------------
+
+``make release2-grt`` (and ``make release2`` on to the GDS) runs the flow
+variant ``release2`` with ``flow/release2/config.mk``, which takes every
+released setting (``flow/config.mk``) and replaces hooks only; no released
+script is changed, so the stamps of releases 1.1, 1.2 and 1.3 stand:
+
+- synthesis: release 1.2's, the qualify variant's netlist of the patched
+  RTL (copied, not run again);
+- floorplan: release 1.2's die, core and every signal pin (layer, shape,
+  position, status) read from its final database by
+  ``scripts/release2/floorplan_dump.tcl`` into a generated file, which
+  ``flow/release2/outline.tcl`` and ``flow/release2/floorplan.tcl`` read;
+  macros, halos, channel blockages, capture regions, taps, the power grid
+  and scan replacement as released. ``place_pins`` is not run (V4). The
+  Makefile makes release 1.2's final database (``qualify.done``) a
+  prerequisite (V5);
+- placement: released, with the first global placement made by
+  ``flow/release2/place_stitch.tcl``, since ORFS skips its own when every
+  pin is placed, and the chains stitched after it as released;
+- clock stage: ``flow/release2/clock_tree.tcl`` builds the released trunks,
+  taps, first stages and clk_scan feed by evaluating the released script's
+  own sections, and below them gates above the leaves
+  (``flow/release2/cts.mk`` gives the bounds);
+- balance: ``flow/release2/clock_balance.tcl`` reads the released balance
+  and replaces its walk (a leaf drives registers; a gate is a node whose
+  children are its leaf buffers), its order (sizes before pads), and keeps
+  leaves at clkbuf_4 or larger within an output slew at ss;
+- global routing: the released hook with release 2.0's balance;
+- detailed routing, the released repair round (``flow/eco.tcl``) on
+  sign-off's extraction, the final report and GDS: written in the Makefile
+  (``make release2``), not yet run.
+
+``signoff/hawkweed_csu_release2.toml`` holds the locked limits, release
+1.2's patched RTL, bench and cases, a ``[frozen]`` table against release
+1.2's final database keeping pins and outline, and the goal on ``power_mw -
+macro_power_mw`` at 38.86575193 mW. ``make signoff`` runs
+``signoff-release2`` beside the three released builds.

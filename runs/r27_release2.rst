@@ -1,0 +1,290 @@
+.. ============================================================================
+.. r27_release2.rst       Release 2.0: measurement, calibration and trials
+.. ============================================================================
+
+=========================================================
+R27: release 2.0, a clock structure designed for power
+=========================================================
+
+Release 2.0 implements release 1.2's function again through the whole flow,
+on the released floorplan, with a clock structure designed for power
+(plan section 13, review items V1 to V5 in ``doc/design_review.rst``
+section 7). This record holds the measurement of release 1.2 that the
+structure was ranked from, the calibration of the power estimate that
+judges a trial at global routing, the expected saving of each lever written
+before any trial, and the trials.
+
+1 Release 1.2's clock power by part
+===================================
+
+``scripts/power/clock_power.tcl`` on release 1.2's final database (R22's
+sign-off folder: its export of the database, its extraction at tt, its
+workload activity, its macro views and port loads). It walks the clock nets
+from the four clock ports and sums sign-off's per-instance power by part.
+Its total of standard cells, 43.1842 mW, equals sign-off's
+``power_mw - macro_power_mw`` of R22 (43.18416881 mW); no pin lacks the
+workload's activity. The switching of a net is counted at its driver, so a
+leaf row holds the switching of the register clock pins and the wire below
+it. The last row is the registers' internal power with only their clock pin
+toggling (every other pin of theirs held still in a second pass).
+
+.. list-table:: Release 1.2 by part of the clock network (R22, tt, workload)
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Internal (mW)
+     - Switching of the net driven (mW)
+     - Sum (mW)
+   * - clock muxes and clk_scan feed
+     - 7
+     - 0.009
+     - 0.020
+     - 0.029
+   * - trunk and taps
+     - 34
+     - 0.198
+     - 0.808
+     - 1.006
+   * - first stage
+     - 60
+     - 0.470
+     - 1.501
+     - 1.971
+   * - second stage
+     - 215
+     - 1.092
+     - 3.244
+     - 4.337
+   * - balance pads
+     - 238
+     - 0.407
+     - 0.196
+     - 0.603
+   * - clock gate copies (``sdlclkp_4``)
+     - 994
+     - 3.761
+     - 1.751
+     - 5.513
+   * - leaf buffers
+     - 495
+     - 1.237
+     - 1.423
+     - 2.660
+   * - clock network, sum
+     - 2,043
+     - 7.174
+     - 8.943
+     - 16.117
+   * - registers and latches (all pins)
+     - 6,508
+     - 11.706
+     - 1.280
+     - 12.987
+   * - of which clock pins only
+     - 6,508
+     - 10.599
+     - (in the leaf rows)
+     - 10.599
+
+The second-stage row is the largest part of the network: its nets reach
+994 gate copies, whose clock pins alone (4.486 fF each) switch 1.16 mW
+(0.5 C V\ :sup:`2` at 160 million transitions a second). A closed gate copy
+still draws 2.2 uW, an open one 4.8 uW of internal power and 2.5 to 3.1 uW
+on its net.
+
+Duty of the seven gate enables under the workload, as the share of clock
+cycles in which the gate passes a pulse (GCLK transitions over CLK
+transitions, equal on every copy of a gate):
+
+.. list-table:: Clock gates of release 1.2 under the workload (R22)
+   :header-rows: 1
+
+   * - Gate
+     - Copies
+     - Registers
+     - Open
+   * - ``lane[0].u_gate.gate``
+     - 139
+     - 749
+     - 62.0%
+   * - ``lane[1].u_gate.gate``
+     - 143
+     - 748
+     - 62.0%
+   * - ``lane[2].u_gate.gate``
+     - 145
+     - 748
+     - 62.0%
+   * - ``u_center_gate.gate``
+     - 181
+     - 743
+     - 62.0%
+   * - ``u_peak_gate.gate``
+     - 170
+     - 609
+     - 0.98%
+   * - ``u_tracker_gate.gate``
+     - 144
+     - 655
+     - 0.45%
+   * - ``u_regs_gate.gate``
+     - 72
+     - 340
+     - 3.79%
+
+2 Calibration of the estimate at global routing
+===============================================
+
+A trial is judged at global routing, where neither sign-off's extraction
+nor its activity of release 1.2 can serve: net names differ. The estimate
+(``scripts/power/clock_power.tcl`` with ``CSU_PARASITICS=route``) drops
+every routed wire of the database, routes it globally in its own session
+with the flow's layer adjustments and layers, takes the flow's estimate of
+those routes with the platform's wire values, and the workload's activity
+of the database's own netlist. On release 1.2's final database, with its
+own activity from R22's sign-off, it gives 45.8661 mW of standard cells
+against sign-off's 43.1842 mW: the estimate is 2.682 mW (6.2%) high. By
+part, the switching of every net is higher (platform wire values over the
+extraction's); internal power moves by under 0.15 mW.
+
+.. list-table:: Estimate at global routing against sign-off, release 1.2
+   :header-rows: 1
+
+   * - Part
+     - Sign-off extraction (mW)
+     - Global-routing estimate (mW)
+   * - trunk and taps
+     - 1.006
+     - 1.190
+   * - first stage
+     - 1.971
+     - 2.139
+   * - second stage
+     - 4.337
+     - 4.497
+   * - balance pads
+     - 0.603
+     - 0.683
+   * - clock gate copies
+     - 5.513
+     - 5.907
+   * - leaf buffers
+     - 2.660
+     - 2.938
+   * - registers and latches
+     - 12.987
+     - 13.146
+   * - other cells
+     - 14.079
+     - 15.335
+   * - standard cells
+     - 43.184
+     - 45.866
+
+A trial's calibrated figure is its estimate times 43.1842 / 45.8661
+(0.9415). The goal, 38.866 mW, is then an estimate of 41.28 mW. The factor
+was measured once on release 1.2, whose structure differs from a trial's;
+how far it holds for another structure is not known until a trial is routed
+and signed off.
+
+A trial's activity comes from sign-off's power check run on the trial
+database (``--only power -D stage=5_1_grt``): the check simulates the
+workload on the trial's own netlist and writes the activity, and then fails
+on extraction, since the database has no detailed routes. Only the activity
+file is used, and the simulation must have printed ``BENCH PASS``.
+
+3 Expected saving of each lever
+===============================
+
+Worked out from section 1's figures, with the library's internal energy of
+each cell and 0.5 C V\ :sup:`2` for a net at 160 million transitions a
+second (times the gate's open share below a gate), and with the counts that
+``flow/release2/clock_tree.tcl`` gave on release 1.1's placement (226
+gates, 485 leaf buffers, 65 second-stage buffers, 47 first-stage buffers).
+The estimates were made before the first trial's figures were read and are
+given here unchanged. Savings are of standard-cell power at tt; the goal
+asks for 4.318 mW.
+
+.. list-table:: Expected saving by lever, before the trials
+   :header-rows: 1
+
+   * - Lever (plan section 13)
+     - Release 1.2 (section 1)
+     - Expected after it
+     - Expected saving
+   * - Gates above the leaves: 994 gate copies become about 230 gates of one or two leaf buffers each; the second-stage nets lose 760 gate clock pins
+     - gate copies 5.513 mW and 1.16 mW of second-stage switching into their clock pins
+     - gates about 1.9 mW, new leaf buffers below gates about 1.1 mW internal, their nets about 2.1 mW, gate clock pins 0.27 mW
+     - about 1.3 mW
+   * - Larger leaves: free registers in clusters bounded by load (100 fF) and span rather than 8
+     - 495 leaf buffers, 2.660 mW
+     - about 190 leaf buffers; clkbuf_16 and clkbuf_8 draw 10.9 and 6.5 uW against clkbuf_4's 2.5 uW, so internal power rises; more wire per leaf
+     - -0.3 to +0.4 mW (uncertain sign)
+   * - Stage buffers and pads sized to their load
+     - second stage 3.18 mW (without the gate clock pins), first stage 1.971 mW, pads 0.603 mW
+     - about 67 second-stage buffers 2.4 mW, first stage 2.35 mW, pads about 0.3 mW
+     - about 0.7 mW
+   * - Release 1.3's data-path recovery as the last stage
+     - R25: 0.574 mW on release 1.2
+     - the same order
+     - about 0.6 mW
+   * - Balance at two corners
+     - none (a hold margin, not a power lever)
+     - hold buffers stay about as many
+     - about 0
+   * - Sum
+     -
+     -
+     - about 2.3 to 3.0 mW, short of 4.318 mW by 1.3 to 2.0 mW
+
+The registers' clock pins (10.60 mW) and the switching of the register
+pins and wire below each leaf (about 3.2 mW) stay with any tree, since the
+register count and the gating are the RTL's. So the expectation before the
+trials was a miss of the goal by one to two milliwatts.
+
+4 Trials at global routing
+==========================
+
+Each trial is the flow variant ``release2`` through global routing
+(``make release2-grt`` for the committed settings; the others the same ORFS
+steps from the same placement with the settings named, in flow variants of
+their own), judged by ``scripts/release2/trial.py``: the calibrated power
+estimate of section 2, and ``scripts/release2/trial_timing.tcl`` in func and
+shift at ss, tt and ff on the flow's own global routes (platform wire
+values at every corner, so these slacks are estimates ahead of routing).
+Insertion and skew are over every register clock pin of a domain at ss;
+clock-pin slew is the slowest register clock pin at tt. Release 1.2's
+margins, which the targets keep, are 3.402 ns, 0.476 ns, 142.6 ps, +0.031 ns
+setup at ss and +0.052 ns (func) and +0.077 ns (shift) hold at ff.
+
+4.1 The trials
+--------------
+
+- T1: the committed structure of ``flow/release2/cts.mk`` at first: leaves
+  of up to 100 fF within 150 um (clkbuf_8 up to 60 fF, clkbuf_16 above),
+  gates of up to two leaves within 30 fF, second-stage clkbuf_16 buffers of
+  up to eight leaves, eight loads a first-stage buffer, and the released
+  balance's order (pads, then sizes) with its walk replaced. Placement A:
+  the first global placement with the pins in place.
+- T2: smaller leaves of clkbuf_8 only (up to 60 fF) and clkbuf_8 second
+  stages, on placement A.
+- T4: T1's leaves with gates of up to three leaves within 45 fF and 120 um,
+  twelve loads a first-stage buffer, and the balance with sizes before
+  pads and leaves kept at clkbuf_4 or larger, on placement A.
+- T5 and T6: T1's and T4's structures with that balance on placement B,
+  whose first global placement is made without the pins as the released
+  flow makes it (``flow/release2/place_stitch.tcl``).
+- T7: T5 with clkbuf_8 leaves only up to 45 fF, and leaves made smaller by
+  the balance (any leaf, sizes before pads) only down to clkbuf_4 and while
+  their output slew at ss stays within 0.20 ns.
+- T8 and T9: T7's settings on placement A (T9 with twelve loads a
+  first-stage buffer).
+
+Placement A put parts of lanes 0 and 2 in the south band, below the macro
+row, and the scan chains, stitched on that first placement, held them
+there: lane 0 drew 3.533 mW against 2.420 mW in release 1.1 at the same
+stage (its global-routing database with the same estimate, 45.78 mW in
+all), most of it in 86 long-wire ``buf_16`` repeaters that
+release 1.1's lane 0 does not have. Placement B keeps lane 0 in the north
+band; 5% of lane 2's cells still stand south of the row.
