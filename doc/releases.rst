@@ -1159,3 +1159,50 @@ script is changed, so the stamps of releases 1.1, 1.2 and 1.3 stand:
 1.2's final database keeping pins and outline, and the goal on ``power_mw -
 macro_power_mw`` at 38.86575193 mW. ``make signoff`` runs
 ``signoff-release2`` beside the three released builds.
+
+9.3 Trials
+----------
+
+The trials (R27, ``runs/r27_release2.rst`` section 4) end at global
+routing and are judged by the calibrated power estimate and by timing on
+the flow's global routes. Four reached the end of global routing with the
+released placement steps: T1, T2, T4 and T8, all on placement A (the first
+global placement with the pins in place). All four miss the power goal, by
+0.51 to 2.07 mW (calibrated). The clock network falls from release 1.2's
+17.39 mW to 11.75 to 13.46 mW (estimate at global routing): 994 gate copies
+and their 215 second-stage buffers give way to 173 to 315 gates and 67 to
+80 second-stage buffers, while the leaf buffers, which now drive the
+registers that the copies drove, rise from 2.94 mW to 6.3 to 6.5 mW. The
+cells outside the clock network draw 16.75 to 16.80 mW against release
+1.1's 15.32 mW at the same stage, most of the difference in lane 0, which
+placement A splits across the macro row. No trial kept every margin of
+release 1.2: every one exceeds the clock-pin slew at tt (151 to 169 ps),
+and the one closest to the goal (T4, gates of up to three leaves) exceeds
+the insertion delay (3.414 ns) and misses setup at ss by 0.181 ns. So no
+trial was routed.
+
+Placement B, whose first global placement is made without the pins as the
+released flow makes it, keeps the lanes together but did not route
+globally (T5 to T7): the router turned the trunk rule off on eight nets
+and left 33 congested cells near clk_core's tap 3 and the ADC pins; the
+runs were stopped. T9, with twelve loads a first-stage buffer, stopped in
+global routing with GRT-0183 on a trunk-rule net.
+
+9.4 Next steps
+--------------
+
+- A placement that keeps each lane in one band and routes globally with
+  the trunk rule on every net: placement B's congestion near tap 3 read
+  from its congestion map, or placement A with the lanes held together.
+  Lane 0's excess on placement A (1.1 mW of estimate) is about the miss of
+  the trials closest to the goal.
+- Leaves within the clock-pin slew at tt: ``flow/release2/clock_balance.tcl``
+  now makes a leaf larger on global-routing parasitics when its slowest
+  clock pin at ss is over 0.20 ns (about 131 ps at tt), and the placement
+  balance makes leaves smaller only within 0.17 ns; neither has run in a
+  whole trial.
+- Release 1.3's data-path recovery as the last stage (0.57 mW on release
+  1.2).
+- Then detailed routing, the repair round, sign-off of
+  ``hawkweed_csu_release2`` and its own checks, views, and a clean-checkout
+  ``make signoff`` of all four builds (V5).

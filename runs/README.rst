@@ -299,3 +299,23 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - +0.053 ff func, +0.079 ff shift (1.1); +0.052, +0.077 (1.2)
      - not reported
      - 0
+   * - R27 T4
+     - r27_release2
+     - release 2.0 trial through global routing on placement A: gates of up to three leaves; calibrated power 39.372 mW, goal missed by 0.506 mW; insertion 3.414 ns and clock-pin slew 150.9 ps over release 1.2's
+     - 52,726 without taps and diodes
+     - 560,561
+     - -0.181 (global-routing estimate)
+     - not reported
+     - +0.057 ff func, +0.081 ff shift (estimate)
+     - 0
+     - not run
+   * - R27 T8
+     - r27_release2
+     - release 2.0 trial through global routing on placement A: gates of up to two leaves, leaves kept within a slew by the balance; calibrated power 39.693 mW, goal missed by 0.827 mW; clock-pin slew 152.6 ps at tt; insertion 3.263 ns, skew 0.390 ns
+     - 52,686 without taps and diodes
+     - 560,302
+     - +0.001 (global-routing estimate)
+     - not reported
+     - +0.060 ff func, +0.070 ff shift (estimate)
+     - 0
+     - not run

@@ -269,6 +269,9 @@ setup at ss and +0.052 ns (func) and +0.077 ns (shift) hold at ff.
   the first global placement with the pins in place.
 - T2: smaller leaves of clkbuf_8 only (up to 60 fF) and clkbuf_8 second
   stages, on placement A.
+- T3: T1 with the balance of T4 below, on placement A; stopped in its clock
+  stage when placement A's split lanes were found (section 4.1), and not
+  repeated (T8 takes its place with the later settings).
 - T4: T1's leaves with gates of up to three leaves within 45 fF and 120 um,
   twelve loads a first-stage buffer, and the balance with sizes before
   pads and leaves kept at clkbuf_4 or larger, on placement A.
@@ -288,3 +291,121 @@ stage (its global-routing database with the same estimate, 45.78 mW in
 all), most of it in 86 long-wire ``buf_16`` repeaters that
 release 1.1's lane 0 does not have. Placement B keeps lane 0 in the north
 band; 5% of lane 2's cells still stand south of the row.
+
+4.2 Results
+-----------
+
+Power is the calibrated estimate at tt (section 2), its margin against the
+goal of 38.866 mW, and the estimate's parts (internal plus switching, mW).
+Timing is on the flow's global routes before any repair round: setup at ss
+and hold at ff are the worst of all endpoints, insertion and skew are
+clk_core's at ss.
+
+.. list-table:: Trials at global routing
+   :header-rows: 1
+
+   * - Trial
+     - Placement
+     - Gates, leaves, second stage, first stage, pads
+     - Power (calibrated), margin
+     - Clock parts (first, second, pads, gates, leaves)
+     - Insertion, skew
+     - Clock-pin slew at tt
+     - Setup func at ss
+     - Hold at ff, func and shift
+   * - T1
+     - A
+     - 234, 492, 67, 50, 286
+     - 39.947 mW, -1.082
+     - 2.202, 0.735, 0.647, 1.266, 6.416
+     - 2.880 to 3.344 ns, 0.464 ns
+     - 168.9 ps
+     - +0.180 ns
+     - +0.045, +0.078 ns
+   * - T2
+     - A
+     - 315, 739, 80, 62, 340
+     - 40.938 mW, -2.072
+     - 2.596, 0.815, 0.715, 1.740, 6.436
+     - 2.895 to 3.351 ns, 0.455 ns
+     - 168.6 ps
+     - +0.210 ns
+     - +0.080, +0.080 ns
+   * - T4
+     - A
+     - 173, 492, 67, 33, 328
+     - 39.372 mW, -0.506
+     - 1.644, 0.666, 0.692, 1.114, 6.507
+     - 2.936 to 3.414 ns, 0.478 ns
+     - 150.9 ps
+     - -0.181 ns
+     - +0.057, +0.081 ns
+   * - T5, T6, T7
+     - B
+     - 241, 179 and 245 gates; 490 leaves
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - T8
+     - A
+     - 237, 492, 67, 51, 257
+     - 39.693 mW, -0.827
+     - 2.216, 0.669, 0.497, 1.267, 6.307
+     - 2.873 to 3.263 ns, 0.390 ns
+     - 152.6 ps
+     - +0.001 ns
+     - +0.060, +0.070 ns
+   * - T9
+     - A
+     - 237, 492, 67, about 35
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+
+What the trials show:
+
+- The structure holds its timing where the plan put it. With gates of up to
+  two leaves (T1, T8) the gate row takes 0.35 to 0.60 ns at ss and clk_core
+  stays within release 1.2's 3.402 ns; gates of up to three leaves (T4)
+  take 0.38 to 0.63 ns and reach 3.414 ns, over it, with setup at ss at
+  -0.181 ns (V1). At ff the balance keeps gated and free leaves within
+  0.03 ns of each other in every trial (V2).
+- Against release 1.2 at the same estimate (section 2), the clock network
+  (muxes to leaf buffers) draws 11.75 to 13.46 mW in place of 17.39 mW:
+  gate copies and second stages fall from 10.40 mW to 1.8 to 2.6 mW, and
+  leaf buffers and their nets rise from 2.94 mW to 6.3 to 6.5 mW, since
+  they now carry the registers and wire that the gate copies drove. The
+  saving is 3.9 to 5.6 mW of estimate, 3.7 to 5.3 mW calibrated, about what
+  the goal asks for.
+- The cells outside the clock network and the registers draw more than in
+  release 1.1 at the same stage and estimate: 16.75 to 16.80 mW against
+  15.32 mW. On placement A most of that is lane 0 (section 4.1). So none of
+  the trials reaches the goal: the best, T4, misses it by 0.51 mW and
+  breaks the insertion and setup margins, and T8, which keeps insertion and
+  skew, misses it by 0.83 mW.
+- Smaller leaves do not pay (T2): 739 leaves of clkbuf_8 draw the same leaf
+  power as 492 of clkbuf_8 and clkbuf_16, and need 315 gates and 62 first
+  stages.
+- The clock-pin slew target is missed in every trial that reached global
+  routing: leaves of clkbuf_8 that the estimate put under 60 fF (T1, T2,
+  T4) or that the placement balance made smaller within 0.20 ns of output
+  slew at ss (T8) reach 151 to 169 ps at tt on global-routing parasitics,
+  over the limit of 150 ps. In T8, 204 register clock pins below eleven
+  leaves are over 142.6 ps.
+- Placement B, made as the released flow makes it, does not route: global
+  routing of T5, T6 and T7 ran eight rounds of 30 extra iterations each,
+  turned the trunk rule off on eight trunk, tap and first-stage nets
+  (GRT-0273), and still had 33 congested cells of 6.9 um near clk_core's
+  tap 3 (x 2,100 to 2,200 um, north band) and at the ADC pins, where the
+  sequencer, writer, register file and tracker stand closer together than
+  on placement A. The runs were stopped after 45 to 53 minutes.
+- T9 (twelve loads a first-stage buffer) ended in global routing with
+  GRT-0183 (heap underflow in 3D maze routing) on the trunk-rule net
+  ``clk_core_tap_2_s_0_clk``, after antenna repair; its leaves had reached
+  3.114 ns at placement against T8's 2.962 ns.

@@ -5,7 +5,8 @@
 # The released balance (flow/clock_balance.tcl) is read as it stands and
 # two of its procedures are replaced here. Its walk took every cell with a
 # GCLK pin for a leaf; in release 2.0 a gate drives leaf buffers, so a leaf
-# is a cell that drives a register, latch or macro clock pin, and a gate is
+# is a cell that drives a register, latch or macro clock pin (antenna diodes
+# are not sinks), and a gate is
 # a node whose children are its leaf buffers (its own size and input stay
 # as built: settle passes over cells with a GCLK pin). The run also keeps
 # the second-stage buffers in the dont_touch set, and reports gated and
@@ -31,7 +32,9 @@ proc csu_balance::walk {net} {
     set name [$inst getName]
     set sinks 0
     foreach load [[$output getNet] getITerms] {
-      if {![$load isOutputSignal] && ![is_tree_cell [$load getInst]]} { incr sinks }
+      if {[$load isOutputSignal] || [is_tree_cell [$load getInst]]} continue
+      if {[[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      incr sinks
     }
     if {$sinks} {
       set leaves($name) "$name/[[$output getMTerm] getName]"
@@ -82,8 +85,44 @@ rename csu_balance::run csu_balance::released_run
 proc csu_balance::run {label pads} {
   unset_dont_touch [get_cells -quiet {clk_*_stage_*}]
   released_run $label $pads
+  if {!$pads} { leaf_slew_repair $label }
   report_split $label
   set_dont_touch [get_cells -quiet {clk_*_stage_*}]
+}
+
+# Placement parasitics read a leaf net lighter than global routing does:
+# leaves that the placement balance had made smaller within 0.20 ns reached
+# 152.6 ps at tt on global-routing parasitics (trial T8, eleven leaves over
+# 142.6 ps). On global-routing parasitics, each leaf whose slowest register
+# clock pin at ss is over CSU_R2_LEAF_SLEW_ROUTED ns is made one size larger,
+# up to clkbuf_16.
+proc csu_balance::leaf_slew_repair {label} {
+  variable leaves
+  variable sizes
+  set block [ord::get_db_block]
+  set changed 0
+  foreach name [array names leaves] {
+    set inst [$block findInst $name]
+    set worst 0.0
+    foreach iterm [[[output_of $inst] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {![llength $pin]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    set index [lsearch $sizes [[$inst getMaster] getName]]
+    if {$worst > $::env(CSU_R2_LEAF_SLEW_ROUTED) && $index > 0} {
+      # The released run holds the leaves as dont_touch when it ends.
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index - 1}]]]
+      $inst setDoNotTouch $held
+      incr changed
+    }
+  }
+  if {$changed} { refresh }
+  puts "clock_balance $label: $changed leaves made larger for their clock-pin slew"
 }
 
 # A leaf drives its registers' clock pins, so its size was chosen for their

@@ -32,9 +32,13 @@ export CSU_R2_STAGE_SPAN   ?= 250
 # 0.130 fF for each um of that estimate.
 export CSU_R2_WIRE_CAP     ?= 0.13
 export CSU_R2_WIRE_SPREAD  ?= 0.5
-# The balance makes a leaf smaller only while its output slew at ss stays
-# within this (ns); 0.20 ns at ss is about 130 ps at tt on these leaves.
-export CSU_R2_LEAF_SLEW    ?= 0.20
+# The placement balance makes a leaf smaller only while its output slew at
+# ss stays within CSU_R2_LEAF_SLEW (ns), and on global-routing parasitics a
+# leaf whose slowest clock pin at ss exceeds CSU_R2_LEAF_SLEW_ROUTED is made
+# larger. Slew at ss was 1.53 times that at tt on these leaves (trial T8),
+# so 0.20 ns at ss is about 131 ps at tt.
+export CSU_R2_LEAF_SLEW        ?= 0.17
+export CSU_R2_LEAF_SLEW_ROUTED ?= 0.20
 # One level of first-stage buffers below each tap and band
 export CSU_LOCAL_LEVELS     = 1
 

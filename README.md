@@ -10,7 +10,9 @@ every chirp it sends a 96-bit correction word to the DSP subsystem. Release
 threshold `PEAK_MIN` leaves the tracker's states unchanged and the tracker
 coasts through a fade of the partner's direct path. Release 1.3 recovers
 standard-cell power as an ECO on release 1.2's routed database, with the
-same function, outline, pins and clock trees. The block is one flat level in
+same function, outline, pins and clock trees. Release 2.0, in work,
+implements release 1.2's function again through the whole flow with a clock
+structure designed for power. The block is one flat level in
 sky130hd at an 80 MHz core clock with seven SRAM macros and three lanes
 (`LANES = 3`).
 
@@ -84,6 +86,34 @@ reports SIGNOFF PASS for it.
 - The hand-off constraints of every release stand alone, one file for each
   mode and corner (R24).
 
+- Release 2.0 is not built to sign-off. Release 1.2's clock power is
+  measured by part (R27, from R22's sign-off: gate copies 5.51 mW, second
+  stage 4.34 mW, registers' clock pins 10.60 mW), the power estimate at
+  global routing is calibrated on release 1.2 (45.866 mW against
+  sign-off's 43.184 mW), and the flow variant `release2` runs through
+  global routing with gates above the leaves. Eight trials at global
+  routing (`runs/r27_release2.rst`) all miss the goal: the clock network
+  falls from 17.39 mW to 11.75 to 13.46 mW (estimate), but the rest of the
+  design draws 1.4 mW more than release 1.1 at the same stage, and the best
+  trial misses the goal by 0.51 mW (calibrated) with insertion 3.414 ns and
+  setup -0.181 ns, the one that keeps insertion and skew by 0.83 mW with
+  152.6 ps of clock-pin slew at tt. No trial was routed, since none kept
+  every margin. Figures from commit `19ab9b7` and the trial settings in the
+  record.
+
+| Clock power by part (estimate at global routing, mW) | Release 1.2 | Release 2.0 trial T8 |
+|---|---|---|
+| Trunk and taps, clock muxes, clk_scan feed | 1.22 | 1.16 |
+| First stage | 2.14 | 2.22 |
+| Second stage | 4.50 | 0.67 |
+| Balance pads | 0.68 | 0.50 |
+| Clock gates | 5.91 (994 copies) | 1.27 (237 gates) |
+| Leaf buffers and their nets | 2.94 (495) | 6.31 (492) |
+| Clock network | 17.39 | 12.11 |
+| Registers, all pins | 13.15 | 13.27 |
+| Other cells | 15.34 | 16.78 |
+| Standard cells (calibrated to sign-off) | 45.87 (43.18) | 42.16 (39.69) |
+
 Open items, detailed with next steps in
 [doc/releases.rst](doc/releases.rst) section 5:
 
@@ -98,6 +128,13 @@ Open items, detailed with next steps in
   open: goals` with every figure equal to R25's and every own check
   passing, in one call of make (7 h 52 min). Release 1.3's views, built
   there afterwards, read back with PASS and equal R25's.
+- Release 2.0: no trial reaches the power goal at global routing; the
+  placement with the pins in place splits lanes 0 and 2 across the macro
+  row (lane 0 draws 1.1 mW more than in release 1.1), the placement made as
+  the released flow makes it does not route globally (the trunk rule is
+  turned off on eight nets and 33 cells stay congested), clkbuf_8 leaves
+  reach 151 to 169 ps at tt, and release 1.3's data-path recovery has not
+  been applied. Next steps are in `doc/releases.rst` section 9.
 - The recovery's guard does not judge paths whose nets are routed again for
   another pin. The repair round caught the one such miss of R25.
 - Release 1.2 has less margin than 1.1: setup +0.031 ns at ss (SRAM path,
@@ -140,6 +177,8 @@ the first stage whose inputs changed, judged by a hash of their contents.
     make qualify-source   # patched copy of release 1.2 in build/qualify/src
     make qualify          # release 1.2: synthesis, edit, two repair rounds, GDS
     make power            # release 1.3: power recovery, repair round, GDS
+    make release2-grt     # release 2.0 through global routing (make release2: on to the GDS)
+    make release2-trial   # power estimate and timing of release 2.0 at global routing
     make views            # hand-off views of release 1.3 in build/handoff, read back
     make view-sdc-selftest  # stand-alone constraints against a mutated copy
     make pin-table        # tables of doc/integration.rst (also clock-table, driver-table)
