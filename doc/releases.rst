@@ -1053,6 +1053,18 @@ R20, R21 and R22 are in their records, and the main ones are given below.
    * - release 1.3 sign-off, 14 cores
      - 66 min
      - R25
+   * - release 2.0 floorplan and placement (``make release2-place``, 8 threads)
+     - 20 min
+     - R27
+   * - release 2.0 clock stage, 6 threads
+     - 6 min
+     - R27 (T1)
+   * - release 2.0 global routing, 6 threads
+     - 23 to 36 min where it ended (T1, T2, T4, T8); stopped after 45 to 53 min where it congested (T5 to T7)
+     - R27
+   * - release 2.0 trial judgement (``scripts/release2/trial.py``)
+     - 8 to 10 min
+     - R27
 
 8 Repository
 ============
@@ -1087,7 +1099,8 @@ The folders of the repository are listed below.
        ``cts.mk``, ``route.mk``) and hook scripts, repair round
        (``eco.tcl``), release 1.2 edit (``qualify.tcl``,
        ``qualify_map.tcl``, ``eco_route.tcl``) and its second round's repair
-       (``qualify_repair.tcl``)
+       (``qualify_repair.tcl``), release 1.3's power stage (``power*.tcl``),
+       and release 2.0's variant in ``flow/release2/``
    * - ``eco/qualify/``
      - release 1.2: the patch of RTL, model, testbench and cases, and the
        patch logic (``patch.sv``) that the edit adds
@@ -1096,8 +1109,10 @@ The folders of the repository are listed below.
        locked limits, pending rows
    * - ``scripts/``
      - own sign-off checks (``scripts/signoff/``), hand-off views and their
-       read-back (``scripts/views/``), floorplan check, layout picture, lane
-       ROM generator
+       read-back (``scripts/views/``), power estimates and breakdowns
+       (``scripts/power/``), release 2.0's floorplan copy and trial
+       judgement (``scripts/release2/``), floorplan check, layout picture,
+       lane ROM generator
    * - ``runs/``
      - run table, run records and layout pictures
 
@@ -1185,22 +1200,30 @@ Placement B, whose first global placement is made without the pins as the
 released flow makes it, keeps the lanes together but did not route
 globally (T5 to T7): the router turned the trunk rule off on eight nets
 and left 33 congested cells near clk_core's tap 3 and the ADC pins; the
-runs were stopped. T9, with twelve loads a first-stage buffer, stopped in
-global routing with GRT-0183 on a trunk-rule net.
+runs were stopped. T9, with twelve loads a first-stage buffer, and T10
+stopped in global routing with GRT-0183 (heap underflow in the router's 3D
+maze routing after antenna repair, an open fault of the router) on a
+trunk-rule net; release 2.0's global-routing hook now ends without antenna
+repair. T11 starts the timing-driven placement from release 1.2's
+register places (placement C, section 4.1 of the record).
 
 9.4 Next steps
 --------------
 
 - A placement that keeps each lane in one band and routes globally with
-  the trunk rule on every net: placement B's congestion near tap 3 read
-  from its congestion map, or placement A with the lanes held together.
-  Lane 0's excess on placement A (1.1 mW of estimate) is about the miss of
-  the trials closest to the goal.
+  the trunk rule on every net: placement C (seeded from release 1.2's
+  register places, ``CSU_SEED_ODB``), placement B's congestion near tap 3
+  read from its congestion map, or placement A with the lanes held
+  together. Lane 0's excess on placement A (1.1 mW of estimate) is about
+  the miss of the trials closest to the goal. The committed flow makes
+  placement B, which does not route globally.
 - Leaves within the clock-pin slew at tt: ``flow/release2/clock_balance.tcl``
   now makes a leaf larger on global-routing parasitics when its slowest
-  clock pin at ss is over 0.20 ns (about 131 ps at tt), and the placement
-  balance makes leaves smaller only within 0.17 ns; neither has run in a
-  whole trial.
+  clock pin at ss is over 0.20 ns (about 131 ps at tt, measured with the
+  platform's wire values), and the placement balance makes leaves smaller
+  only within 0.17 ns; the first ran in T10 with the balance's own wire
+  values and found nothing, and neither has yet been judged at the end of
+  global routing.
 - Release 1.3's data-path recovery as the last stage (0.57 mW on release
   1.2).
 - Then detailed routing, the repair round, sign-off of

@@ -283,6 +283,22 @@ setup at ss and +0.052 ns (func) and +0.077 ns (shift) hold at ff.
   their output slew at ss stays within 0.20 ns.
 - T8 and T9: T7's settings on placement A (T9 with twelve loads a
   first-stage buffer).
+- T10: T8 with leaves made smaller by the placement balance only within
+  0.17 ns, and on global-routing parasitics each leaf whose slowest clock
+  pin at ss is over 0.20 ns made one size larger (with the balance's own
+  clock-wire values still in force when it measured: none was).
+- T11: T10's clock settings on placement C: the first global placement
+  without the pins, then every register and clock gate moved to its
+  namesake's place in release 1.2's final database (6,513), every other
+  cell to the mean place of its placed neighbours (three passes), the
+  chains stitched on that, and the timing-driven placement started from
+  there (``flow/release2/global_place.tcl`` drops ORFS's centred initial
+  placement for ``-skip_initial_place``), so that the units keep release
+  1.2's arrangement, which routes. Two earlier starts of T11 were stopped:
+  with ORFS's centred start the seed was lost, and seeding every cell by
+  name put the logic cells at the places of other cells of the same made-up
+  name (a start with 23.5 m of half-perimeter wire, against 5.0 m from the
+  registers alone).
 
 Placement A put parts of lanes 0 and 2 in the south band, below the macro
 row, and the scan chains, stitched on that first placement, held them
@@ -291,6 +307,14 @@ stage (its global-routing database with the same estimate, 45.78 mW in
 all), most of it in 86 long-wire ``buf_16`` repeaters that
 release 1.1's lane 0 does not have. Placement B keeps lane 0 in the north
 band; 5% of lane 2's cells still stand south of the row.
+
+.. image:: r27_t8_placed.png
+   :alt: T8 at global routing, cells coloured by unit
+
+T8 at global routing (placement A), drawn by ``scripts/layout_picture.py``
+from ``scripts/layout_dump.tcl``: lane 0 red, lane 1 orange, lane 2 yellow,
+clock-tree cells cyan, macros grey. The parts of lanes 0 and 2 below the
+macro row stand under the fifth and sixth macros from the west.
 
 4.2 Results
 -----------
@@ -408,4 +432,10 @@ What the trials show:
 - T9 (twelve loads a first-stage buffer) ended in global routing with
   GRT-0183 (heap underflow in 3D maze routing) on the trunk-rule net
   ``clk_core_tap_2_s_0_clk``, after antenna repair; its leaves had reached
-  3.114 ns at placement against T8's 2.962 ns.
+  3.114 ns at placement against T8's 2.962 ns. T10 ended the same way on
+  ``clk_core_tap_3_n_3_clk``, after the balance on global-routing
+  parasitics had found no leaf over 0.20 ns at ss (it measured with the
+  balance's clock-wire values; the committed repair now measures with the
+  platform's). The fault is the router's (OpenROAD issues 10156 and
+  10273), so ``flow/release2/global_route.tcl`` now ends global routing
+  without antenna repair; that has not run in a whole trial.

@@ -101,6 +101,9 @@ proc csu_balance::leaf_slew_repair {label} {
   variable sizes
   set block [ord::get_db_block]
   set changed 0
+  # The balance read the clock wires with their own values; the platform's
+  # are back by now, and the slew is judged on them.
+  refresh
   foreach name [array names leaves] {
     set inst [$block findInst $name]
     set worst 0.0
@@ -122,7 +125,7 @@ proc csu_balance::leaf_slew_repair {label} {
     }
   }
   if {$changed} { refresh }
-  puts "clock_balance $label: $changed leaves made larger for their clock-pin slew"
+  puts "clock_balance $label: $changed leaves made larger for their clock-pin slew at ss over $::env(CSU_R2_LEAF_SLEW_ROUTED) ns"
 }
 
 # A leaf drives its registers' clock pins, so its size was chosen for their

@@ -8,3 +8,13 @@
 # procedures, which the repair wrapper calls by name.
 source $::env(CSU_FLOW_DIR)/global_route.tcl
 source $::env(CSU_RELEASE2_DIR)/clock_balance.tcl
+
+# Antenna repair after global routing stopped two trials (T9, T10) with
+# GRT-0183, heap underflow in 3D maze routing while the repaired nets were
+# routed again, each time on a trunk-rule net below a tap; it is an open
+# fault of the router's incremental maze routing after antenna repair
+# (OpenROAD issues 10156 and 10273; recovery merged after this release of
+# the tools). Here global routing ends without antenna repair; the flow's
+# repair after detailed routing (MAX_REPAIR_ANTENNAS_ITER_DRT) and the
+# repair round still mend antennas, but this has not run on release 2.0.
+set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""

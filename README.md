@@ -91,15 +91,17 @@ reports SIGNOFF PASS for it.
   stage 4.34 mW, registers' clock pins 10.60 mW), the power estimate at
   global routing is calibrated on release 1.2 (45.866 mW against
   sign-off's 43.184 mW), and the flow variant `release2` runs through
-  global routing with gates above the leaves. Eight trials at global
-  routing (`runs/r27_release2.rst`) all miss the goal: the clock network
-  falls from 17.39 mW to 11.75 to 13.46 mW (estimate), but the rest of the
-  design draws 1.4 mW more than release 1.1 at the same stage, and the best
-  trial misses the goal by 0.51 mW (calibrated) with insertion 3.414 ns and
-  setup -0.181 ns, the one that keeps insertion and skew by 0.83 mW with
-  152.6 ps of clock-pin slew at tt. No trial was routed, since none kept
-  every margin. Figures from commit `19ab9b7` and the trial settings in the
-  record.
+  global routing with gates above the leaves. Of the trials at global
+  routing (`runs/r27_release2.rst`, run R27), the four that reached its end
+  all miss the goal: the clock network falls from 17.39 mW to 11.75 to
+  13.46 mW (estimate), but the rest of the design draws 1.4 mW more than
+  release 1.1 at the same stage, and the best trial misses the goal by
+  0.51 mW (calibrated) with insertion 3.414 ns and setup -0.181 ns, the one
+  that keeps insertion and skew (T8) by 0.83 mW with 152.6 ps of clock-pin
+  slew at tt. The others congested global routing or stopped on a router
+  fault. No trial was routed, since none kept every margin. The trials'
+  settings are in the record; the flow's scripts are those of this commit,
+  some of them changed after the trials that they name.
 
 | Clock power by part (estimate at global routing, mW) | Release 1.2 | Release 2.0 trial T8 |
 |---|---|---|
