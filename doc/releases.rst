@@ -1204,8 +1204,11 @@ runs were stopped. T9, with twelve loads a first-stage buffer, and T10
 stopped in global routing with GRT-0183 (heap underflow in the router's 3D
 maze routing after antenna repair, an open fault of the router) on a
 trunk-rule net; release 2.0's global-routing hook now ends without antenna
-repair. T11 starts the timing-driven placement from release 1.2's
-register places (placement C, section 4.1 of the record).
+repair. T11 started the timing-driven placement from release 1.2's
+register places (placement C, section 4.1 of the record) and was stopped
+in the placer's first repair, which made no progress on the unspread
+start; T12, the same without timing-driven placement, was started at the
+end of R27 and has no figures here.
 
 9.4 Next steps
 --------------

@@ -298,7 +298,15 @@ setup at ss and +0.052 ns (func) and +0.077 ns (shift) hold at ff.
   with ORFS's centred start the seed was lost, and seeding every cell by
   name put the logic cells at the places of other cells of the same made-up
   name (a start with 23.5 m of half-perimeter wire, against 5.0 m from the
-  registers alone).
+  registers alone). The third start was stopped too: the timing-driven
+  placement's first repair, which the placer runs at once because the
+  seeded start is already below its overflow thresholds (0.52), printed no
+  progress in 22 minutes on the cells still stacked at their neighbours'
+  mean places, where it takes about 5 minutes on a spread placement.
+- T12: T11 with the placement not timing-driven (``GPL_TIMING_DRIVEN=0``),
+  so that the placer spreads the seeded start before the flow's repair
+  step after it; started at the end of R27, its figures are not in this
+  record.
 
 Placement A put parts of lanes 0 and 2 in the south band, below the macro
 row, and the scan chains, stitched on that first placement, held them
