@@ -1207,17 +1207,21 @@ trunk-rule net; release 2.0's global-routing hook now ends without antenna
 repair. T11 started the timing-driven placement from release 1.2's
 register places (placement C, section 4.1 of the record) and was stopped
 in the placer's first repair, which made no progress on the unspread
-start; T12, the same without timing-driven placement, was started at the
-end of R27 and has no figures here.
+start; T12, the same without timing-driven placement, keeps every lane in
+the north band but congested global routing as placement B did, where the
+south-band first-stage nets of taps 2 and 3 cross the macro row, and was
+stopped.
 
 9.4 Next steps
 --------------
 
-- A placement that keeps each lane in one band and routes globally with
-  the trunk rule on every net: placement C (seeded from release 1.2's
-  register places, ``CSU_SEED_ODB``), placement B's congestion near tap 3
-  read from its congestion map, or placement A with the lanes held
-  together. Lane 0's excess on placement A (1.1 mW of estimate) is about
+- A clock stage and placement that keep each lane in one band and route
+  globally with the trunk rule on every net. Placements B and D (T12,
+  seeded from release 1.2's register places with ``CSU_SEED_ODB``) keep the
+  lanes together but congest where the south-band first-stage nets, up to
+  three per tap and band with the trunk rule, cross the macro row from
+  beside their tap; a south-band first stage placed below the row, so that
+  one tap net crosses it, is the next trial. Lane 0's excess on placement A (1.1 mW of estimate) is about
   the miss of the trials closest to the goal. The committed flow makes
   placement B, which does not route globally.
 - Leaves within the clock-pin slew at tt: ``flow/release2/clock_balance.tcl``

@@ -305,8 +305,19 @@ setup at ss and +0.052 ns (func) and +0.077 ns (shift) hold at ff.
   mean places, where it takes about 5 minutes on a spread placement.
 - T12: T11 with the placement not timing-driven (``GPL_TIMING_DRIVEN=0``),
   so that the placer spreads the seeded start before the flow's repair
-  step after it; started at the end of R27, its figures are not in this
-  record.
+  step after it (placement D). All three lanes stand in the north band
+  (at least 95% of each lane's cells above y = 594 um), as in release 1.2, with 186 gates, 460
+  leaves and 59 second stages, leaves at 2.732 to 2.951 ns at placement.
+  Global routing congested as on placement B: after two rounds of extra
+  iterations it had turned the trunk rule off on two nets
+  (``clk_core_tap_2_s_0_clk``, ``clk_smp_tap_2_s_0_clk``), and the
+  congestion map held 3,375 cells over, most at x 2,000 to 2,200 um from
+  y 400 to 700 um and at x 1,600 to 1,700 um by the south edge; the run was
+  stopped. Both spots lie where the south-band first-stage nets of taps 2
+  and 3, which carry the trunk rule, cross the macro row: with one level of
+  first stages, each band of a tap has up to three of them (the released
+  two-level tree about 1.4), each starting beside its tap in the north
+  band.
 
 Placement A put parts of lanes 0 and 2 in the south band, below the macro
 row, and the scan chains, stitched on that first placement, held them

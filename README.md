@@ -132,9 +132,11 @@ Open items, detailed with next steps in
   there afterwards, read back with PASS and equal R25's.
 - Release 2.0: no trial reaches the power goal at global routing; the
   placement with the pins in place splits lanes 0 and 2 across the macro
-  row (lane 0 draws 1.1 mW more than in release 1.1), the placement made as
-  the released flow makes it does not route globally (the trunk rule is
-  turned off on eight nets and 33 cells stay congested), clkbuf_8 leaves
+  row (lane 0 draws 1.1 mW more than in release 1.1), while the placement
+  made as the released flow makes it, and one seeded from release 1.2's
+  register places, keep the lanes together but do not route globally (the
+  trunk rule is turned off where the south-band first-stage nets cross the
+  macro row, and cells stay congested), clkbuf_8 leaves
   reach 151 to 169 ps at tt, and release 1.3's data-path recovery has not
   been applied. Next steps are in `doc/releases.rst` section 9.
 - The recovery's guard does not judge paths whose nets are routed again for
