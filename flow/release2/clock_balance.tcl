@@ -95,12 +95,16 @@ proc csu_balance::run {label pads} {
 # 152.6 ps at tt on global-routing parasitics (trial T8, eleven leaves over
 # 142.6 ps). On global-routing parasitics, each leaf whose slowest register
 # clock pin at ss is over CSU_R2_LEAF_SLEW_ROUTED ns is made one size larger,
-# up to clkbuf_16.
+# up to clkbuf_16. A clkbuf_16 leaf over it is listed: splitting it here
+# (trial T19) made a net that the router's incremental update then failed
+# on (signal 11 in repair_design), so leaves are bounded at the clock stage
+# (CSU_R2_LEAF_COUNT in cts.mk).
 proc csu_balance::leaf_slew_repair {label} {
   variable leaves
   variable sizes
   set block [ord::get_db_block]
   set changed 0
+  set over 0
   # The balance read the clock wires with their own values; the platform's
   # are back by now, and the slew is judged on them.
   refresh
@@ -122,10 +126,13 @@ proc csu_balance::leaf_slew_repair {label} {
       $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index - 1}]]]
       $inst setDoNotTouch $held
       incr changed
+    } elseif {$worst > $::env(CSU_R2_LEAF_SLEW_ROUTED)} {
+      puts [format "clock_balance %s: %s, the largest leaf cell, reaches %.3f ns at ss" $label [$inst getName] $worst]
+      incr over
     }
   }
   if {$changed} { refresh }
-  puts "clock_balance $label: $changed leaves made larger for their clock-pin slew at ss over $::env(CSU_R2_LEAF_SLEW_ROUTED) ns"
+  puts "clock_balance $label: $changed leaves made larger for their clock-pin slew at ss over $::env(CSU_R2_LEAF_SLEW_ROUTED) ns, $over at the largest cell over it"
 }
 
 # A leaf drives its registers' clock pins, so its size was chosen for their

@@ -114,7 +114,7 @@ proc r2_leaves {iterms prefix} {
   global r2_counts
   set inputs {}
   set index 0
-  foreach cluster [r2_split $iterms 0 $::env(CSU_R2_LEAF_LOAD) $::env(CSU_R2_LEAF_SPAN)] {
+  foreach cluster [r2_split $iterms $::env(CSU_R2_LEAF_COUNT) $::env(CSU_R2_LEAF_LOAD) $::env(CSU_R2_LEAF_SPAN)] {
     set name "${prefix}_$index"
     set net [new_clock_net "${name}_clk"]
     set master [r2_leaf_cell [r2_load $cluster]]
@@ -231,12 +231,35 @@ proc r2_clock {name mux} {
 # Trees
 # ----------------------------------------------------------------------------
 
+# The released local tree stands every first-stage buffer beside its tap,
+# so each tap sends up to six trunk-rule nets from one spot. With
+# CSU_R2_FIRST_PULL above 0, each first-stage buffer is moved that share of
+# the way from the tap to the centre of its loads, so that the tap net,
+# not the first-stage nets, carries the distance.
+proc r2_pull_first_stages {tap_net} {
+  global block
+  set pull $::env(CSU_R2_FIRST_PULL)
+  if {$pull <= 0} return
+  lassign [iterm_xy [$tap_net getFirstOutput]] tap_x tap_y
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^clk_[a-z]+_tap_[0-9]+_[ns]_[0-9]+$} [$inst getName]]} continue
+    set loads [lmap load [[[$inst findITerm X] getNet] getITerms] {expr {[$load isOutputSignal] ? [continue] : $load}}]
+    if {[llength $loads] == 0} continue
+    lassign [centre $loads] x y
+    lassign [clear_of_macros [expr {$tap_x + $pull * ($x - $tap_x)}] [expr {$tap_y + $pull * ($y - $tap_y)}]] x y
+    $inst setLocation [dbu $x] [dbu $y]
+  }
+}
+
 # Leaves, gates and second stages first, then the released trunk to the
 # taps and one level of first-stage buffers below each tap and band.
 foreach {clock mux} {clk_core u_core_mux.mux clk_smp u_smp_mux.mux clk_host u_host_mux.mux} {
   r2_clock $clock $mux
   foreach tap [build_trunk $clock $mux] {
     build_local [$block findNet $tap]
+    r2_pull_first_stages [$block findNet $tap]
   }
 }
 puts "clock_tree: [dict get $r2_counts leaves] leaf buffers, [dict get $r2_counts gates] clock gates, [dict get $r2_counts stages] second-stage buffers"

@@ -19,6 +19,8 @@ export POST_FLOORPLAN_TCL = $(CSU_RELEASE2_DIR)/floorplan.tcl
 # ORFS skips its first global placement when every pin is placed, so the
 # hook after it places the cells before the chains are stitched.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CSU_RELEASE2_DIR)/place_stitch.tcl
+# 1: the first placement with the pins in place (placement A of the trials)
+export CSU_R2_FIRST_PLACE_PINS ?= 1
 export PRE_GLOBAL_PLACE_TCL          = $(CSU_RELEASE2_DIR)/global_place.tcl
 
 # The clock stage, its balance and the global-routing hook are the variant's

@@ -20,6 +20,11 @@
 export CSU_R2_LEAF_LOAD    ?= 100
 export CSU_R2_LEAF_SPAN    ?= 150
 export CSU_R2_LEAF_CELLS   ?= sky130_fd_sc_hd__clkbuf_8 45 sky130_fd_sc_hd__clkbuf_16 1000
+# At most CSU_R2_LEAF_COUNT registers a leaf (0: any). In trial T17 one
+# clkbuf_16 leaf of 36 registers, within 100 fF by the estimate, reached
+# 143.8 ps at tt on global-routing parasitics; every other leaf had 27 or
+# fewer and stayed within 0.197 ns at ss.
+export CSU_R2_LEAF_COUNT   ?= 30
 export CSU_R2_GATE_LEAVES  ?= 2
 export CSU_R2_GATE_LOAD    ?= 30
 export CSU_R2_GATE_SPAN    ?= 80
@@ -39,8 +44,13 @@ export CSU_R2_WIRE_SPREAD  ?= 0.5
 # so 0.20 ns at ss is about 131 ps at tt.
 export CSU_R2_LEAF_SLEW        ?= 0.17
 export CSU_R2_LEAF_SLEW_ROUTED ?= 0.20
-# One level of first-stage buffers below each tap and band
-export CSU_LOCAL_LEVELS     = 1
+# Share of the way from its tap to the centre of its loads at which each
+# first-stage buffer stands (0: beside the tap, as released)
+export CSU_R2_FIRST_PULL ?= 0
+# Levels of first-stage buffers below each tap and band (the released
+# flow/cts.mk has two, and its setting is read first)
+export CSU_R2_LOCAL_LEVELS ?= 1
+export CSU_LOCAL_LEVELS     = $(CSU_R2_LOCAL_LEVELS)
 
 export PRE_CTS_TCL          = $(CSU_RELEASE2_DIR)/clock_tree.tcl
 export POST_CTS_TCL         = $(CSU_RELEASE2_DIR)/post_cts.tcl

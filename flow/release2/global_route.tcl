@@ -18,3 +18,12 @@ source $::env(CSU_RELEASE2_DIR)/clock_balance.tcl
 # repair after detailed routing (MAX_REPAIR_ANTENNAS_ITER_DRT) and the
 # repair round still mend antennas, but this has not run on release 2.0.
 set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
+
+# Layer adjustments of release 2.0 where they differ from the released ones
+# (CSU_R2_GRT_ADJUST: layer and adjustment pairs; empty keeps the released).
+if {[info exists ::env(CSU_R2_GRT_ADJUST)] && $::env(CSU_R2_GRT_ADJUST) ne ""} {
+  foreach {layer adjustment} $::env(CSU_R2_GRT_ADJUST) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  puts "global_route: layer adjustments $::env(CSU_R2_GRT_ADJUST)"
+}

@@ -14,7 +14,15 @@ set unplaced 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isPlaced]} { incr unplaced }
 }
-if {$unplaced} {
+# With CSU_R2_FIRST_PLACE_PINS = 1 the first placement is made with the pins
+# in place (placement A of the trials), which routes globally with the
+# released layer adjustments.
+if {$unplaced && [info exists ::env(CSU_R2_FIRST_PLACE_PINS)] && $::env(CSU_R2_FIRST_PLACE_PINS) == 1} {
+  puts "place_stitch: $unplaced cells unplaced, global placement with the pins in place first"
+  global_placement -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+} elseif {$unplaced} {
   puts "place_stitch: $unplaced cells unplaced, global placement without pins first"
   global_placement -skip_io -density [place_density_with_lb_addon] \
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
