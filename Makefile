@@ -438,15 +438,23 @@ release2-route: qualify-source
 release2: qualify-source
 	@$(MAKE) --no-print-directory $(STAMPS)/release2.done
 
-$(STAMPS)/release2.done: $(STAMPS)/release2_route.done $(STAMPS)/eco.sha256
+# The routing step runs without antenna repair (flow/release2/config.mk);
+# after the repair round, flow/release2/antenna.tcl mends the antennas with
+# the trunk-rule nets held.
+$(eval $(call stamp,release2_antenna,$(RELEASE2_DIR)/antenna.tcl))
+
+$(STAMPS)/release2.done: $(STAMPS)/release2_route.done $(STAMPS)/eco.sha256 $(STAMPS)/release2_antenna.sha256
 	signoff run $(RELEASE2_SIGNOFF) --only parasitics -D work=$(WORK) -D stage=5_route \
 	  --out $(RELEASE2_PARASITICS) -j $(NUM_CORES)
 	rm -f $(RELEASE2_RESULTS)/6_*
 	CSU_ECO_START=$(CURDIR)/$(RELEASE2_RESULTS)/5_route.odb \
 	CSU_ECO_SPEF_slow=$(CURDIR)/$(RELEASE2_PARASITICS)/parasitics/ss_100C_1v60.spef \
 	CSU_ECO_SPEF_fast=$(CURDIR)/$(RELEASE2_PARASITICS)/parasitics/ff_n40C_1v95.spef \
-	CSU_ECO_RESULT=$(CURDIR)/$(RELEASE2_RESULTS)/6_1_fill.odb \
+	CSU_ECO_RESULT=$(CURDIR)/$(RELEASE2_RESULTS)/6_1_eco.odb \
 	$(RELEASE2_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	CSU_ECO_START=$(CURDIR)/$(RELEASE2_RESULTS)/6_1_eco.odb \
+	CSU_ECO_RESULT=$(CURDIR)/$(RELEASE2_RESULTS)/6_1_fill.odb \
+	$(RELEASE2_ORFS) RUN_SCRIPT=$(CURDIR)/$(RELEASE2_DIR)/antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna run
 	cp $(RELEASE2_RESULTS)/6_1_fill.sdc $(RELEASE2_RESULTS)/6_final.sdc
 	$(RELEASE2_ORFS) do-6_report do-gds
 	touch $@

@@ -327,7 +327,8 @@ implemented again with a clock structure designed for power) was worked
 through against release 1.2's clock trees, the library's gate and buffer
 tables at ss and ff, the released balance and power estimate, and the
 released pin placement. The cases below held, and the plan was changed as
-stated. Release 2.0's record is ``runs/r27_release2.rst``.
+stated. Release 2.0's records are ``runs/r27_release2.rst`` and
+``runs/r28_release2_trials.rst``.
 
 .. list-table:: Release 2.0 review
    :header-rows: 1
@@ -343,13 +344,13 @@ stated. Release 2.0's record is ``runs/r27_release2.rst``.
      - A gate in the second-stage slot driving all of a group's leaves (8 leaves, 90 to 150 fF) takes 0.63 to 0.82 ns at ss with a slow output slew, lifts the gated branch 0.31 to 0.60 ns over the released pair and the insertion delay to about 3.7 to 4.0 ns.
      - A gate drives at most ``CSU_R2_GATE_LEAVES`` (2) leaf buffers within ``CSU_R2_GATE_LOAD`` (30 fF, pins and a wire estimate) and ``CSU_R2_GATE_SPAN`` (``flow/release2/cts.mk``); the gate count follows. ``scripts/release2/trial_timing.tcl`` reports each gate's CLK-to-GCLK delay as the gate row of the insertion budget.
      - the own clock-tree check (3.5 ns, release 1.2's 3.402 ns as the target) and the gate row of each trial
-     - open: at global routing (``runs/r27_release2.rst`` section 4) gates of up to two leaves took 0.35 to 0.55 ns at ss and clk_core reached 3.344 ns (T1), gates of up to three leaves 0.38 to 0.63 ns and 3.414 ns, over release 1.2's 3.402 ns (T4); release 2.0 is not routed, and the own clock-tree check has not run on it
+     - open: at global routing (``runs/r27_release2.rst`` section 4) gates of up to two leaves took 0.35 to 0.55 ns at ss and clk_core reached 3.344 ns (T1), gates of up to three leaves 0.38 to 0.63 ns and 3.414 ns, over release 1.2's 3.402 ns (T4); in R28 (``runs/r28_release2_trials.rst`` section 3) the committed structure (T21: gates of up to two leaves, leaves of up to 30 registers) has gates of 0.373 to 0.600 ns at ss and clk_core at 2.876 to 3.352 ns; the own clock-tree check has not run on a routed release 2.0
    * - V2
      - serious
      - A tree balanced at ss alone leaves free registers 0.056 to 0.077 ns after gated ones at ff, which takes a gated-to-free scan hop in shift to about zero hold and a functional gated-to-free path below zero.
      - ``flow/release2/clock_balance.tcl`` replaces the released balance's walk: a leaf is a cell that drives a register, latch or macro clock pin, and a gate is a node whose children are its leaf buffers. Each balance run reports gated and free leaves apart, late at ss and early at ff, and each trial reports hold at ff in both modes.
      - sign-off's hold at ff in both modes and the own scan shift simulation
-     - open: at global routing the balance put gated and free leaves within 0.03 ns of each other at ff (T1: gated 0.971 to 1.116 ns, free 1.000 to 1.130 ns), and hold at ff was +0.045 ns func and +0.078 ns shift before the repair round; sign-off's hold and the scan shift simulation have not run on release 2.0
+     - open: at global routing the balance put gated and free leaves within 0.03 ns of each other at ff (T1: gated 0.971 to 1.116 ns, free 1.000 to 1.130 ns), and hold at ff was +0.045 ns func and +0.078 ns shift before the repair round; T21 (R28): gated 0.983 to 1.187 ns and free 0.984 to 1.191 ns early at ff, hold +0.074 ns func and +0.081 ns shift at global routing; sign-off's hold and the scan shift simulation have not run on release 2.0
    * - V3
      - serious
      - The released estimate reads release 1.2's extraction and activity by name; a new netlist renames its nets, so new clock nets would get no wire and gated leaves default activity, about 2 mW of error each.

@@ -1129,11 +1129,12 @@ section 7). Its RTL, testbench, cases and patch are release 1.2's, locked,
 so the workload and its activity are release 1.2's. Release 1.3 stays the
 hand-off until release 2.0 is signed off.
 
-Release 2.0 is not built to sign-off. What stands: the measurement of
-release 1.2's clock power by part and of the gate duties, the calibrated
-estimate at global routing, the expected saving of each lever, the flow
-variant through global routing, and the trials, all in
-``runs/r27_release2.rst`` (R27).
+Release 2.0 is not signed off. What stands: the measurement of release
+1.2's clock power by part and of the gate duties, the calibrated estimate
+at global routing, the expected saving of each lever, the flow variant,
+and the trials, in ``runs/r27_release2.rst`` (R27) and
+``runs/r28_release2_trials.rst`` (R28), where trial T21n, the committed
+structure, was routed and its power measured by sign-off's power check.
 
 9.2 Flow variant
 ----------------
@@ -1155,7 +1156,11 @@ script is changed, so the stamps of releases 1.1, 1.2 and 1.3 stand:
   prerequisite (V5);
 - placement: released, with the first global placement made by
   ``flow/release2/place_stitch.tcl``, since ORFS skips its own when every
-  pin is placed, and the chains stitched after it as released;
+  pin is placed, and the chains stitched after it as released. The first
+  placement is made with the pins in place (``CSU_R2_FIRST_PLACE_PINS=1``,
+  placement A of the trials), which routes globally with the released
+  layer adjustments; made without them (placement B, as the released flow
+  makes it) it does not (R28 section 1);
 - clock stage: ``flow/release2/clock_tree.tcl`` builds the released trunks,
   taps, first stages and clk_scan feed by evaluating the released script's
   own sections, and below them gates above the leaves
@@ -1208,31 +1213,43 @@ repair. T11 started the timing-driven placement from release 1.2's
 register places (placement C, section 4.1 of the record) and was stopped
 in the placer's first repair, which made no progress on the unspread
 start; T12, the same without timing-driven placement, keeps every lane in
-the north band but congested global routing as placement B did, where the
-south-band first-stage nets of taps 2 and 3 cross the macro row, and was
-stopped.
+the north band but congested global routing as placement B did, and was
+stopped. R28 (``runs/r28_release2_trials.rst``) read the congestion maps
+again: the overflow of placements B and D is data (front end, sample
+buffers, and a column of east-west nets at x 2,100 to 2,200 um), not the
+first-stage nets, which R27 had named.
+
+R28's trials T13 to T21: two levels of first stages (T13 to T15) cost
+about 0.4 ns of insertion; first stages moved towards their loads (T14,
+T16, T18) did not cure placement B's congestion and lengthen the tap nets;
+relaxed layer adjustments (T18, T20) let placement B's first global
+routing converge, but repair after it then ended congested (T18); a leaf
+split on global-routing parasitics stopped the router (T19, T20). T17, the
+committed structure on placement A, keeps every margin but the clock-pin
+slew, which one clkbuf_16 leaf of 36 registers exceeds by 1.2 ps at tt;
+T21 caps a leaf at 30 registers and keeps every margin at global routing
+(insertion 3.352 ns, skew 0.476 ns, slew 130.4 ps, setup +0.275 ns, hold
++0.074 and +0.081 ns), at 39.759 mW calibrated, 0.893 mW over the goal and
+2.85 mW under release 1.3.
 
 9.4 Next steps
 --------------
 
-- A clock stage and placement that keep each lane in one band and route
-  globally with the trunk rule on every net. Placements B and D (T12,
-  seeded from release 1.2's register places with ``CSU_SEED_ODB``) keep the
-  lanes together but congest where the south-band first-stage nets, up to
-  three per tap and band with the trunk rule, cross the macro row from
-  beside their tap; a south-band first stage placed below the row, so that
-  one tap net crosses it, is the next trial. Lane 0's excess on placement A (1.1 mW of estimate) is about
-  the miss of the trials closest to the goal. The committed flow makes
-  placement B, which does not route globally.
-- Leaves within the clock-pin slew at tt: ``flow/release2/clock_balance.tcl``
-  now makes a leaf larger on global-routing parasitics when its slowest
-  clock pin at ss is over 0.20 ns (about 131 ps at tt, measured with the
-  platform's wire values), and the placement balance makes leaves smaller
-  only within 0.17 ns; the first ran in T10 with the balance's own wire
-  values and found nothing, and neither has yet been judged at the end of
-  global routing.
+- Build release 2.0 with ``make release2``: its scripts now hold T21n's
+  settings (placement with the pins in place, which the committed flow was
+  shown to repeat instance for instance; leaves of up to 30 registers;
+  routing without antenna repair, then the released repair round and
+  ``flow/release2/antenna.tcl``), but the Makefile rule has not run; T21n
+  ran the same steps in a trial folder (R28).
+- Sign-off of ``hawkweed_csu_release2`` and its own checks on that build;
+  T21n's power (39.814 mW at sign-off's power check, before the antenna
+  rounds) misses the goal by 0.948 mW, which stays a listed miss
+  (``signoff/pending``); every other margin is to be judged there. The
+  skew at global routing equals release 1.2's 0.476 ns.
 - Release 1.3's data-path recovery as the last stage (0.57 mW on release
-  1.2).
-- Then detailed routing, the repair round, sign-off of
-  ``hawkweed_csu_release2`` and its own checks, views, and a clean-checkout
-  ``make signoff`` of all four builds (V5).
+  1.2), which would leave about 0.4 mW of the miss.
+- A placement that keeps each lane in one band and routes globally: the
+  congestion of placements B and D is data (R28 section 1), so the lever is
+  the placement (channels, density, regions), not the clock stage.
+- Views of release 2.0, the integration notes and ``make views`` moved to
+  it, and a clean-checkout ``make signoff`` of all four builds (V5).

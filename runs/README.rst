@@ -319,3 +319,23 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - +0.060 ff func, +0.070 ff shift (estimate)
      - 0
      - not run
+   * - R28 T17
+     - r28_release2_trials
+     - release 2.0 trial through global routing on placement A, the committed structure; calibrated power 39.742 mW, goal missed by 0.876 mW; insertion 3.252 ns, skew 0.379 ns; clock-pin slew 143.8 ps at tt (one leaf of 36 registers); detailed routing reached 0 violations, then antenna repair stopped on GRT-0183
+     - 52,711 without taps and diodes
+     - 561,116
+     - +0.140 (global-routing estimate)
+     - not reported
+     - +0.065 ff func, +0.081 ff shift (estimate)
+     - 0
+     - 0 before antenna repair; no database written
+   * - R28 T21
+     - r28_release2_trials
+     - release 2.0 trial through global routing on placement A: T17 with at most 30 registers a leaf; calibrated power 39.759 mW, goal missed by 0.893 mW; insertion 3.352 ns, skew 0.476 ns, clock-pin slew 130.4 ps at tt
+     - 52,731 without taps and diodes
+     - 561,783
+     - +0.275 (global-routing estimate)
+     - not reported
+     - +0.074 ff func, +0.081 ff shift (estimate)
+     - 0
+     - 0 after detailed routing (T21n); one net over the antenna ratio after five antenna rounds

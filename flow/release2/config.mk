@@ -26,3 +26,9 @@ export PRE_GLOBAL_PLACE_TCL          = $(CSU_RELEASE2_DIR)/global_place.tcl
 # The clock stage, its balance and the global-routing hook are the variant's
 # own (cts.mk).
 include $(CSU_RELEASE2_DIR)/cts.mk
+
+# The routing step's antenna repair stopped trials T17 and T21 with
+# GRT-0183, a router fault; release 2.0 routes without it and mends
+# antennas after the repair round with the trunk-rule nets held
+# (antenna.tcl, run by the Makefile).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -86,35 +86,35 @@ reports SIGNOFF PASS for it.
 - The hand-off constraints of every release stand alone, one file for each
   mode and corner (R24).
 
-- Release 2.0 is not built to sign-off. Release 1.2's clock power is
-  measured by part (R27, from R22's sign-off: gate copies 5.51 mW, second
-  stage 4.34 mW, registers' clock pins 10.60 mW), the power estimate at
-  global routing is calibrated on release 1.2 (45.866 mW against
-  sign-off's 43.184 mW), and the flow variant `release2` runs through
-  global routing with gates above the leaves. Of the trials at global
-  routing (`runs/r27_release2.rst`, run R27), the four that reached its end
-  all miss the goal: the clock network falls from 17.39 mW to 11.75 to
-  13.46 mW (estimate), but the rest of the design draws 1.4 mW more than
-  release 1.1 at the same stage, and the best trial misses the goal by
-  0.51 mW (calibrated) with insertion 3.414 ns and setup -0.181 ns, the one
-  that keeps insertion and skew (T8) by 0.83 mW with 152.6 ps of clock-pin
-  slew at tt. The others congested global routing or stopped on a router
-  fault. No trial was routed, since none kept every margin. The trials'
-  settings are in the record; the flow's scripts are those of this commit,
-  some of them changed after the trials that they name.
+- Release 2.0 is not signed off. Its committed structure (gates above
+  the leaves, leaves of up to 30 registers, placement with the pins in
+  place) was routed as trial T21n in run R28 (`runs/r28_release2_trials.rst`,
+  flow scripts of commit `44366b4` and this commit's `flow/release2/antenna.tcl`),
+  in a trial folder: global routing keeps every margin of release 1.2 at
+  the estimate (insertion 3.352 ns, skew 0.476 ns, clock-pin slew 130.4 ps
+  at tt, setup +0.275 ns, hold +0.074 and +0.081 ns); detailed routing
+  reached 0 violations; sign-off's power check on the routed database gives
+  39.814 mW of standard cells against the goal of 38.866 mW (missed by
+  0.948 mW) and release 1.3's 42.610 mW, the estimate at global routing
+  having said 39.759 mW. Antenna repair in the routing step stops on a
+  router fault (GRT-0183), so release 2.0 now mends antennas after the
+  repair round with the trunk-rule nets held. `make release2` has not yet
+  run with these scripts; trial T21n's steps are the same ORFS and
+  Makefile steps in another folder.
 
-| Clock power by part (estimate at global routing, mW) | Release 1.2 | Release 2.0 trial T8 |
+| Clock power by part (estimate at global routing, mW) | Release 1.2 | Release 2.0 trial T21 (R28) |
 |---|---|---|
-| Trunk and taps, clock muxes, clk_scan feed | 1.22 | 1.16 |
-| First stage | 2.14 | 2.22 |
-| Second stage | 4.50 | 0.67 |
+| Trunk and taps, clock muxes, clk_scan feed | 1.22 | 1.15 |
+| First stage | 2.14 | 2.12 |
+| Second stage | 4.50 | 0.68 (67 buffers) |
 | Balance pads | 0.68 | 0.50 |
 | Clock gates | 5.91 (994 copies) | 1.27 (237 gates) |
-| Leaf buffers and their nets | 2.94 (495) | 6.31 (492) |
-| Clock network | 17.39 | 12.11 |
+| Leaf buffers and their nets | 2.94 (495) | 6.51 (493) |
+| Clock network | 17.39 | 12.23 |
 | Registers, all pins | 13.15 | 13.27 |
-| Other cells | 15.34 | 16.78 |
-| Standard cells (calibrated to sign-off) | 45.87 (43.18) | 42.16 (39.69) |
+| Other cells | 15.34 | 16.73 |
+| Standard cells (calibrated to sign-off) | 45.87 (43.18) | 42.23 (39.76) |
+| Standard cells, sign-off's power check on the routed database | 43.18 (R22) | 39.81 (T21n, before antenna repair) |
 
 Open items, detailed with next steps in
 [doc/releases.rst](doc/releases.rst) section 5:
@@ -130,15 +130,17 @@ Open items, detailed with next steps in
   open: goals` with every figure equal to R25's and every own check
   passing, in one call of make (7 h 52 min). Release 1.3's views, built
   there afterwards, read back with PASS and equal R25's.
-- Release 2.0: no trial reaches the power goal at global routing; the
-  placement with the pins in place splits lanes 0 and 2 across the macro
-  row (lane 0 draws 1.1 mW more than in release 1.1), while the placement
+- Release 2.0 misses the power goal: routed, its structure draws 39.81 mW
+  of standard cells (T21n, sign-off's power check), 0.95 mW over the goal.
+  The placement with the pins in place, the only one that routes globally,
+  splits lanes 0 and 2 across the macro row, and the cells outside the
+  clock network draw about 1.4 mW more than release 1.1's; the placement
   made as the released flow makes it, and one seeded from release 1.2's
-  register places, keep the lanes together but do not route globally (the
-  trunk rule is turned off where the south-band first-stage nets cross the
-  macro row, and cells stay congested), clkbuf_8 leaves
-  reach 151 to 169 ps at tt, and release 1.3's data-path recovery has not
-  been applied. Next steps are in `doc/releases.rst` section 9.
+  register places, keep the lanes together but congest global routing with
+  data nets (R28 section 1). Its skew at global routing equals release
+  1.2's 0.476 ns, with no margin. Release 2.0's whole sign-off, its own
+  checks, views, release 1.3's data-path recovery and the clean-checkout
+  `make signoff` are open; next steps in `doc/releases.rst` section 9.
 - The recovery's guard does not judge paths whose nets are routed again for
   another pin. The repair round caught the one such miss of R25.
 - Release 1.2 has less margin than 1.1: setup +0.031 ns at ss (SRAM path,
