@@ -356,13 +356,13 @@ stated. Release 2.0's records are ``runs/r27_release2.rst`` and
      - The released estimate reads release 1.2's extraction and activity by name; a new netlist renames its nets, so new clock nets would get no wire and gated leaves default activity, about 2 mW of error each.
      - ``scripts/power/clock_power.tcl`` routes the trial globally in its own session and takes the activity of the trial's own netlist from sign-off's workload simulation (``scripts/release2/trial.py``); the method was calibrated once on release 1.2 (45.866 mW against sign-off's 43.184 mW).
      - the calibration in ``runs/r27_release2.rst`` section 2 and sign-off's power check of release 2.0
-     - calibration done (R27: 45.866 mW against 43.184 mW, ``runs/r27_release2.rst`` section 2) and used on every trial; sign-off's power check has not run on release 2.0
+     - calibration done (R27: 45.866 mW against 43.184 mW, ``runs/r27_release2.rst`` section 2) and used on every trial; on the routed trial T21n (R28, ``runs/r28_release2_trials.rst`` section 4) sign-off's power check gave 39.814 mW where the calibrated estimate at global routing had given 39.759 mW; release 2.0 itself is not signed off
    * - V4
      - serious
      - The released flow spreads most pins by ``place_pins`` after a global placement, so a new netlist moves them and the frozen pins check against release 1.2 fails.
      - ``flow/release2/floorplan.tcl`` copies every signal pin's layer, shape, position and status from release 1.2's final database (``scripts/release2/floorplan_dump.tcl``), the outline is read from it too, and ``make release2`` does not run ``place_pins``.
      - sign-off's frozen check (pins, outline) of ``hawkweed_csu_release2``
-     - the floorplan copies 314 signal pins and the outline from release 1.2 (R27); sign-off's frozen check has not run on release 2.0
+     - the floorplan copies 314 signal pins and the outline from release 1.2 (R27); sign-off's frozen check passed (2 of 2) on the routed trial T21n (R28 section 6); release 2.0 itself is not signed off
    * - V5
      - minor
      - Release 2.0's sign-off reads release 1.2's final database, which a clean run has only hours in, and the whole run grows by about 2.5 to 3 hours.

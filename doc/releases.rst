@@ -1235,21 +1235,22 @@ T21 caps a leaf at 30 registers and keeps every margin at global routing
 9.4 Next steps
 --------------
 
-- Build release 2.0 with ``make release2``: its scripts now hold T21n's
-  settings (placement with the pins in place, which the committed flow was
-  shown to repeat instance for instance; leaves of up to 30 registers;
-  routing without antenna repair, then the released repair round and
-  ``flow/release2/antenna.tcl``), but the Makefile rule has not run; T21n
-  ran the same steps in a trial folder (R28).
-- Sign-off of ``hawkweed_csu_release2`` and its own checks on that build;
-  T21n's power (39.814 mW at sign-off's power check, before the antenna
-  rounds) misses the goal by 0.948 mW, which stays a listed miss
-  (``signoff/pending``); every other margin is to be judged there. The
-  skew at global routing equals release 1.2's 0.476 ns.
+- Antennas on the trunk-rule nets: T21n's sign-off found 23 of them over
+  the ratio (R28 section 6). Diodes beside the loads of each trunk-rule
+  net at the clock stage, or antenna repair at global routing with the
+  non-default rules taken off for its duration, are the candidates; then
+  ``flow/release2/antenna.tcl`` before the repair round rather than after
+  it, so that the round sees the diodes' slew (23 diode pins at 1.572 ns).
+- Margins given away on the routed trial: hold in shift at ff (+0.052 ns
+  against +0.077 ns; the released repair round's hold margin is 0.05 ns)
+  and the skew (0.519 ns against 0.476 ns at sign-off's extraction, with
+  the global-routing estimate at 0.476 ns).
+- Build release 2.0 with ``make release2`` (its scripts hold T21n's steps
+  but the rule has not run), sign it off with its own checks; the power
+  goal stays a listed miss (T21n: 39.835 mW against 38.866 mW).
 - Release 1.3's data-path recovery as the last stage (0.57 mW on release
   1.2), which would leave about 0.4 mW of the miss.
 - A placement that keeps each lane in one band and routes globally: the
-  congestion of placements B and D is data (R28 section 1), so the lever is
-  the placement (channels, density, regions), not the clock stage.
+  congestion of placements B and D is data (R28 section 1).
 - Views of release 2.0, the integration notes and ``make views`` moved to
   it, and a clean-checkout ``make signoff`` of all four builds (V5).

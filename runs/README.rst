@@ -339,3 +339,13 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - +0.074 ff func, +0.081 ff shift (estimate)
      - 0
      - 0 after detailed routing (T21n); one net over the antenna ratio after five antenna rounds
+   * - R28 T21n
+     - r28_release2_trials
+     - T21 routed without antenna repair in the routing step, the released repair round, five antenna rounds with trunk-rule nets held; sign-off FAIL: 27 passed, failed antenna (24 nets), electrical (23 diode pins over slew), record (trial, no row), open goals (39.835 mW); every own check passes
+     - 56,896 placed
+     - 572,205
+     - +0.417 (sign-off)
+     - 0
+     - +0.052 ff func, +0.052 ff shift (sign-off)
+     - 0
+     - 0 (drc, routing); 24 antenna nets

@@ -226,6 +226,14 @@ release 2.0's settings, eight threads.
   with fill and global connection, and ORFS's final report and GDS made
   from it.
 
+.. image:: r28_t21n_routed.png
+   :alt: T21n's final database, cells coloured by unit
+
+T21n's final database, drawn by ``scripts/layout_picture.py`` from
+``scripts/layout_dump.tcl``: lane 0 red, lane 1 orange, lane 2 yellow,
+clock-tree cells cyan, macros grey. Parts of lanes 0 and 2 stand below the
+macro row, as on every placement A.
+
 5 Next steps
 ============
 
@@ -244,3 +252,76 @@ within ORFS's five (section 4); ``duplicates`` finds
 ``flow/eco.tcl``, ``flow/power.tcl`` and ``flow/qualify.tcl`` (left as
 they are: the released files are not changed, and the new file is the one
 that ran).
+
+6 Sign-off and own checks of T21n
+=================================
+
+``signoff run signoff/hawkweed_csu_release2.toml -D stage=t21n_6_final``
+on T21n's final database (``6_final.odb`` of the trial folder, linked into
+``release2/`` under that stage name, with ``release2/6_final.gds`` linked
+to the trial's GDS), twelve jobs, from 02:20; output
+``build/signoff/hawkweed_csu_release2_t21n``.
+
+Verdict (last line of the run): ``SIGNOFF FAIL hawkweed_csu_release2 (not
+signed off): 27 passed; failed: antenna, electrical, record; open: goals;
+not applicable: rebuilt, levels, faults``.
+
+- antenna: 24 nets over a rule. 23 are trunk-rule nets (13
+  ``clk_core_tap_*_n_*``, 5 ``clk_core_tap_*_s_*``, one trunk net, one
+  clk_host and three clk_smp first-stage nets, on met3, ratios up to 492
+  against 400), which ``flow/release2/antenna.tcl`` held as special metal,
+  so neither its repair nor its check saw them; the released flow mends
+  them with the antenna repair at global routing, which release 2.0 turned
+  off after GRT-0183 (R27). The 24th is ``net13107`` (section 4).
+- electrical: 23 pins over the 1.5 ns slew limit at ss in func and shift,
+  the worst ``ANTENNA_3764/DIODE`` and ``ANTENNA_3761/DIODE`` at 1.572 ns:
+  diodes that the antenna rounds added after the repair round, which
+  therefore never saw them.
+- record: no row for ``hawkweed_csu_release2`` in ``runs/signoff.csv``; a
+  trial database is not recorded.
+- goals: standard-cell power 39.835 mW against 38.866 mW (listed in
+  ``signoff/pending``).
+- Passed, among others: drc (0 violations), lvs, routing, frozen (pins and
+  outline against release 1.2), equiv, gatesim, bench, coverage (99.7% of
+  lines, 98.9% of branches), mutants, ir (0.961%, 17.3 mV), slack (setup
+  +0.417 / +2.839 / +3.755 ns at ss / tt / ff in func; hold +0.367 / +0.126
+  / +0.052 ns func and +0.400 / +0.126 / +0.052 ns shift), clocks
+  (clock-pin slew 124.0 ps at tt, port skew 0.249 ns), power (121.166 mW in
+  all, 81.331 mW of it the macros, clock network 11.220 mW).
+
+The own checks ran with ``make own-checks`` on the same database and on
+that run's extraction (``OWN_SPEF``), each as in ``signoff.mk``:
+
+.. list-table:: Own checks of T21n against release 1.2
+   :header-rows: 1
+
+   * - Check
+     - T21n
+     - Release 1.2 (R22)
+   * - utilization
+     - PASS (48.74% over the core, die unchanged and equal to the frozen one)
+     - PASS
+   * - check-floorplan
+     - PASS, 51 of 51 (a first call failed for want of the synthesis and floorplan databases in the trial folder, copied from ``release2/`` before the second)
+     - PASS, 51 of 51
+   * - fourstate
+     - PASS
+     - PASS
+   * - scan
+     - PASS, 40 of 40 chain shifts, 6,506 flops
+     - PASS, 40 of 40, 6,506 flops
+   * - clock_tree
+     - PASS: clk_core 2.729 to 3.249 ns, skew 0.519 ns; clk_smp 2.811 to 3.232 ns, skew 0.420 ns; both 0.519 ns
+     - PASS: clk_core 2.926 to 3.402 ns, skew 0.476 ns; both 0.476 ns
+   * - hold
+     - PASS: 243 um2 of hold cells (0.04%); worst at ff 0.052 ns in func and in shift (``u_sequencer.state[2]`` scan input)
+     - PASS: 350 um2 (0.06%); +0.052 ns func, +0.077 ns shift at ff
+
+Two margins of release 1.2 are given away on the routed database: the skew
+(0.519 ns against 0.476 ns; the estimate at global routing had said 0.476
+ns, and sign-off's extraction puts the earliest clk_core leaves 0.15 ns
+earlier, at 2.729 ns) and the hold in shift at ff (0.052 ns against 0.077
+ns: the released repair round repairs hold to ``HOLD_SLACK_MARGIN``, 0.05
+ns in ``flow/config.mk``, which 0.052 ns already meets, so it changed
+nothing, section 4). A release 2.0 repair margin of at least 0.077 ns
+would take both back to release 1.2's.

@@ -82,5 +82,8 @@ foreach inst [$block getInsts] {
 global_connect
 check_placement -verbose
 write_db $::env(CSU_ECO_RESULT)
-write_sdc -no_timestamp [file rootname $::env(CSU_ECO_RESULT)].sdc
+# No constraints are read here, so the repair round's are passed on
+# unchanged (T21n wrote its own empty ones, which only ORFS's final report
+# read).
+file copy -force [file rootname $::env(CSU_ECO_START)].sdc [file rootname $::env(CSU_ECO_RESULT)].sdc
 step "result written"

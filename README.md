@@ -89,18 +89,19 @@ reports SIGNOFF PASS for it.
 - Release 2.0 is not signed off. Its committed structure (gates above
   the leaves, leaves of up to 30 registers, placement with the pins in
   place) was routed as trial T21n in run R28 (`runs/r28_release2_trials.rst`,
-  flow scripts of commit `44366b4` and this commit's `flow/release2/antenna.tcl`),
-  in a trial folder: global routing keeps every margin of release 1.2 at
-  the estimate (insertion 3.352 ns, skew 0.476 ns, clock-pin slew 130.4 ps
-  at tt, setup +0.275 ns, hold +0.074 and +0.081 ns); detailed routing
-  reached 0 violations; sign-off's power check on the routed database gives
-  39.814 mW of standard cells against the goal of 38.866 mW (missed by
-  0.948 mW) and release 1.3's 42.610 mW, the estimate at global routing
-  having said 39.759 mW. Antenna repair in the routing step stops on a
-  router fault (GRT-0183), so release 2.0 now mends antennas after the
-  repair round with the trunk-rule nets held. `make release2` has not yet
-  run with these scripts; trial T21n's steps are the same ORFS and
-  Makefile steps in another folder.
+  flow scripts of commits `44366b4` and `6fbbf40`, in a trial folder; `make
+  release2` has not run them). Sign-off of its final database gave
+  `SIGNOFF FAIL hawkweed_csu_release2 (not signed off): 27 passed; failed:
+  antenna, electrical, record; open: goals`: 23 trunk-rule nets over the
+  antenna ratio (release 2.0 turned off the antenna repair at global
+  routing after a router fault, GRT-0183) and one data net, 23 diode pins
+  over the slew limit (diodes added after the repair round), no record row
+  for a trial, and standard-cell power 39.835 mW against the goal of 38.866
+  mW (release 1.3: 42.610 mW). DRC, LVS, equivalence, frozen pins and
+  outline, timing and the other checks passed, and every own check passed
+  (scan 40 of 40). Setup +0.417 ns at ss, clock-pin slew 124.0 ps and
+  clk_core insertion 3.249 ns are better than release 1.2's; skew (0.519
+  ns), hold in shift at ff (+0.052 ns) and port skew (0.249 ns) are worse.
 
 | Clock power by part (estimate at global routing, mW) | Release 1.2 | Release 2.0 trial T21 (R28) |
 |---|---|---|
