@@ -225,6 +225,10 @@ release 2.0's settings, eight threads.
   The five rounds took 58 min at ten threads; the result was then written
   with fill and global connection, and ORFS's final report and GDS made
   from it.
+  The committed ``flow/release2/antenna.tcl`` differs from the one that
+  ran in one step: it copies the repair round's constraints to its result,
+  where T21n's wrote constraints of its own without clocks, which only
+  ORFS's final report read (sign-off reads ``constraints/``).
 
 .. image:: r28_t21n_routed.png
    :alt: T21n's final database, cells coloured by unit
