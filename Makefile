@@ -20,7 +20,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan place place-global cts route gds eco views early check-floorplan unit-layout power-sources clean FORCE
-all: gds
+
+# The default build is release 1.4, the hand-off (make mend).
+all: mend
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -124,16 +126,20 @@ $(STAMPS)/gds.done: $(STAMPS)/route.done
 # Placement for CI
 # ----------------------------------------------------------------------------
 
-# The flow through wirelength-driven global placement, then detailed
-# placement alone, which gives the checks on the placed design legal rows and
-# connected supplies. Timing-driven placement and repair_design stay in make
-# place, because on a placement without buffers they spend most of their
-# time estimating wire parasitics again after each repair (17 minutes in
-# CI). The stamp of make place is left as it is.
-place-global: $(STAMPS)/floorplan.done
-	$(ORFS) GPL_TIMING_DRIVEN=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_4_place_resized.odb
-	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+# Release 1.4's flow through wirelength-driven global placement, then
+# detailed placement alone, which gives the checks on the placed design legal
+# rows and connected supplies. Timing-driven placement and repair_design stay
+# in make mend, because on a placement without buffers they spend most of
+# their time estimating wire parasitics again after each repair (17 minutes
+# in CI). The stamp of the full placement is left as it is.
+place-global: mend-source
+	@$(MAKE) --no-print-directory mend-place-global
+
+.PHONY: mend-place-global
+mend-place-global: $(STAMPS)/mend_floorplan.done
+	$(MEND_ORFS) GPL_TIMING_DRIVEN=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(MEND_RESULTS)/3_3_place_gp.odb $(MEND_RESULTS)/3_4_place_resized.odb
+	$(MEND_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database
@@ -337,6 +343,91 @@ $(STAMPS)/power.done: $(STAMPS)/power_recover.done
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Function mends of release 1.4
+# ----------------------------------------------------------------------------
+
+# Release 1.4 is release 1.2's function with the mends of eco/mend/mend.patch,
+# applied after release 1.2's patch to a copy of the repository's files. It is
+# a new run of the released flow scripts, unchanged, as flow variant mend, and
+# the released repair round (flow/eco.tcl) then runs on sign-off's extraction
+# of the routed database as flow variant mend_eco.
+MEND_SOURCE      = build/mend/src
+MEND_DESIGN      = build/mend/design.json
+MEND_PATCH       = eco/mend/mend.patch
+MEND_RESULTS     = $(WORK)/results/sky130hd/hawkweed_csu/mend
+MEND_ECO_RESULTS = $(WORK)/results/sky130hd/hawkweed_csu/mend_eco
+MEND_SIGNOFF    ?= signoff/hawkweed_csu_mend.toml
+MEND_PARASITICS  = build/signoff/mend_parasitics
+
+.PHONY: mend mend-source mend-synth mend-place mend-route
+mend-source: $(MEND_DESIGN)
+mend mend-synth mend-place mend-route: mend-source
+	@$(MAKE) --no-print-directory $(STAMPS)/$(subst -,_,$@).done
+
+$(eval $(call stamp,mend_source,$(shell git ls-files)))
+
+$(MEND_DESIGN): $(STAMPS)/mend_source.sha256
+	rm -rf $(MEND_SOURCE)
+	mkdir -p $(MEND_SOURCE)
+	git ls-files -z | grep -zv '^eco/' | xargs -0 cp --parents -t $(MEND_SOURCE)
+	patch -p1 -s -d $(MEND_SOURCE) < $(QUALIFY_PATCH)
+	patch -p1 -s -d $(MEND_SOURCE) < $(MEND_PATCH)
+	python3 scripts/qualify_design.py --source $(MEND_SOURCE) --out $@
+
+MEND_RTL = $(shell test -f $(MEND_DESIGN) && python3 -c \
+  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MEND_DESIGN))
+
+MEND_ORFS = $(ORFS) FLOW_VARIANT=mend VERILOG_FILES="$(abspath $(MEND_RTL))"
+
+# Synthesis depends on the content of the patched RTL alone, so a change to
+# the tests of the patch leaves the layout as it is.
+$(STAMPS)/mend_synth.sha256: $(MEND_DESIGN) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(MEND_RTL) $(SYNTH_INPUTS) | sed 's| $(MEND_SOURCE)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "mend_synth: inputs changed"; fi
+
+$(eval $(call stamp,mend_floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stamp,mend_place,$(PLACE_INPUTS)))
+$(eval $(call stamp,mend_cts,$(CTS_INPUTS)))
+$(eval $(call stamp,mend_route,$(ROUTE_INPUTS)))
+
+$(STAMPS)/mend_synth.done: $(STAMPS)/mend_synth.sha256 $(SRAM_VIEWS)
+	$(MEND_ORFS) clean_synth
+	$(MEND_ORFS) synth
+	touch $@
+
+$(STAMPS)/mend_floorplan.done: $(STAMPS)/mend_floorplan.sha256 $(STAMPS)/mend_synth.done
+	$(MEND_ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/mend_place.done: $(STAMPS)/mend_place.sha256 $(STAMPS)/mend_floorplan.done
+	$(MEND_ORFS) do-place
+	touch $@
+
+$(STAMPS)/mend_cts.done: $(STAMPS)/mend_cts.sha256 $(STAMPS)/mend_place.done
+	$(MEND_ORFS) do-cts
+	touch $@
+
+$(STAMPS)/mend_route.done: $(STAMPS)/mend_route.sha256 $(STAMPS)/mend_cts.done
+	$(MEND_ORFS) do-route
+	$(MEND_ORFS) do-finish
+	touch $@
+
+$(STAMPS)/mend.done: $(STAMPS)/mend_route.done $(STAMPS)/eco.sha256
+	signoff run $(MEND_SIGNOFF) --only parasitics -D work=$(WORK) -D variant=mend \
+	  --out $(MEND_PARASITICS) -j $(NUM_CORES)
+	@mkdir -p $(MEND_ECO_RESULTS)
+	rm -f $(MEND_ECO_RESULTS)/6_*
+	CSU_ECO_START=$(CURDIR)/$(MEND_RESULTS)/6_final.odb \
+	CSU_ECO_SPEF_slow=$(CURDIR)/$(MEND_PARASITICS)/parasitics/ss_100C_1v60.spef \
+	CSU_ECO_SPEF_fast=$(CURDIR)/$(MEND_PARASITICS)/parasitics/ff_n40C_1v95.spef \
+	CSU_ECO_RESULT=$(CURDIR)/$(MEND_ECO_RESULTS)/6_1_fill.odb \
+	$(MEND_ORFS) FLOW_VARIANT=mend_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(MEND_ECO_RESULTS)/6_1_fill.sdc $(MEND_ECO_RESULTS)/6_final.sdc
+	$(MEND_ORFS) FLOW_VARIANT=mend_eco do-6_report do-gds
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Release 2.0: release 1.2's function with a clock structure for power
 # ----------------------------------------------------------------------------
 
@@ -504,18 +595,20 @@ formal:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The final database of release 1.3: the power stage on release 1.2.
+# The final database of release 1.4: the repair round of make mend.
+# FINAL_RESULTS=$(POWER_RESULTS) with
+# VIEWS_SIGNOFF=build/signoff/hawkweed_csu_power gives release 1.3's views,
 # FINAL_RESULTS=$(QUALIFY_RESULTS) with
-# VIEWS_SIGNOFF=build/signoff/hawkweed_csu_qualify gives release 1.2's
-# views, and FINAL_RESULTS=$(ECO_RESULTS) with
-# VIEWS_SIGNOFF=build/signoff/hawkweed_csu release 1.1's.
-FINAL_RESULTS ?= $(POWER_RESULTS)
+# VIEWS_SIGNOFF=build/signoff/hawkweed_csu_qualify release 1.2's, and
+# FINAL_RESULTS=$(ECO_RESULTS) with VIEWS_SIGNOFF=build/signoff/hawkweed_csu
+# release 1.1's.
+FINAL_RESULTS ?= $(MEND_ECO_RESULTS)
 
 FINAL_ODB     = $(FINAL_RESULTS)/6_final.odb
 FINAL_GDS     = $(FINAL_RESULTS)/6_final.gds
 HANDOFF       = build/handoff
 HANDOFF_WORK  = build/handoff_work
-VIEWS_SIGNOFF ?= build/signoff/hawkweed_csu_power
+VIEWS_SIGNOFF ?= build/signoff/hawkweed_csu_mend
 VIEWS_JOBS    ?= 3
 VIEW_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES    = func shift
@@ -541,7 +634,7 @@ view-files: $(VIEW_FILES) $(VIEW_PORTS)
 # The views are made from the final database as it stands and never start
 # a flow stage, so the database must exist.
 $(FINAL_ODB) $(FINAL_GDS):
-	@echo "views: $@ is missing; build the final database first (make gds, or make eco)"
+	@echo "views: $@ is missing; build the final database first (make mend, or the target of an earlier release)"
 	@exit 1
 
 $(HANDOFF_WORK)/database.sha256: $(FINAL_ODB)

@@ -57,17 +57,23 @@ own_check-floorplan = $(MAKE) --no-print-directory -o place check-floorplan WORK
 # ----------------------------------------------------------------------------
 
 # Every check runs, whatever the one before gave, and the target fails at the
-# end if any row of a table is not PASS. Release 1.1 is judged on the layout
-# of its repair round, release 1.2 on the repair round after the peak
-# qualification edit, release 1.3 on the power stage after it, and release
-# 2.0 on its own implementation of release 1.2's function, each with its own
-# sign-off configuration and table. With make -j4 signoff each release's
-# sign-off runs beside the build of the next.
-.PHONY: signoff-base signoff-qualify signoff-power qualify-built
-signoff: signoff-base signoff-qualify signoff-power signoff-release2
+# end if any row of the table is not PASS. make signoff builds and judges
+# release 1.4, the hand-off, which is a new run of the released flow. The
+# ECO releases keep their targets below, outside make signoff: release 1.1 is
+# judged on the layout of its repair round, release 1.2 on the repair round
+# after the peak qualification edit, release 1.3 on the power stage after it,
+# and release 2.0 on its own implementation of release 1.2's function, each
+# with its own sign-off configuration and table.
+signoff: signoff-mend
+	@echo; cat $(MEND_OWN_TABLE)
+	@! tail -q -n +6 $(MEND_OWN_TABLE) | grep -qv '^[^ ]* *PASS '
+
+.PHONY: signoff-releases
+signoff-releases: signoff-base signoff-qualify signoff-power signoff-release2
 	@echo; cat $(OWN_TABLE) $(QUALIFY_OWN_TABLE) $(POWER_OWN_TABLE) $(RELEASE2_OWN_TABLE)
 	@! tail -q -n +6 $(OWN_TABLE) $(QUALIFY_OWN_TABLE) $(POWER_OWN_TABLE) $(RELEASE2_OWN_TABLE) | grep -qv '^[^ ]* *PASS '
 
+.PHONY: signoff-base signoff-qualify signoff-power qualify-built
 signoff-base: eco
 	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)"
 
@@ -111,6 +117,23 @@ signoff-release2: qualify-built
 	-@$(MAKE) --no-print-directory release2
 	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)" $(RELEASE2_OWN)
 
+# Release 1.4 is a new run of the released flow on its own patched copy,
+# judged with its own configuration and table. Its power and IR checks run
+# at ss, and the power goal, defined at tt, from a run of the power check
+# alone with hawkweed_csu_mend_tt.toml (row power_tt).
+MEND_TT_SIGNOFF ?= signoff/hawkweed_csu_mend_tt.toml
+MEND_OWN_TABLE   = build/signoff/own_mend.txt
+MEND_OWN = SIGNOFF=$(MEND_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_mend \
+           RESULTS=$(MEND_RESULTS) \
+           OWN_ODB=$(MEND_ECO_RESULTS)/6_final.odb OWN_FLOORPLAN_ODB=$(MEND_ECO_RESULTS)/6_final.odb \
+           OWN_LOGS=build/signoff/own_mend OWN_TABLE=$(MEND_OWN_TABLE) \
+           OWN_SCAN=build/signoff/scan_mend OWN_SOURCE=$(MEND_SOURCE)
+
+.PHONY: signoff-mend
+signoff-mend:
+	-@$(MAKE) --no-print-directory mend
+	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run power_tt $(OWN_CHECKS)" $(MEND_OWN)
+
 own-checks:
 	@mkdir -p $(OWN_LOGS)
 	@rm -f $(OWN_LOGS)/*.row
@@ -137,6 +160,19 @@ own/run:
 	case "$$verdict" in "SIGNOFF PASS "*) result=PASS ;; *) result=FAIL ;; esac; \
 	tail -n 40 $(OWN_LOGS)/run.log; \
 	printf '%-16s %-6s %8s  %s\n' signoff $$result $$(( $$(date +%s) - start )) "$$verdict" > $(OWN_LOGS)/run.row
+
+# The power check and the goals alone, at tt. Its verdict is PARTIAL, so
+# the row passes only if the verdict names nothing failed and nothing open.
+own/power_tt:
+	@mkdir -p $(OWN_LOGS)
+	@echo "== signoff run $(MEND_TT_SIGNOFF) --only power,goals"
+	@start=$$(date +%s); \
+	signoff run $(MEND_TT_SIGNOFF) --only power,goals -D work=$(WORK) --out build/signoff/hawkweed_csu_mend_tt \
+	  -j $(SIGNOFF_CORES) > $(OWN_LOGS)/power_tt.log 2>&1; \
+	verdict=$$(tail -n 1 $(OWN_LOGS)/power_tt.log); \
+	case "$$verdict" in *"failed"*|*"open:"*|*ERROR*|"") result=FAIL ;; "SIGNOFF PARTIAL "*) result=PASS ;; *) result=FAIL ;; esac; \
+	tail -n 20 $(OWN_LOGS)/power_tt.log; \
+	printf '%-16s %-6s %8s  %s\n' power_tt $$result $$(( $$(date +%s) - start )) "$$verdict" > $(OWN_LOGS)/power_tt.row
 
 own/%:
 	@mkdir -p $(OWN_LOGS)

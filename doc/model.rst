@@ -142,7 +142,8 @@ of 8 removes it within one chirp.
 
 ``python3 model/gen_cases.py`` writes the cases into ``tests/cases/`` in the
 shared vector format and prints a table of each run. Every case uses 3
-lanes (the design's ``LANES``), the default table, an interval of 1,280 clk_smp cycles and initial
+lanes (the design's ``LANES``), the default table, an interval of 1,280 clk_smp cycles (case stamp
+excepted) and initial
 tracker states written before ``CTRL``. The cases are listed below.
 
 .. table:: Cases
@@ -155,6 +156,7 @@ tracker states written before ``CTRL``. The cases are listed below.
    history     18      1     0xB48      0xFFF8       -2.6 bins    16 history slots after wrap-around, index wrap
    short       3       0     0xB48      0x7FFE       +1.6 bins    weak tone (6% amplitude), reset and register tests
    fade        14      1     0xB48      0x5500       +1.2 bins    ``PEAK_MIN`` = 64, tone faded in chirps 5 to 8 (added in release 1.2)
+   stamp       3       0     0xB48      0x3100       +1.7 bins    intervals of 2,000 and 3,152, DC estimates cleared before chirp 2
    ==========  ======  ====  =========  ===========  ===========  ==============================================
 
 Every case writes ``meta.hex``, ``setup.hex``, ``adc.hex``, ``index.hex``,
@@ -162,6 +164,11 @@ Every case writes ``meta.hex``, ``setup.hex``, ``adc.hex``, ``index.hex``,
 writes it in its set-up before ``CTRL`` and also writes ``weak.hex``, which
 holds ``{STATUS[9], STATUS[8], WEAK_COUNT, INTERVAL}`` after each chirp,
 with the two status bits in bits 52 and 48 (added in release 1.2).
+
+Case stamp has the amplitude of the workload case and the offsets of case
+short. Its strobes come 2,000 and 3,152 clk_smp cycles apart, and the front
+end is reset before the third chirp, which clears the DC estimates and
+leaves the time stamps running. ``meta.hex`` gives the first interval.
 
 The drift case loads zero frequency gains so that the prediction stays
 where it is, and moves the partner's start time by 0.15 bin per chirp. Its

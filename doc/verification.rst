@@ -190,6 +190,72 @@ register port. The order in which ``STATUS[9]`` and ``WEAK_COUNT`` change
 ahead of ``CHIRP_COUNT``, ``STATUS[8]`` and ``corr_valid`` is checked
 exactly only in the unit bench.
 
+2.2 Resets at a transfer and the applied word
+---------------------------------------------
+
+The runs below check the time stamps across a front-end reset, the word
+that a strobe applies near ``corr_valid``, and the two output buses without
+a reset when their domain's reset comes in the cycle in which they would
+load.
+
+.. list-table:: Runs of the reset and applied-word rules
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+     - Checks
+     - Covers
+   * - reset_interval
+     - ``+test=reset_interval``
+     - Case ``stamp`` of the model: three chirps at intervals of 2,000 and
+       3,152 clk_smp cycles, with ``rst_smp_n`` for 400 ns between the
+       second word and the third strobe, then again from fresh resets with
+       2.4 us. The third chirp must keep ``STATUS[8]``, read ``INTERVAL`` =
+       3,152 and send the model's word, whose ``e_p`` uses ``N`` = 3,152.
+     - S2.3, S3.3, S8.6
+   * - applied_word
+     - ``+test=applied_word``
+     - Chirps of zero samples with ``CTRL`` = 3. Each strobe is launched at
+       a set offset from the ``corr_valid`` edge T of the chirp before, from
+       T-21 to T+7. With zero samples the applied carrier enters the word
+       only through ``e_p``, so the word shows whether the strobe applied
+       the new word (launch after T) or the one before (launch at T or
+       earlier). ``INTERVAL`` is read after every word.
+     - S8.5, S8.6
+   * - loop_lock
+     - ``+test=loop_lock``
+     - Case ``workload``'s set-up with the loop closed against a still
+       partner. The bench's DSP model makes each chirp's tone from the last
+       word whose ``corr_valid`` cycle ended at or before the launch edge of
+       the strobe. Intervals of 2,072 to 2,075 samples put every
+       ``corr_valid`` 1 to 13 clk_core cycles after the next launch. From
+       chirp 10 to 23, ``e_f`` must stay within 0.03 bin, ``e_p`` (from
+       ``PHASE`` and the words) within 120 LSB, and the carrier of the word
+       within 0.01 bin of the partner's.
+     - S8.5, S8.6
+   * - reset_word
+     - ``+test=reset_word``
+     - ``rst_core_n`` for 400 ns falling 20 to 44 ns before the edge at
+       which the next ``corr_valid`` would rise, in 3 ns steps. At every
+       clk_core edge ``corr_data`` must hold the last word sent with
+       ``corr_valid``.
+     - S2.3, S8.7
+   * - reset_rdata
+     - ``+test=reset_rdata``
+     - A read of ``GAIN_TF`` (0x11111111), then a read of ``GAIN_SP``
+       (0x22222222) with ``rst_host_n`` falling 0.5 to 4.5 clk_host cycles
+       before its acknowledge would come, in steps of an eighth of a cycle.
+       At every clk_host edge ``host_rdata`` must hold the data of the last
+       acknowledge.
+     - S2.3, P2.1
+
+clk_smp edges fall on every fourth clk_core edge and ``corr_valid`` comes a
+fixed number of cycles after the launch of its chirp's strobe (8,301), so
+``applied_word`` reaches one launch offset in four (T-21, T-17 up to T+7).
+The unit bench of the sample writer checks the boundary itself: a word
+whose ``corr_valid`` cycle began 15 cycles before the cycle in which the
+writer starts the bank is applied, and one 14 cycles before is not.
+
 3 Figures and run time
 ======================
 
