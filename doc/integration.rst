@@ -301,8 +301,10 @@ and 20 clk_host cycles and covers the synchronizer, the clearing cycle and
 the transfer of the reset state into the other domains.
 
 The resets may be asserted and released in any order, alone or together.
-The effect of each alone is given in section 2.3 of the specification. No
-port accepts a transfer while the logic behind it is in reset. A host
+The effect of each alone is given in section 2.3 of the specification.
+``rst_core_n`` must also return the DSP's applied correction to zero, because
+the block takes the last word as zero after reset. No port accepts a transfer
+while the logic behind it is in reset. A host
 access started in the first clk_host cycle after a reset ends completes
 normally. In shift mode the synchronizer outputs are held inactive, so a
 reset pin held low does not disturb the chains.

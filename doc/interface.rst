@@ -53,10 +53,31 @@ The host raises ``host_req`` with ``host_we``, ``host_addr`` and
 ``host_wdata`` and holds all four until ``host_ack`` is 1 for one clk_host
 cycle. For a read, ``host_rdata`` is valid in that cycle and holds until the
 next acknowledge. The host must then hold ``host_req`` low for at least one
-cycle before the next request. The bridge accepts a request only while
-neither clk_host nor clk_core is in reset and the previous handshake has
-fully returned to idle. An access takes about 12 clk_host cycles without
-waiting in clk_core.
+cycle before the next request. ``host_rdata`` has no reset and changes only
+with ``host_ack``, also when ``rst_host_n`` arrives in the cycle in which it
+would load. The bridge accepts a request only while neither clk_host nor
+clk_core is in reset and the previous handshake has fully returned to idle,
+which it does 3 clk_host cycles after ``host_ack`` rises.
+
+The longest time from the clk_host edge at which the bridge takes
+``host_req`` to the edge that raises ``host_ack`` is given below. The figures
+assume a clk_host period of 20 ns and hold for any phase of clk_host against
+clk_core. A history read waits for at most the 4 x LANES bin reads of a
+peak search, because a read that waits through the last pass dump of a chirp
+is served in the two cycles between that dump and the first bin read. The
+figures are those of the RTL. The delay that the constraints allow on the
+two crossings (at most 10 ns each) can lengthen an access by up to two
+clk_host cycles.
+
+.. table:: Access time
+
+   ===========================================  ======================  ==================
+   Access                                       Wait in clk_core        Longest
+   ===========================================  ======================  ==================
+   register read or write, table write          none                    6 clk_host cycles
+   table read, history read                     none                    7 clk_host cycles
+   history read behind a peak search            12 cycles (4 x LANES)   14 clk_host cycles
+   ===========================================  ======================  ==================
 
 2.2 Register map
 ----------------
@@ -102,6 +123,10 @@ read-only registers are ignored. Reads have no side effects.
    0x500    HIST_Q           RO    words 0 to 255 of hist_q
    =======  ===============  ====  ============================================================================
 
+``PEAK`` and ``PHASE`` change when the peak search ends, one clk_core cycle
+before ``STATUS[9]`` and ``WEAK_COUNT``, and ``LAST_INDEX`` and ``STATUS[7:4]``
+change with ``CHIRP_COUNT``, in the cycle of ``corr_valid``.
+
 The engine is stopped when ``CTRL.enable`` is 0 and ``STATUS.busy`` is 0.
 Setting ``CTRL.enable`` from 0 to 1 clears the previous chirp (``STATUS[8]``).
 Write data bits beyond a field are ignored and read as zero.
@@ -142,13 +167,17 @@ given below.
    * - bin write and peak read, history port 0
      - the write goes first; the peak read waits
    * - peak read and host read, history port 0
-     - the peak read goes first; the host read waits, at most one pass dump and one peak search
+     - the peak read goes first; the host read waits at most 4 x LANES clk_core cycles (section 2.1)
    * - host access to the table while running
      - not performed; a read returns zero, and ERROR[0] is set
    * - host write to a tracker state while running
      - not performed; ERROR[1] is set
    * - host write to CTRL during a chirp
      - takes effect at once; clearing enable lets the chirp in processing finish
+   * - host write setting CTRL.enable during a chirp's update
+     - the order is free; the chirp uses its previous chirp or e_p = 0, and STATUS[8] is 1 once its update ends if the chirp is qualified and the write reached CTRL at least three clk_core cycles before corr_valid rises, and 0 otherwise
+   * - FE_CONFIG write while samples arrive
+     - reaches the front end before host_ack rises; a sample then in the front end may see the old or the new value of each field, as may a sample there when rst_core_n returns the fields to their reset values
    * - host write to PEAK_MIN during a chirp (added in release 1.2)
      - used from the next comparison on, at the end of a peak search; a write that lands in the cycle of the comparison may give that chirp the old or the new threshold
    * - host access during a reset

@@ -101,7 +101,10 @@ synchronous. Every register that has a reset value is cleared synchronously
 while the synchronizer output is low. Clock gates of the domain are forced
 open during reset. Registers that hold a bus across a crossing (host address,
 write enable and write data, core read data) and the correction data
-``corr_data`` have no reset.
+``corr_data`` have no reset. ``corr_data`` and ``host_rdata`` never change
+without ``corr_valid`` or ``host_ack``, also when the reset of their domain
+arrives in the cycle in which they would load. They then hold the last word
+or read data.
 
 The minimum length of every reset pulse is 400 ns, which is eight clk_smp
 cycles, 32 clk_core cycles and 20 clk_host cycles. It covers the two
@@ -116,7 +119,7 @@ synchronizer latency as well as the pulse itself.
    ============  ================================================================================================
    Reset         Effect
    ============  ================================================================================================
-   rst_smp_n     The front end clears its DC estimates, pipeline and strobe. The state reaches clk_core through a two-stage synchronizer. An open chirp is aborted there, its bank is freed and ``ABORT_COUNT`` counts it. No strobe is taken while the front end is in reset.
+   rst_smp_n     The front end clears its DC estimates, pipeline and strobe. The state reaches clk_core through a two-stage synchronizer. An open chirp is aborted there, its bank is freed and ``ABORT_COUNT`` counts it. No strobe is taken while the front end is in reset, nor one sampled at the last clk_smp edge before the pin falls. The time-stamp counter keeps running and the previous chirp is kept, so the interval of the first chirp after a front-end reset is the true one.
    rst_core_n    Every clk_core register returns to its reset value (banks free, engine stopped, tracker state zero). The state reaches clk_smp and clk_host through two-stage synchronizers. The front end then holds its configuration at the reset values, and the host bridge accepts no new request.
    rst_host_n    The request and acknowledge flags of the bridge clear. A request that has already reached clk_core completes there with its own address and data, and its acknowledge is discarded.
    ============  ================================================================================================
@@ -129,6 +132,11 @@ SRAM contents are not reset.
 The front end runs on clk_smp. Channel ``c`` (0 to 3) of ``adc_data`` holds
 I in bits ``24c+11..24c`` and Q in bits ``24c+23..24c+12``. A sample is taken
 in every clk_smp cycle in which ``adc_valid`` is 1.
+
+A write to ``FE_CONFIG`` reaches the front end at the first clk_smp edge
+after the write in clk_core, before ``host_ack`` rises. A sample then in the
+front end may see the old or the new value of each field, as may a sample
+there when ``rst_core_n`` returns the fields to their reset values.
 
 3.1 DC removal
 --------------
@@ -163,9 +171,13 @@ with the sample presented in the strobe's cycle, or with the first valid
 sample after it. The front end delays the strobe by the latency of its sample
 pipeline, so the strobe marks its own place in the sample stream.
 
-A free-running 32-bit counter of clk_smp cycles gives each strobe a time
-stamp. The difference of two time stamps is the interval between two chirps
-in samples.
+The outcome of a strobe (section 4.2) takes effect in the writer 11 clk_core
+cycles after the clk_smp edge that samples ``chirp_start``.
+
+A 32-bit counter of clk_smp cycles gives each strobe a time stamp. The
+difference of two time stamps is the interval between two chirps in samples.
+The counter runs through ``rst_smp_n``, and only the reset state of clk_core
+(``rst_core_n``) clears it.
 
 4 Sample capture and buffers
 ============================
@@ -195,6 +207,9 @@ taken only while ``CTRL.enable`` is 1 and the front end is out of reset.
    a bank filling                      that chirp is aborted and counted in ``ABORT_COUNT``; its bank starts filling again with the new chirp
    no bank filling, no bank free       the strobe is dropped and counted in ``DROP_COUNT``
    ==================================  =================================================================================
+
+After reset bank 1 counts as last filled, and a bank counts as filled when it
+starts filling, also if that fill is later abandoned or aborted.
 
 When a bank starts filling it records the chirp index, the time stamp and the
 applied correction (section 8.5). A filling bank becomes full after its
@@ -289,9 +304,9 @@ bin is ``I = acc_i[35:4]`` and ``Q = acc_q[35:4]``.
 
 At 3 and 4 lanes, bin ``b`` of the chirp in slot ``h`` is stored as I at word
 ``16 h + b`` of ``hist_i`` and as Q at the same word of ``hist_q``. The slot is
-the number of chirps processed since reset, modulo 16, so the history holds
-the last 16 chirps. At 3 lanes words ``16 h + 12`` to ``16 h + 15`` are not
-written.
+the number of chirps processed before it since reset, modulo 16, so the first
+chirp after reset is in slot 0 and the history holds the last 16 chirps. At 3
+lanes words ``16 h + 12`` to ``16 h + 15`` are not written.
 
 At 5 lanes the 20 bins of a chirp are stored as one word each, with I in bits
 15..0 and Q in bits 31..16 after a block shift ``e`` (0 to 16) of that chirp:
@@ -391,11 +406,19 @@ The correction word is absolute. Its slope and carrier fields are the
 tracker states, and its start-time field is ``tau - TAU_TARGET``, so that the
 DSP holds the partner's chirp at the target offset and the beat stays clear
 of the DC notch of the front end. The DSP applies a word from its first chirp
-strobe after ``corr_valid``. When a bank
-starts filling, it records the last word sent as the chirp's applied
-correction if ``CTRL.loop`` is 1, and zero otherwise. The NCO and the
-measurement of that chirp therefore already include the corrections that
-were in force during it. After reset, before any word, the last word is zero.
+strobe after ``corr_valid``. A chirp's applied correction is the last word
+whose ``corr_valid`` cycle ended at or before the clk_smp edge at which the
+DSP launched the chirp's ``chirp_start``, if ``CTRL.loop`` is 1, and zero
+otherwise. A strobe launched at or before the clk_core edge at which
+``corr_valid`` rises therefore takes the word before, and one launched at
+any later edge takes the new word. A strobe reaches the writer 14 clk_core
+cycles after its launch edge, so the writer takes each word for new strobes
+15 clk_core cycles after its ``corr_valid`` cycle begins. Consecutive
+words are at least 4,120 clk_core cycles apart (section 9). The NCO and the
+measurement of a chirp therefore already include the corrections that were
+in force during it. After reset, before any word, the last word is zero.
+``rst_core_n`` must also return the DSP's applied correction to zero,
+because the block takes the last word as zero after reset.
 
 8.6 Update
 ----------
@@ -428,7 +451,8 @@ frequency, since the NCO frequency at mid-chirp is the prediction, and
 
 After the update, ``corr_data`` is ``{nu, sigma, tau - TAU_TARGET}`` with the
 start-time field in bits 31..0, and ``corr_valid`` is 1 for one clk_core cycle. ``corr_data`` holds its
-value until the next word.
+value until the next word, also through a ``rst_core_n`` that arrives in the
+cycle in which it would load.
 A word is sent after every chirp, weak chirps included, so the DSP
 receives one word per chirp processed (added in release 1.2).
 
