@@ -193,28 +193,44 @@ exactly only in the unit bench.
 2.2 Resets at a transfer and the applied word
 ---------------------------------------------
 
-The runs below check the time stamps across a front-end reset, the word
+The run below checks the time stamps across a front-end reset, the word
 that a strobe applies near ``corr_valid``, and the two output buses without
 a reset when their domain's reset comes in the cycle in which they would
-load.
+load. Sign-off accepts at most twelve bench runs, so the five tests are
+parts of one run, ``mends``, and follow each other in one simulation.
+
+Every part starts from a power-up of all three domains, with the bench's
+monitors, counters and flags as at time 0. It reseeds from its own name and
+draws its host clock period as it would in a run of its own, so its random
+draws do not depend on the parts before it. A part that cannot go on (a
+missing word or acknowledge) is stopped, and the next part starts. Each part
+prints its own first eight errors and a line with its outcome, and the run
+fails if any part reports an error. The watchdog of the run is the sum of
+the parts' own, 13.5 ms. A part can still be run alone with
+``+test=`` and its name.
+
+The parts are listed below in the order in which they run.
 
 .. list-table:: Runs of the reset and applied-word rules
    :header-rows: 1
 
    * - Run
      - Plusargs
+     - Part
      - Checks
      - Covers
-   * - reset_interval
-     - ``+test=reset_interval``
+   * - mends
+     - ``+test=mends``
+     - reset_interval
      - Case ``stamp`` of the model: three chirps at intervals of 2,000 and
        3,152 clk_smp cycles, with ``rst_smp_n`` for 400 ns between the
        second word and the third strobe, then again from fresh resets with
        2.4 us. The third chirp must keep ``STATUS[8]``, read ``INTERVAL`` =
        3,152 and send the model's word, whose ``e_p`` uses ``N`` = 3,152.
      - S2.3, S3.3, S8.6
-   * - applied_word
-     - ``+test=applied_word``
+   * -
+     -
+     - applied_word
      - Chirps of zero samples with ``CTRL`` = 3. Each strobe is launched at
        a set offset from the ``corr_valid`` edge T of the chirp before, from
        T-21 to T+7. With zero samples the applied carrier enters the word
@@ -222,8 +238,9 @@ load.
        the new word (launch after T) or the one before (launch at T or
        earlier). ``INTERVAL`` is read after every word.
      - S8.5, S8.6
-   * - loop_lock
-     - ``+test=loop_lock``
+   * -
+     -
+     - loop_lock
      - Case ``workload``'s set-up with the loop closed against a still
        partner. The bench's DSP model makes each chirp's tone from the last
        word whose ``corr_valid`` cycle ended at or before the launch edge of
@@ -233,15 +250,17 @@ load.
        ``PHASE`` and the words) within 120 LSB, and the carrier of the word
        within 0.01 bin of the partner's.
      - S8.5, S8.6
-   * - reset_word
-     - ``+test=reset_word``
+   * -
+     -
+     - reset_word
      - ``rst_core_n`` for 400 ns falling 20 to 44 ns before the edge at
        which the next ``corr_valid`` would rise, in 3 ns steps. At every
        clk_core edge ``corr_data`` must hold the last word sent with
        ``corr_valid``.
      - S2.3, S8.7
-   * - reset_rdata
-     - ``+test=reset_rdata``
+   * -
+     -
+     - reset_rdata
      - A read of ``GAIN_TF`` (0x11111111), then a read of ``GAIN_SP``
        (0x22222222) with ``rst_host_n`` falling 0.5 to 4.5 clk_host cycles
        before its acknowledge would come, in steps of an eighth of a cycle.
@@ -251,7 +270,8 @@ load.
 
 clk_smp edges fall on every fourth clk_core edge and ``corr_valid`` comes a
 fixed number of cycles after the launch of its chirp's strobe (8,301), so
-``applied_word`` reaches one launch offset in four (T-21, T-17 up to T+7).
+the ``applied_word`` part reaches one launch offset in four (T-21, T-17 up
+to T+7).
 The unit bench of the sample writer checks the boundary itself: a word
 whose ``corr_valid`` cycle began 15 cycles before the cycle in which the
 writer starts the bank is applied, and one 14 cycles before is not.
@@ -275,24 +295,29 @@ section.
    dropped_chirps      0       0        ``DROP_COUNT`` + ``ABORT_COUNT``, equal to strobes less words
    ==================  ======  =======  ===========================================================
 
-The runs were measured with Verilator 5.046 on the RTL. The simulated time
-and the processor time of each run are given below.
+The runs were measured with Verilator 5.046 on the mended RTL of release
+1.4, in the bench check of ``signoff run`` with three runs at a time. The
+simulated time and the processor time of each run are given below. The
+time of ``mends`` is that of its five parts together.
 
 .. table:: Run time on the RTL
 
    ===========  ==============  ============
    Run          Simulated       Processor
    ===========  ==============  ============
-   workload     0.67 ms         0.78 s
-   regs         0.04 ms         0.05 s
-   collisions   1.32 ms         1.50 s
-   reset_smp    0.69 ms         0.74 s
-   reset_core   1.62 ms         1.78 s
-   reset_host   0.37 ms         0.40 s
-   reset_all    0.82 ms         0.71 s
-   drift        0.66 ms         0.46 s
-   history      1.46 ms         1.46 s
-   all          7.7 ms          7.9 s
+   workload     0.67 ms         0.97 s
+   regs         0.05 ms         0.06 s
+   collisions   1.32 ms         1.21 s
+   reset_smp    0.69 ms         0.81 s
+   reset_core   1.62 ms         1.50 s
+   reset_host   0.37 ms         0.58 s
+   reset_all    0.82 ms         1.05 s
+   drift        0.66 ms         0.74 s
+   history      1.46 ms         1.82 s
+   qualify      1.19 ms         1.19 s
+   fade         1.12 ms         1.24 s
+   mends        6.72 ms         8.45 s
+   all          16.7 ms         19.6 s
    ===========  ==============  ============
 
 The sign-off checks of the bench itself were run on the RTL with
