@@ -20,9 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan place place-global cts route gds eco views early check-floorplan unit-layout power-sources clean FORCE
-
-# The default build is release 1.4, the hand-off (make mend).
-all: mend
+all: gds
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -595,20 +593,18 @@ formal:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The final database of release 1.4: the repair round of make mend.
-# FINAL_RESULTS=$(POWER_RESULTS) with
-# VIEWS_SIGNOFF=build/signoff/hawkweed_csu_power gives release 1.3's views,
+# The final database of release 1.3: the power stage on release 1.2.
 # FINAL_RESULTS=$(QUALIFY_RESULTS) with
-# VIEWS_SIGNOFF=build/signoff/hawkweed_csu_qualify release 1.2's, and
-# FINAL_RESULTS=$(ECO_RESULTS) with VIEWS_SIGNOFF=build/signoff/hawkweed_csu
-# release 1.1's.
-FINAL_RESULTS ?= $(MEND_ECO_RESULTS)
+# VIEWS_SIGNOFF=build/signoff/hawkweed_csu_qualify gives release 1.2's
+# views, and FINAL_RESULTS=$(ECO_RESULTS) with
+# VIEWS_SIGNOFF=build/signoff/hawkweed_csu release 1.1's.
+FINAL_RESULTS ?= $(POWER_RESULTS)
 
 FINAL_ODB     = $(FINAL_RESULTS)/6_final.odb
 FINAL_GDS     = $(FINAL_RESULTS)/6_final.gds
 HANDOFF       = build/handoff
 HANDOFF_WORK  = build/handoff_work
-VIEWS_SIGNOFF ?= build/signoff/hawkweed_csu_mend
+VIEWS_SIGNOFF ?= build/signoff/hawkweed_csu_power
 VIEWS_JOBS    ?= 3
 VIEW_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES    = func shift
@@ -634,7 +630,7 @@ view-files: $(VIEW_FILES) $(VIEW_PORTS)
 # The views are made from the final database as it stands and never start
 # a flow stage, so the database must exist.
 $(FINAL_ODB) $(FINAL_GDS):
-	@echo "views: $@ is missing; build the final database first (make mend, or the target of an earlier release)"
+	@echo "views: $@ is missing; build the final database first (make gds, or make eco)"
 	@exit 1
 
 $(HANDOFF_WORK)/database.sha256: $(FINAL_ODB)

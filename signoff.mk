@@ -57,23 +57,18 @@ own_check-floorplan = $(MAKE) --no-print-directory -o place check-floorplan WORK
 # ----------------------------------------------------------------------------
 
 # Every check runs, whatever the one before gave, and the target fails at the
-# end if any row of the table is not PASS. make signoff builds and judges
-# release 1.4, the hand-off, which is a new run of the released flow. The
-# ECO releases keep their targets below, outside make signoff: release 1.1 is
-# judged on the layout of its repair round, release 1.2 on the repair round
-# after the peak qualification edit, release 1.3 on the power stage after it,
-# and release 2.0 on its own implementation of release 1.2's function, each
-# with its own sign-off configuration and table.
-signoff: signoff-mend
-	@echo; cat $(MEND_OWN_TABLE)
-	@! tail -q -n +6 $(MEND_OWN_TABLE) | grep -qv '^[^ ]* *PASS '
-
-.PHONY: signoff-releases
-signoff-releases: signoff-base signoff-qualify signoff-power signoff-release2
+# end if any row of a table is not PASS. Release 1.1 is judged on the layout
+# of its repair round, release 1.2 on the repair round after the peak
+# qualification edit, release 1.3 on the power stage after it, and release
+# 2.0 on its own implementation of release 1.2's function, each with its own
+# sign-off configuration and table. With make -j4 signoff each release's
+# sign-off runs beside the build of the next. Release 1.4 is judged apart,
+# by make signoff-mend, until its flow routes.
+.PHONY: signoff-base signoff-qualify signoff-power qualify-built
+signoff: signoff-base signoff-qualify signoff-power signoff-release2
 	@echo; cat $(OWN_TABLE) $(QUALIFY_OWN_TABLE) $(POWER_OWN_TABLE) $(RELEASE2_OWN_TABLE)
 	@! tail -q -n +6 $(OWN_TABLE) $(QUALIFY_OWN_TABLE) $(POWER_OWN_TABLE) $(RELEASE2_OWN_TABLE) | grep -qv '^[^ ]* *PASS '
 
-.PHONY: signoff-base signoff-qualify signoff-power qualify-built
 signoff-base: eco
 	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)"
 
@@ -119,8 +114,8 @@ signoff-release2: qualify-built
 
 # Release 1.4 is a new run of the released flow on its own patched copy,
 # judged with its own configuration and table. Its power and IR checks run
-# at ss, and the power goal, defined at tt, from a run of the power check
-# alone with hawkweed_csu_mend_tt.toml (row power_tt).
+# at ss, and the power goal, defined at tt, comes from a run of the power
+# check alone with hawkweed_csu_mend_tt.toml (row power_tt).
 MEND_TT_SIGNOFF ?= signoff/hawkweed_csu_mend_tt.toml
 MEND_OWN_TABLE   = build/signoff/own_mend.txt
 MEND_OWN = SIGNOFF=$(MEND_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_mend \

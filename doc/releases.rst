@@ -11,7 +11,8 @@ Hawkweed-CSU releases
 
 Hawkweed-CSU is released as one flat hard block in sky130hd. Release 1.1 is
 the block as built from its frozen RTL, and every later release is an ECO on
-the routed database of the one before. A release counts as signed off only
+the routed database of the one before, up to release 1.3. Release 1.4 is
+built as a new run of the released flow on its patched RTL. A release counts as signed off only
 when the installed ``signoff`` command reports SIGNOFF PASS for it. The
 releases are listed below.
 
@@ -38,12 +39,18 @@ releases are listed below.
      - ``14a77cf`` (stage), ``49ac53c`` (sign-off)
      - R25
      - not signed off: power goal missed (listed), SIGNOFF OPEN
+   * - 1.4
+     - function mends, a new run of the released flow
+     - ``eco/mend/mend.patch``
+     - RTL and bench only (R29)
+     - not built: global routing congested (section 10)
 
 Release 1.1's RTL of commit ``6b24372`` is frozen, and with it the outline:
 a die of 4,999.28 x 1,000.96 um (5,004,079 um2) and a core of 4,979.04 x
 979.20 um (4,875,476 um2), from the 46% starting utilization and the 5:1
 aspect (floorplan document). Release 1.2 changes the RTL only through
-``eco/qualify/qualify.patch``. The block is one flat level, so flat timing
+``eco/qualify/qualify.patch``, and release 1.4 through
+``eco/mend/mend.patch`` applied after it. The block is one flat level, so flat timing
 across a hierarchy does not apply, and sign-off times the whole layout in
 one piece.
 
@@ -931,13 +938,15 @@ The test command, which CI runs on a clean checkout, is ``bash .ci/run``. It
 runs the model tests, checks the generated cases against their generator and
 runs the four-state reset simulation, while ``signoff run
 signoff/hawkweed_csu.toml --only lock,design,bench,mutants,coverage`` and the
-flow through global placement run beside them. For release 1.2 it makes the
-patched copy (``make qualify-source``), runs its model tests, cases and
+flow through global placement run beside them. For release 1.4 it makes the
+patched copy (``make mend-source``), runs its model tests, cases and
 four-state simulation, and runs ``signoff run
-signoff/hawkweed_csu_qualify.toml --only lock,design,bench,mutants,coverage``
-beside the other jobs. ``signoff run --early`` on the placed database and the
-floorplan check follow, and the run ends with a line ``ci: N passed, M
-failed``.
+signoff/hawkweed_csu_mend.toml --only lock,design,bench,mutants,coverage``
+beside the other jobs. The flow through global placement is release 1.4's
+(``make place-global``, flow variant ``mend``). ``signoff run --early`` on
+its placed database and the floorplan check follow, and the run ends with a
+line ``ci: N passed, M failed``. Release 1.2's copy is no longer judged in
+CI, because release 1.4's copy holds its patch, tests and cases.
 
 CI's flow (``make place-global``) places wirelength-driven and then runs
 detailed placement alone, which gives the checks legal rows and connected
@@ -1104,6 +1113,9 @@ The folders of the repository are listed below.
    * - ``eco/qualify/``
      - release 1.2: the patch of RTL, model, testbench and cases, and the
        patch logic (``patch.sv``) that the edit adds
+   * - ``eco/mend/``
+     - release 1.4: the patch of RTL, model, testbench, cases and unit
+       bench, applied after release 1.2's
    * - ``signoff/``
      - sign-off configurations of both releases and their shared part,
        locked limits, pending rows
@@ -1254,3 +1266,63 @@ T21 caps a leaf at 30 registers and keeps every margin at global routing
   congestion of placements B and D is data (R28 section 1).
 - Views of release 2.0, the integration notes and ``make views`` moved to
   it, and a clean-checkout ``make signoff`` of all four builds (V5).
+
+10 Release 1.4
+==============
+
+10.1 Change
+-----------
+
+Release 1.4 is release 1.2's function with four mends. Its RTL and test
+changes are ``eco/mend/mend.patch``, which ``make mend-source`` applies after
+release 1.2's patch to a copy of the repository's files in
+``build/mend/src``. The mends are listed below.
+
+.. list-table:: Mends of release 1.4
+   :header-rows: 1
+
+   * - Unit
+     - Mend
+   * - ``csu_frontend``
+     - the time-stamp counter is cleared by the reset state of clk_core
+       only, so it runs through ``rst_smp_n``
+   * - ``csu_sample_writer``
+     - a chirp records the word that was in force at the clk_smp edge that
+       launched its strobe, from a copy of each word taken 15 clk_core
+       cycles after its ``corr_valid`` cycle began (96 registers and a
+       4-bit counter)
+   * - ``csu_sequencer``
+     - ``corr_data`` loads only outside reset
+   * - ``csu_host_bridge``
+     - ``host_rdata`` loads only outside reset
+
+The other registers without reset that load on a flag which the same reset
+clears (the front end's ``smp_index`` and ``smp_stamp``, the writer's
+captured word, index and stamp, and its buffer address and data) feed only
+logic that their flag qualifies, so none of them reaches a port. The new
+bench run ``mends`` and the unit bench of the writer check the mends
+(verification document, section 2.2).
+
+10.2 Flow and sign-off
+----------------------
+
+``make mend`` builds release 1.4 as a new run of the released flow scripts
+on the patched RTL (flow variant ``mend``), followed by the released repair
+round (``flow/eco.tcl``) on sign-off's extraction of the routed database
+(flow variant ``mend_eco``). Its sign-off configuration is
+``signoff/hawkweed_csu_mend.toml``. Its ``[frozen]`` table compares the
+repair round with the routed database, and its power and IR checks run at
+ss, the corner of the IR drop target. ``signoff/hawkweed_csu_mend_tt.toml``
+runs the power check alone at tt for the standard-cell power goal, which is
+defined at tt (row ``power_tt`` of ``make signoff-mend``). CI judges
+release 1.4's RTL and bench and its flow through placement (section 6).
+
+Release 1.4 is not built. The first run (R29, ``runs/r29_release14.rst``)
+stopped in global routing with ``GRT-0232 Routing congestion too high``,
+in the incremental routing after ``repair_design``. Its first global
+routing had kept 73 overflowed edges after 30 extra iterations, at the ADC
+pins (x 1,600 to 1,800 um, south edge) and near clk_core's tap 3 (x 2,200
+to 2,300 um, y 600 um). These are the places where release 1.2's netlist
+congested when placed as the released flow places it (R27, placement B).
+Release 1.1's netlist routes there, and releases 1.2 and 1.3 were routed
+as ECOs on release 1.1's layout.

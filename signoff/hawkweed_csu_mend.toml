@@ -13,6 +13,7 @@ design = "build/mend/design.json"
 [vars]
 work    = "build/flow"
 variant = "mend_eco"
+routed  = "mend"
 
 [files]
 synth = "$work/results/sky130hd/hawkweed_csu/mend/1_2_yosys.v"
@@ -22,7 +23,7 @@ gds   = "$work/results/sky130hd/hawkweed_csu/$variant/6_final.gds"
 # The repair round resizes cells, adds hold buffers and swaps pins on the
 # routed database. Its clock trees, pins and outline stay as routed.
 [frozen]
-start = "$work/results/sky130hd/hawkweed_csu/mend/6_final.odb"
+start = "$work/results/sky130hd/hawkweed_csu/$routed/6_final.odb"
 keep  = ["clock_tree", "logic", "pins", "outline"]
 
 # Static IR drop is a target at ss. The power check runs at that corner, so
