@@ -346,7 +346,8 @@ $(STAMPS)/power.done: $(STAMPS)/power_recover.done
 
 # Release 1.4 is release 1.2's function with the mends of eco/mend/mend.patch,
 # applied after release 1.2's patch to a copy of the repository's files. It is
-# a new run of the released flow scripts, unchanged, as flow variant mend, and
+# a new run of the released flow scripts as flow variant mend, with the
+# placement density of flow/mend.mk, and
 # the released repair round (flow/eco.tcl) then runs on sign-off's extraction
 # of the routed database as flow variant mend_eco.
 MEND_SOURCE      = build/mend/src
@@ -375,7 +376,10 @@ $(MEND_DESIGN): $(STAMPS)/mend_source.sha256
 MEND_RTL = $(shell test -f $(MEND_DESIGN) && python3 -c \
   'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MEND_DESIGN))
 
-MEND_ORFS = $(ORFS) FLOW_VARIANT=mend VERILOG_FILES="$(abspath $(MEND_RTL))"
+include flow/mend.mk
+
+MEND_ORFS = $(ORFS) FLOW_VARIANT=mend VERILOG_FILES="$(abspath $(MEND_RTL))" \
+            PLACE_DENSITY=$(MEND_PLACE_DENSITY)
 
 # Synthesis depends on the content of the patched RTL alone, so a change to
 # the tests of the patch leaves the layout as it is.
@@ -385,7 +389,7 @@ $(STAMPS)/mend_synth.sha256: $(MEND_DESIGN) FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "mend_synth: inputs changed"; fi
 
 $(eval $(call stamp,mend_floorplan,$(FLOORPLAN_INPUTS)))
-$(eval $(call stamp,mend_place,$(PLACE_INPUTS)))
+$(eval $(call stamp,mend_place,$(PLACE_INPUTS) flow/mend.mk))
 $(eval $(call stamp,mend_cts,$(CTS_INPUTS)))
 $(eval $(call stamp,mend_route,$(ROUTE_INPUTS)))
 
