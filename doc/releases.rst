@@ -830,7 +830,7 @@ not applicable: rebuilt, levels, faults``, with the record check passing.
 ============
 
 The items below are open, each with its next step where one is known.
-Release 1.3 comes first.
+Release 1.3 comes first. Release 1.4's open items are in section 10.3.
 
 - Release 1.3 misses its power goal: 42.61 mW of standard cells against
   38.866 mW. Three attempts (section 4.4) show the goal out of reach of
@@ -1307,9 +1307,10 @@ bench run ``mends`` and the unit bench of the writer check the mends
 ----------------------
 
 ``make mend`` builds release 1.4 as a new run of the released flow scripts
-on the patched RTL (flow variant ``mend``), followed by the released repair
-round (``flow/eco.tcl``) on sign-off's extraction of the routed database
-(flow variant ``mend_eco``). Its sign-off configuration is
+on the patched RTL (flow variant ``mend``), with the placement density of
+``flow/mend.mk`` (0.45 against the released 0.50), followed by the released
+repair round (``flow/eco.tcl``) on sign-off's extraction of the routed
+database (flow variant ``mend_eco``). Its sign-off configuration is
 ``signoff/hawkweed_csu_mend.toml``. Its ``[frozen]`` table compares the
 repair round with the routed database, and its power and IR checks run at
 ss, the corner of the IR drop target. ``signoff/hawkweed_csu_mend_tt.toml``
@@ -1317,12 +1318,36 @@ runs the power check alone at tt for the standard-cell power goal, which is
 defined at tt (row ``power_tt`` of ``make signoff-mend``). CI judges
 release 1.4's RTL and bench and its flow through placement (section 6).
 
-Release 1.4 is not built. The first run (R29, ``runs/r29_release14.rst``)
-stopped in global routing with ``GRT-0232 Routing congestion too high``,
-in the incremental routing after ``repair_design``. Its first global
-routing had kept 73 overflowed edges after 30 extra iterations, at the ADC
-pins (x 1,600 to 1,800 um, south edge) and near clk_core's tap 3 (x 2,200
-to 2,300 um, y 600 um). These are the places where release 1.2's netlist
-congested when placed as the released flow places it (R27, placement B).
-Release 1.1's netlist routes there, and releases 1.2 and 1.3 were routed
-as ECOs on release 1.1's layout.
+At the released density of 0.50 the run stopped in global routing with
+``GRT-0232 Routing congestion too high`` (R29, ``runs/r29_release14.rst``),
+in the incremental routing after ``repair_design``. The first global routing
+had kept 73 overflowed edges after 30 extra iterations, at the ADC pins (x
+1,600 to 1,800 um, south edge) and near clk_core's tap 3 (x 2,200 to 2,300
+um, y 600 um). These are the places where release 1.2's netlist congested
+when placed as the released flow places it (R27, placement B). Release
+1.1's netlist routes with the same scripts, and releases 1.2 and 1.3 were
+routed as ECOs on release 1.1's layout. Of two trials from the same
+floorplan, routability-driven global placement (T1) and a density of 0.45
+(T2), T2's first global routing ended without overflow and its incremental
+routings passed, so ``flow/mend.mk`` sets 0.45.
+
+T2 was routed in a trial folder (R29 section 4). Before the repair round,
+sign-off's timing, clock, routing, grid and power checks passed on it
+(setup +0.478 ns at ss, hold +0.053 ns in func and +0.073 ns in shift at
+ff), and it failed antenna on one net into ``u_table`` and electrical on two
+``u_table`` read-data pins over capacitance.
+
+10.3 Next steps
+---------------
+
+- ``make signoff-mend`` with ``flow/mend.mk``, about 3.5 hours to the GDS
+  at 12 threads by R29's stage times, then sign-off and own checks.
+- The antenna net and the two read-data pins of ``u_table``, if the repair
+  round leaves them.
+- The row ``power_tt`` runs ``--only power,goals``, which cannot measure
+  the locked goal ``die_area_um2``, so it fails whatever the power; it must
+  run the check that measures the die area too.
+- Release 1.3's power recovery on release 1.4's routed database, since
+  release 1.4's standard cells draw 45.05 mW at tt (T2, before the repair
+  round) against release 1.3's 42.61 mW.
+

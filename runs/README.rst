@@ -349,3 +349,23 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - +0.052 ff func, +0.052 ff shift (sign-off)
      - 0
      - 0 (drc, routing); 24 antenna nets
+   * - R29
+     - r29_release14
+     - release 1.4 (mends) as a new run of the released flow at density 0.50: global routing stopped with GRT-0232 in the incremental routing after repair_design
+     - 48,580 synthesized
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - 73 (first global routing)
+     - not run
+   * - R29 T2
+     - r29_release14
+     - R29 at density 0.45 (T1, routability-driven placement, stopped in its incremental routing); routed in a trial folder, five antenna rounds; sign-off subset before the repair round: antenna (1 net) and electrical (2 u_table pins over capacitance) failed, timing, clocks, routing, grid, power passed; IR at ss 18.6 mV (1.16%) on VDD; 45.048 mW of standard cells at tt
+     - not reported
+     - not reported
+     - +0.478 (sign-off subset)
+     - not reported
+     - +0.053 ff func, +0.073 ff shift (sign-off subset)
+     - 0
+     - 0 (router); 1 antenna net

@@ -10,7 +10,11 @@ every chirp it sends a 96-bit correction word to the DSP subsystem. Release
 threshold `PEAK_MIN` leaves the tracker's states unchanged and the tracker
 coasts through a fade of the partner's direct path. Release 1.3 recovers
 standard-cell power as an ECO on release 1.2's routed database, with the
-same function, outline, pins and clock trees. Release 2.0, in work,
+same function, outline, pins and clock trees. Release 1.4, in work, mends
+four function defects of release 1.2 (time stamps across a front-end reset,
+the applied word of a strobe launched just before `corr_valid`, and
+`corr_data` and `host_rdata` in the first cycle of their domain's reset).
+Release 2.0, in work,
 implements release 1.2's function again through the whole flow with a clock
 structure designed for power. The block is one flat level in
 sky130hd at an 80 MHz core clock with seven SRAM macros and three lanes
@@ -86,6 +90,34 @@ reports SIGNOFF PASS for it.
 - The hand-off constraints of every release stand alone, one file for each
   mode and corner (R24).
 
+- Release 1.4 is not signed off. Its RTL and tests (`eco/mend/mend.patch`,
+  applied after release 1.2's patch) pass sign-off's RTL checks (R29,
+  commit `02a01f0`: lock, design, bench with 12 runs, coverage 99.7% of
+  lines and 98.9% of branches, mutants 26 of 30 and 20 of 20 control). The
+  bench run `mends` holds five parts, each failing on release 1.2's RTL and
+  passing on release 1.4's. Its layout is a new run of the released flow
+  (`make mend`). At the released placement density of 0.50 it stopped in
+  global routing with `GRT-0232` (routing congestion too high) at the ADC
+  pins and near clk_core's tap 3, where release 1.2's netlist also congests
+  when placed by the released flow (R27). At 0.45 (`flow/mend.mk`, trial T2
+  of R29) global routing passed, and T2 was routed in a trial folder to 0
+  detailed-routing violations after five antenna rounds. Sign-off's checks
+  other than bench, equivalence, gate-level simulation, DRC, LVS and frozen
+  ran on T2's routed database before the repair round: setup +0.478 ns at
+  ss, hold +0.053 ns (func) and +0.073 ns (shift) at ff, clocks, routing,
+  grid, power and 15 other checks passed; antenna failed on one net into
+  `u_table` (`net14079`, ratio 21,207 against 13,067) and electrical on two
+  `u_table` read-data pins over capacitance (33.06 fF against 27.56 fF at
+  ss). The repair round on it, its whole sign-off and the own checks are
+  open (`runs/r29_release14.rst`, `runs/r29_t2_routed.png`).
+- Static IR drop is a target at ss. Release 1.4's sign-off configuration
+  judges it at ss (1.60 V) and takes the power goal's figure from a run of
+  the power check at tt. On T2's routed database before the repair round
+  the drop at ss on VDD is 18.6 mV (1.16% of 1.60 V), read from the ir
+  check's own log while the check ran (R29). At tt that database's
+  standard cells draw 45.05 mW, over the goal of 38.87 mW and over release
+  1.3's 42.61 mW. No released database has been judged at ss, so the IR
+  figures of the table above are at tt.
 - Release 2.0 is not signed off. Its committed structure (gates above
   the leaves, leaves of up to 30 registers, placement with the pins in
   place) was routed as trial T21n in run R28 (`runs/r28_release2_trials.rst`,
@@ -184,6 +216,9 @@ the first stage whose inputs changed, judged by a hash of their contents.
     make qualify-source   # patched copy of release 1.2 in build/qualify/src
     make qualify          # release 1.2: synthesis, edit, two repair rounds, GDS
     make power            # release 1.3: power recovery, repair round, GDS
+    make mend-source      # patched copy of release 1.4 in build/mend/src
+    make mend             # release 1.4: new run of the released flow, repair round, GDS
+    make signoff-mend     # release 1.4: build, sign-off, power at tt, own checks
     make release2-grt     # release 2.0 through global routing (make release2: on to the GDS)
     make release2-trial   # power estimate and timing of release 2.0 at global routing
     make views            # hand-off views of release 1.3 in build/handoff, read back
@@ -191,7 +226,7 @@ the first stage whose inputs changed, judged by a hash of their contents.
     make pin-table        # tables of doc/integration.rst (also clock-table, driver-table)
     make -j3 signoff      # all three releases: rebuild, sign-off, own checks
     make own-checks       # own checks alone on an existing build
-    make place-global     # CI's placement
+    make place-global     # CI's placement (release 1.4's flow)
     make early            # signoff --early on the placed database
     make check-floorplan  # floorplan and scan targets, placed design
     make unit-layout      # unit positions of the routed design
