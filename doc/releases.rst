@@ -1333,13 +1333,17 @@ routings passed, so ``flow/mend.mk`` sets 0.45.
 
 T2 was routed in a trial folder (R29 section 4). Before the repair round,
 sign-off's timing, clock, routing, grid and power checks passed on it
-(setup +0.478 ns at ss, hold +0.053 ns in func and +0.073 ns in shift at
-ff), and it failed antenna on one net into ``u_table`` and electrical on two
+(setup +0.168 ns at ss, hold +0.073 ns at ff, IR drop at ss 1.17%), and it
+failed antenna on one net into ``u_table`` and electrical on two
 ``u_table`` read-data pins over capacitance.
 
 10.3 Next steps
 ---------------
 
+- Release 1.1's outline for release 1.4 (``DIE_AREA`` and ``CORE_AREA`` in
+  ``flow/mend.mk``): T2's derived die of 5,013,300 um2 is over the locked
+  5,004,080 um2.
+- The repair round stopped on T2's database with a segmentation fault.
 - ``make signoff-mend`` with ``flow/mend.mk``, about 3.5 hours to the GDS
   at 12 threads by R29's stage times, then sign-off and own checks.
 - The antenna net and the two read-data pins of ``u_table``, if the repair

@@ -361,11 +361,11 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - not run
    * - R29 T2
      - r29_release14
-     - R29 at density 0.45 (T1, routability-driven placement, stopped in its incremental routing); routed in a trial folder, five antenna rounds; sign-off subset before the repair round: antenna (1 net) and electrical (2 u_table pins over capacitance) failed, timing, clocks, routing, grid, power passed; IR at ss 18.6 mV (1.16%) on VDD; 45.048 mW of standard cells at tt
+     - R29 at density 0.45 (T1, routability-driven placement, stopped in its incremental routing); routed in a trial folder, five antenna rounds; sign-off subset before the repair round: antenna (1 net) and electrical (2 u_table pins over capacitance) failed, timing, clocks, routing, grid, power passed; IR at ss 18.6 mV (1.17%); die 5,013,300 um2 over the locked outline; repair round stopped (segmentation fault); 45.048 mW of standard cells at tt
      - not reported
      - not reported
-     - +0.478 (sign-off subset)
+     - +0.168 (sign-off subset)
      - not reported
-     - +0.053 ff func, +0.073 ff shift (sign-off subset)
+     - +0.073 ff func, +0.073 ff shift (sign-off subset)
      - 0
      - 0 (router); 1 antenna net

@@ -164,7 +164,7 @@ Sign-off's checks other than lock, design, bench, coverage, mutants, gatesim,
 equivalence, rtl, frozen, DRC, LVS, rebuilt, levels, goals, faults and
 record ran on that database (``signoff run signoff/hawkweed_csu_mend.toml -D
 variant=mend_t2 -D routed=mend_t2 --only ...``). The lines below are from
-its log, read while the ir check was still running.
+its log.
 
 ::
 
@@ -174,14 +174,19 @@ its log, read while the ir check was still running.
    FAIL  antenna      0 of 1 items passed
          fail nets: 1 nets break an antenna rule: net14079 on met4 at
          u_table.sram/din0[25] (ratio 21206.53, at most 13067.36)
+   PASS  ir           2 of 2 items passed
    FAIL  electrical   15 of 19 items passed
          fail capacitance/func/ss_100C_1v60: 2 pins over; worst
          u_table.sram/dout1[22] 33.06 fF (at most 27.56),
          u_table.sram/dout1[12] 29.94 fF (at most 27.56)
 
-The worst slacks in the check's reports are setup +0.478 ns (func, ss), hold
-+0.053 ns (func, ff) and +0.073 ns (shift, ff). The ir check's own log gives a
-worst drop on VDD of 18.6 mV (1.16% of 1.60 V) at ss. The power check of
+The slack check gave setup +0.168 ns (func, ss) and hold +0.073 ns at ff in
+func and shift. Clock-pin slew is 122.7 ps at tt and port skew on clk_core
+0.155 ns at ss. The ir check gave 18.6 mV at ss on both rails (1.163% on VDD,
+1.166% on VSS, worst at ``u_sb2``). The run's figures also give
+``die_area_um2=5.0133e+06``, over the locked goal of 5,004,080 um2: the
+outline script derived the die from the new netlist's area, since release
+1.4's flow gives it no frozen ``DIE_AREA`` and ``CORE_AREA``. The power check of
 ``signoff/hawkweed_csu_mend_tt.toml`` at tt gave ``power_mw=126.39`` and
 ``standard_cell_power_mw=45.048`` against the goal of 38.866 mW. Its run
 with ``--only power,goals`` also failed on the locked goal ``die_area_um2``,
@@ -191,8 +196,11 @@ signoff-mend`` must run the check that measures the die area too.
 5 Not done
 ==========
 
-- The repair round on T2's database was running at the end of the run
-  (``flow/eco.tcl`` on sign-off's extraction), and was not judged.
+- The repair round on T2's database (``flow/eco.tcl`` on sign-off's
+  extraction, in the trial's own variant) stopped with a segmentation fault
+  (make's ``Error 139``); its cause was not read.
+- Release 1.4's flow must take release 1.1's outline (``DIE_AREA`` and
+  ``CORE_AREA``) to meet the locked die area.
 - Lock, bench on the netlist (gatesim), equivalence, rtl, frozen, DRC and
   LVS were not run on any layout of release 1.4, and no own check (clock
   trees, hold buffers, utilization, floorplan, scan) ran on it.
