@@ -1343,7 +1343,8 @@ failed antenna on one net into ``u_table`` and electrical on two
 - Release 1.1's outline for release 1.4 (``DIE_AREA`` and ``CORE_AREA`` in
   ``flow/mend.mk``): T2's derived die of 5,013,300 um2 is over the locked
   5,004,080 um2.
-- The repair round stopped on T2's database with a segmentation fault.
+- The repair round stopped on T2's database with a segmentation fault in
+  its antenna repair, after its detailed routing.
 - ``make signoff-mend`` with ``flow/mend.mk``, about 3.5 hours to the GDS
   at 12 threads by R29's stage times, then sign-off and own checks.
 - The antenna net and the two read-data pins of ``u_table``, if the repair

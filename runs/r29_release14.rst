@@ -197,8 +197,11 @@ signoff-mend`` must run the check that measures the die area too.
 ==========
 
 - The repair round on T2's database (``flow/eco.tcl`` on sign-off's
-  extraction, in the trial's own variant) stopped with a segmentation fault
-  (make's ``Error 139``); its cause was not read.
+  extraction, in the trial's own variant) ran its resizing and its
+  detailed routing (500 s), found three nets over the antenna ratio and
+  then stopped with ``Signal 11 received`` in the antenna repair that
+  follows (``6_0_eco.log``, make's ``Error 139``). The fault was not traced
+  further. R27 and R28 met router faults in antenna repair too.
 - Release 1.4's flow must take release 1.1's outline (``DIE_AREA`` and
   ``CORE_AREA``) to meet the locked die area.
 - Lock, bench on the netlist (gatesim), equivalence, rtl, frozen, DRC and
