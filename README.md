@@ -105,20 +105,20 @@ reports SIGNOFF PASS for it.
   other than bench, equivalence, gate-level simulation, DRC, LVS and frozen
   ran on T2's routed database before the repair round: setup +0.168 ns at
   ss, hold +0.073 ns at ff in func and shift, clock-pin slew 122.7 ps,
-  port skew 0.155 ns on clk_core, IR drop at ss 1.17%, clocks, routing,
-  grid, power and 15 other checks passed; antenna failed on one net into
+  port skew 0.155 ns on clk_core and IR drop at ss 1.17%, 16 checks
+  passed in all; antenna failed on one net into
   `u_table` (`net14079`, ratio 21,207 against 13,067) and electrical on two
   `u_table` read-data pins over capacitance (33.06 fF against 27.56 fF at
   ss). Its die is 5,013,300 um2, over the locked outline of 5,004,080
   um2, because the flow derived the outline from the new netlist's area
   instead of taking release 1.1's. The repair round on it stopped with a
-  segmentation fault in its antenna repair, and its whole sign-off and the own checks are open (`runs/r29_release14.rst`, `runs/r29_t2_routed.png`).
+  segmentation fault in its antenna repair, and its whole sign-off and the
+  own checks are open (`runs/r29_release14.rst`, `runs/r29_t2_routed.png`).
 - Static IR drop is a target at ss. Release 1.4's sign-off configuration
   judges it at ss (1.60 V) and takes the power goal's figure from a run of
   the power check at tt. On T2's routed database before the repair round
   the drop at ss is 18.6 mV on each rail (1.17% of 1.60 V, R29, ir check
-  passed). At tt that database's
-  standard cells draw 45.05 mW, over the goal of 38.87 mW and over release
+  passed). At tt that database's standard cells draw 45.05 mW, over the goal of 38.87 mW and over release
   1.3's 42.61 mW. No released database has been judged at ss, so the IR
   figures of the table above are at tt.
 - Release 2.0 is not signed off. Its committed structure (gates above
