@@ -203,12 +203,12 @@ given below.
    clock_tree       PASS  clk_core 2.846 to 3.409 ns, skew 0.563 ns (limit 0.6);
                           clk_smp 2.995 to 3.360 ns, skew 0.365 ns
    hold             PASS  worst 0.073 ns at ff
+   scan             PASS  40 of 40 chain shifts, 6607 flops, 450 s
    utilization      FAIL  die/frozen: final die 0.000 0.000 5008.480 1000.960,
                           frozen die 0.000 0.000 4999.280 1000.960 um
 
 The clk_core skew of 0.563 ns is within the limit but above release 1.2's
-0.476 ns. The scan shift simulation (6,607 scan flops on 8 chains) was
-still running when this record was written and is not reported.
+0.476 ns.
 
 5 Not done
 ==========
@@ -222,8 +222,7 @@ still running when this record was written and is not reported.
 - Release 1.4's flow must take release 1.1's outline (``DIE_AREA`` and
   ``CORE_AREA``) to meet the locked die area.
 - Lock, bench on the netlist (gatesim), equivalence, rtl, frozen, DRC and
-  LVS were not run on any layout of release 1.4, and its scan shift
-  simulation did not finish.
+  LVS were not run on any layout of release 1.4.
 - ``make mend`` has not run with ``flow/mend.mk``. T2 ran the same settings
   at 7 threads in a trial folder; whether the committed steps reproduce its
   placement at another thread count was not checked.

@@ -114,8 +114,8 @@ reports SIGNOFF PASS for it.
   instead of taking release 1.1's. The repair round on it stopped with a
   segmentation fault in its antenna repair. Own checks on the routed
   database: floorplan 51 of 51, clock trees (clk_core 2.846 to 3.409 ns,
-  skew 0.563 ns) and hold pass, utilization fails on the die. Its whole
-  sign-off and the scan simulation are open (`runs/r29_release14.rst`, `runs/r29_t2_routed.png`).
+  skew 0.563 ns), hold and scan (40 of 40 shifts, 6,607 flops) pass,
+  utilization fails on the die. Its whole sign-off is open (`runs/r29_release14.rst`, `runs/r29_t2_routed.png`).
 - Static IR drop is a target at ss. Release 1.4's sign-off configuration
   judges it at ss (1.60 V) and takes the power goal's figure from a run of
   the power check at tt. On T2's routed database before the repair round
