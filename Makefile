@@ -379,7 +379,8 @@ MEND_RTL = $(shell test -f $(MEND_DESIGN) && python3 -c \
 include flow/mend.mk
 
 MEND_ORFS = $(ORFS) FLOW_VARIANT=mend VERILOG_FILES="$(abspath $(MEND_RTL))" \
-            PLACE_DENSITY=$(MEND_PLACE_DENSITY)
+            PLACE_DENSITY=$(MEND_PLACE_DENSITY) \
+            DIE_AREA="$(MEND_DIE_AREA)" CORE_AREA="$(MEND_CORE_AREA)"
 
 # Synthesis depends on the content of the patched RTL alone, so a change to
 # the tests of the patch leaves the layout as it is.
@@ -388,7 +389,7 @@ $(STAMPS)/mend_synth.sha256: $(MEND_DESIGN) FORCE
 	@sha256sum $(MEND_RTL) $(SYNTH_INPUTS) | sed 's| $(MEND_SOURCE)/| |' > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "mend_synth: inputs changed"; fi
 
-$(eval $(call stamp,mend_floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stamp,mend_floorplan,$(FLOORPLAN_INPUTS) flow/mend.mk))
 $(eval $(call stamp,mend_place,$(PLACE_INPUTS) flow/mend.mk))
 $(eval $(call stamp,mend_cts,$(CTS_INPUTS)))
 $(eval $(call stamp,mend_route,$(ROUTE_INPUTS)))
