@@ -380,7 +380,8 @@ include flow/mend.mk
 
 MEND_ORFS = $(ORFS) FLOW_VARIANT=mend VERILOG_FILES="$(abspath $(MEND_RTL))" \
             PLACE_DENSITY=$(MEND_PLACE_DENSITY) \
-            DIE_AREA="$(MEND_DIE_AREA)" CORE_AREA="$(MEND_CORE_AREA)"
+            DIE_AREA="$(MEND_DIE_AREA)" CORE_AREA="$(MEND_CORE_AREA)" \
+            PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/mend_global_route.tcl
 
 # Synthesis depends on the content of the patched RTL alone, so a change to
 # the tests of the patch leaves the layout as it is.
@@ -392,7 +393,7 @@ $(STAMPS)/mend_synth.sha256: $(MEND_DESIGN) FORCE
 $(eval $(call stamp,mend_floorplan,$(FLOORPLAN_INPUTS) flow/mend.mk))
 $(eval $(call stamp,mend_place,$(PLACE_INPUTS) flow/mend.mk))
 $(eval $(call stamp,mend_cts,$(CTS_INPUTS)))
-$(eval $(call stamp,mend_route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,mend_route,$(ROUTE_INPUTS) flow/mend_global_route.tcl))
 
 $(STAMPS)/mend_synth.done: $(STAMPS)/mend_synth.sha256 $(SRAM_VIEWS)
 	$(MEND_ORFS) clean_synth
