@@ -422,6 +422,7 @@ $(STAMPS)/mend.done: $(STAMPS)/mend_route.done $(STAMPS)/eco.sha256
 	  --out $(MEND_PARASITICS) -j $(NUM_CORES)
 	@mkdir -p $(MEND_ECO_RESULTS)
 	rm -f $(MEND_ECO_RESULTS)/6_*
+	CSU_ECO_MACRO_ANTENNA=1 \
 	CSU_ECO_START=$(CURDIR)/$(MEND_RESULTS)/6_final.odb \
 	CSU_ECO_SPEF_slow=$(CURDIR)/$(MEND_PARASITICS)/parasitics/ss_100C_1v60.spef \
 	CSU_ECO_SPEF_fast=$(CURDIR)/$(MEND_PARASITICS)/parasitics/ff_n40C_1v95.spef \

@@ -114,8 +114,11 @@ signoff-release2: qualify-built
 
 # Release 1.4 is a new run of the released flow on its own patched copy,
 # judged with its own configuration and table. Its power and IR checks run
-# at ss, and the power goal, defined at tt, comes from a run of the power
-# check alone with hawkweed_csu_mend_tt.toml (row power_tt).
+# at ss, and the power goal, defined at tt, comes from a run of
+# hawkweed_csu_mend_tt.toml (row power_tt) with the power check and the
+# checks that measure the other goals' figures (bench for the cycle counts,
+# placement for the die area), since a goal whose figure is not measured
+# fails.
 MEND_TT_SIGNOFF ?= signoff/hawkweed_csu_mend_tt.toml
 MEND_OWN_TABLE   = build/signoff/own_mend.txt
 MEND_OWN = SIGNOFF=$(MEND_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_mend \
@@ -160,9 +163,9 @@ own/run:
 # the row passes only if the verdict names nothing failed and nothing open.
 own/power_tt:
 	@mkdir -p $(OWN_LOGS)
-	@echo "== signoff run $(MEND_TT_SIGNOFF) --only power,goals"
+	@echo "== signoff run $(MEND_TT_SIGNOFF) --only bench,placement,power,goals"
 	@start=$$(date +%s); \
-	signoff run $(MEND_TT_SIGNOFF) --only power,goals -D work=$(WORK) --out build/signoff/hawkweed_csu_mend_tt \
+	signoff run $(MEND_TT_SIGNOFF) --only bench,placement,power,goals -D work=$(WORK) --out build/signoff/hawkweed_csu_mend_tt \
 	  -j $(SIGNOFF_CORES) > $(OWN_LOGS)/power_tt.log 2>&1; \
 	verdict=$$(tail -n 1 $(OWN_LOGS)/power_tt.log); \
 	case "$$verdict" in *"failed"*|*"open:"*|*ERROR*|"") result=FAIL ;; "SIGNOFF PARTIAL "*) result=PASS ;; *) result=FAIL ;; esac; \

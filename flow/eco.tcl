@@ -133,6 +133,34 @@ proc swap_clock_buffers {margin} {
 set rebuilt_nets {}
 set rebuild_buffer sky130_fd_sc_hd__buf_4
 
+# With CSU_ECO_MACRO_ANTENNA set to 1, a macro input that the routed
+# database leaves over the antenna ratio is rebuilt in the same way: on
+# release 1.4's trial database the routing step's five antenna rounds left
+# one SRAM data input of u_table over met4's side-area ratio, with three
+# diodes beside it, at the end of a wire of about 1.2 mm from a buffer by
+# the north edge. A buffer beside the pin takes that wire off it.
+proc macro_antenna_pins {} {
+  if {![info exists ::env(CSU_ECO_MACRO_ANTENNA)] || $::env(CSU_ECO_MACRO_ANTENNA) != 1} {
+    return {}
+  }
+  set file $::env(REPORTS_DIR)/6_0_eco_start_antennas.log
+  check_antennas -report_file $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set pins {}
+  foreach {line name master} [regexp -all -inline -line {^\s+Pin:\s+(\S+)\s+\((\S+)\)$} $text] {
+    set lib_master [[ord::get_db] findMaster $master]
+    if {$lib_master eq "NULL"} { error "eco: no master $master in the antenna report" }
+    if {![$lib_master isBlock]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { error "eco: antenna report names pin $name, which is not found" }
+    lappend pins $pin
+  }
+  puts "eco: [llength $pins] macro inputs over the antenna ratio"
+  return $pins
+}
+
 proc rebuild_nets {} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators -no_line_splits
@@ -148,6 +176,14 @@ proc rebuild_nets {} {
     if {$net eq "NULL" || [$net isDoNotTouch]} continue
     dict set nets [$net getName] $net
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      dict lappend loads [$net getName] $pin
+    }
+  }
+  foreach pin $::macro_antenna_pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    dict set nets [$net getName] $net
+    if {![dict exists $loads [$net getName]] || [lsearch -exact [dict get $loads [$net getName]] $pin] < 0} {
       dict lappend loads [$net getName] $pin
     }
   }
@@ -202,6 +238,7 @@ if {[info exists ::env(CSU_ECO_EDITS)] && $::env(CSU_ECO_EDITS) ne ""} {
 } else {
   # Slew and capacitance keep a small margin for the rerouted wires and for
   # any diodes that antenna repair adds to them.
+  set macro_antenna_pins [macro_antenna_pins]
   repair_design -slew_margin 10 -cap_margin 10
   rebuild_nets
   swap_clock_buffers $::env(SETUP_SLACK_MARGIN)
@@ -321,6 +358,36 @@ proc route {} {
   error "detailed routing stopped on pin access three times"
 }
 
+# repair_antennas names its diodes ANTENNA_1, ANTENNA_2 and on from 1 in
+# each session, and stops with a segmentation fault (in setDiodeLoc, on the
+# instance that it failed to create) where that name is taken: on release
+# 1.4's routed database, whose routing step had already inserted 4,868 such
+# diodes. While the antenna rounds run, the diodes already there carry
+# other names; afterwards each new diode takes the next number above the
+# highest one there, and the old ones get their names back.
+proc free_diode_names {} {
+  set ::diode_names [dict create]
+  set ::diode_top 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> index]} continue
+    dict set ::diode_names $inst [$inst getName]
+    if {$index > $::diode_top} { set ::diode_top $index }
+    if {![$inst rename csu_diode_$index]} { error "cannot rename [$inst getName]" }
+  }
+}
+proc restore_diode_names {} {
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> index]} continue
+    if {![$inst rename ANTENNA_[expr {$::diode_top + $index}]]} { error "cannot rename [$inst getName]" }
+    incr added
+  }
+  dict for {inst name} $::diode_names {
+    if {![$inst rename $name]} { error "cannot rename [$inst getName] to $name" }
+  }
+  puts "diodes: [dict size $::diode_names] kept their names, $added new from ANTENNA_[expr {$::diode_top + 1}]"
+}
+
 # On R17's routed database a new router session marks 1,429 met3 spacing
 # faults on the wires of the trunk and tap nets, which the routing of base
 # ended without and sign-off does not find. The router cleared none of them
@@ -405,12 +472,14 @@ if {[dict size $changed]} {
   step "detailed routing"
 
   set rounds 0
+  free_diode_names
   while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
     route
     incr rounds
     step "antenna repair round $rounds"
   }
+  restore_diode_names
   check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
   # Rebuilt nets against the spread of their pins

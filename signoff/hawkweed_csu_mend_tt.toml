@@ -5,8 +5,9 @@
 include = ["signoff/hawkweed_csu.limits.toml", "signoff/hawkweed_csu_common.toml"]
 
 # The same design and layout as hawkweed_csu_mend.toml, whose power and IR
-# checks run at ss. This file is run with --only power for the power goal,
-# which is defined at tt.
+# checks run at ss. This file is run with --only bench,placement,power,goals
+# for the power goal, which is defined at tt (bench and placement measure the
+# other goals' figures).
 design = "build/mend/design.json"
 
 [vars]

@@ -22,8 +22,9 @@ proc step {name} {
   puts [format "antenna: %-34s %6d s" $name [expr {[clock seconds] - $::started}]]
 }
 
-# eco.tcl's router call (with its retry on pins without access) and its
-# hold and release of trunk-rule nets, read from the released file
+# eco.tcl's router call (with its retry on pins without access), its
+# handling of diode names, and its hold and release of trunk-rule nets, read
+# from the released file
 proc csu_section {text from to} {
   set first [string first $from $text]
   set last [string first $to $text]
@@ -62,12 +63,14 @@ foreach net [$block getNets] {
 puts "antenna: [llength $held_nets] nets with a non-default rule held as special nets"
 
 set rounds 0
+free_diode_names
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
   route
   incr rounds
   step "antenna repair round $rounds"
 }
+restore_diode_names
 set left [check_antennas -report_file $::env(REPORTS_DIR)/5_4_antenna.log]
 puts "antenna: $rounds rounds, nets over the ratio afterwards: [expr {$left ? "some" : "none"}]"
 
