@@ -362,9 +362,10 @@ proc route {} {
 # each session, and stops with a segmentation fault (in setDiodeLoc, on the
 # instance that it failed to create) where that name is taken: on release
 # 1.4's routed database, whose routing step had already inserted 4,868 such
-# diodes. While the antenna rounds run, the diodes already there carry
-# other names; afterwards each new diode takes the next number above the
-# highest one there, and the old ones get their names back.
+# diodes. From before the session's first detailed routing to the end of
+# the antenna rounds, the diodes already there carry other names; afterwards
+# each new diode takes the next number above the highest one there, and the
+# old ones get their names back.
 proc free_diode_names {} {
   set ::diode_names [dict create]
   set ::diode_top 0
@@ -468,11 +469,15 @@ foreach net [$block getNets] {
 puts "eco: [llength $held_nets] nets with a non-default rule held as special nets"
 
 if {[dict size $changed]} {
+  # The router keeps the names that it read in its first run of a session,
+  # so the diodes take their other names before it, not between its runs
+  # (a trial renamed them after the first run, and the next run found no
+  # access point on pins of the old names).
+  free_diode_names
   route
   step "detailed routing"
 
   set rounds 0
-  free_diode_names
   while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
     route
