@@ -260,9 +260,11 @@ characterized power, so the total is an estimate. Release 1.1 draws
 The drop in the chip grid up to the strap ends adds to the block's own, so the
 two together must stay within the 3% of the specification, which applies at
 ss: 48 mV at 1.60 V. Release 1.3's own drop has been judged at tt only. On
-release 1.4's routed trial database (R29, before its repair round) the
-block's own drop at ss is 18.6 mV on each rail (1.17%), which leaves the chip
-grid at most 29 mV at the strap ends at 1.60 V. The SRAMs' fixed 8 mW each
+release 1.4's final database (R30, sign-off's ir check with the workload's
+activity at ss) the block's own drop is 18.7 mV on VDD and 18.8 mV on VSS
+(1.17% of 1.60 V), which leaves the chip grid at most 29 mV at the strap
+ends at 1.60 V. Release 1.4 is not signed off (release history, section
+10). The SRAMs' fixed 8 mW each
 is counted at 1.60 V too, so their current is about 12% higher than at
 1.80 V.
 

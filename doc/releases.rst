@@ -41,9 +41,10 @@ releases are listed below.
      - not signed off: power goal missed (listed), SIGNOFF OPEN
    * - 1.4
      - function mends, a new run of the released flow
-     - ``eco/mend/mend.patch``
-     - RTL and bench only (R29)
-     - not built: global routing congested (section 10)
+     - ``eco/mend/mend.patch``, flow ``1bd79f4``
+     - R30
+     - not signed off: slew at ``scan_out[3]`` and clk_core skew (own
+       check) fail (section 10)
 
 Release 1.1's RTL of commit ``6b24372`` is frozen, and with it the outline:
 a die of 4,999.28 x 1,000.96 um (5,004,079 um2) and a core of 4,979.04 x
@@ -1307,52 +1308,107 @@ bench run ``mends`` and the unit bench of the writer check the mends
 ----------------------
 
 ``make mend`` builds release 1.4 as a new run of the released flow scripts
-on the patched RTL (flow variant ``mend``), with the placement density of
-``flow/mend.mk`` (0.45 against the released 0.50), followed by the released
-repair round (``flow/eco.tcl``) on sign-off's extraction of the routed
-database (flow variant ``mend_eco``). Its sign-off configuration is
-``signoff/hawkweed_csu_mend.toml``. Its ``[frozen]`` table compares the
-repair round with the routed database, and its power and IR checks run at
-ss, the corner of the IR drop target. ``signoff/hawkweed_csu_mend_tt.toml``
-runs the power check alone at tt for the standard-cell power goal, which is
-defined at tt (row ``power_tt`` of ``make signoff-mend``). CI judges
-release 1.4's RTL and bench and its flow through placement (section 6).
+on the patched RTL (flow variant ``mend``) in release 1.1's outline, with
+two settings of its own. ``flow/mend.mk`` gives the flow release 1.1's die
+and core (``DIE_AREA``, ``CORE_AREA``) and a placement density of 0.45
+(released 0.50). ``flow/mend_global_route.tcl`` runs the released
+global-routing hook and then keeps 70% of met1's tracks for global routing
+(released 55%), because release 1.4's placement congests the field at the
+ADC pins (x 1,650 to 1,800 um, y 0 to 200 um), where the buses to the
+sample-buffer SRAMs cross under the macro row (``runs/r30_release14.rst``).
+The released repair round (``flow/eco.tcl``) then runs on sign-off's
+extraction of the routed database (flow variant ``mend_eco``). For release
+1.4 it also rebuilds with a buffer beside the pin any macro input that the
+routed database leaves over the antenna ratio (``CSU_ECO_MACRO_ANTENNA``).
+Its antenna rounds give the diodes already placed other names while they
+run, since ``repair_antennas`` names new diodes from ``ANTENNA_1`` in each
+session and stops with a segmentation fault on a taken name.
 
-At the released density of 0.50 the run stopped in global routing with
-``GRT-0232 Routing congestion too high`` (R29, ``runs/r29_release14.rst``),
-in the incremental routing after ``repair_design``. The first global routing
-had kept 73 overflowed edges after 30 extra iterations, at the ADC pins (x
-1,600 to 1,800 um, south edge) and near clk_core's tap 3 (x 2,200 to 2,300
-um, y 600 um). These are the places where release 1.2's netlist congested
-when placed as the released flow places it (R27, placement B). Release
-1.1's netlist routes with the same scripts, and releases 1.2 and 1.3 were
-routed as ECOs on release 1.1's layout. Of two trials from the same
-floorplan, routability-driven global placement (T1) and a density of 0.45
-(T2), T2's first global routing ended without overflow and its incremental
-routings passed, so ``flow/mend.mk`` sets 0.45.
+The sign-off configuration is ``signoff/hawkweed_csu_mend.toml``. Its
+``[frozen]`` table compares the repair round with the routed database, and
+its power and IR checks run at ss, the corner of the IR drop target.
+``signoff/hawkweed_csu_mend_tt.toml`` gives the standard-cell power goal,
+which is defined at tt: row ``power_tt`` of ``make signoff-mend`` runs it
+with the bench, placement, power and goals checks, so that every goal's
+figure is measured. CI judges release 1.4's RTL and bench and its flow
+through placement (section 6).
 
-T2 was routed in a trial folder (R29 section 4). Before the repair round,
-sign-off's timing, clock, routing, grid and power checks passed on it
-(setup +0.168 ns at ss, hold +0.073 ns at ff, IR drop at ss 1.17%), and it
-failed antenna on one net into ``u_table`` and electrical on two
-``u_table`` read-data pins over capacitance.
+R30 built release 1.4 through routing with ``make mend-route
+NUM_CORES=11`` and then ran ``make signoff-mend NUM_CORES=11
+SIGNOFF_CORES=12`` at commit ``1bd79f4``, whose inputs to the stages up to
+routing are those of the first command. Global routing ended without
+overflow, detailed routing with 0 violations and the routing step's antenna
+rounds with no net over the ratio. The repair round raised setup at ss from
++0.023 to +0.125 ns (its own estimate) and ended its three antenna rounds
+with no net over the ratio. Sign-off's figures are in
+``runs/r30_release14.rst``; the main ones are below.
+
+.. list-table:: Release 1.4 in R30
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.4 (R30)
+     - Check
+   * - Outline
+     - 5,004,080 um2
+     - 5,004,079 um2 (release 1.1's die)
+     - placement, goals
+   * - Slew and capacitance
+     - clean
+     - FAIL: ``scan_out[3]`` 3.053 ns at ss (limit 1.5 ns), at the end of a
+       3.15 mm wire from a ``clkbuf_16`` at x 3,154 um to the pin at x 0
+     - electrical
+   * - Skew
+     - 0.6 ns
+     - FAIL: clk_core 0.713 ns (insertion 2.714 to 3.427 ns), clk_smp
+       0.442 ns
+     - own clock_tree
+   * - Static IR drop at ss
+     - 3% per rail
+     - 1.17% on VDD and on VSS (18.7 mV and 18.8 mV at 1.60 V)
+     - ir
+   * - Standard-cell power at tt
+     - 38.866 mW
+     - 44.639 mW, goal missed (listed in ``signoff/pending``)
+     - power_tt
+   * - Other sign-off checks
+     - pass
+     - ``SIGNOFF FAIL hawkweed_csu_mend (not signed off): 29 passed;
+       failed: electrical, record``: setup +0.130 ns (ss), hold +0.078 ns
+       (ff), clock-pin slew 115.3 ps (tt), port skew 0.342 ns (clk_core,
+       ss), antenna, routing, DRC and LVS clean, gate-level bench,
+       equivalence and frozen pass; record fails, since
+       ``runs/signoff.csv`` has no row for release 1.4
+     - signoff run
+   * - Own checks
+     - pass
+     - floorplan 51 of 51, hold, utilization, four-state, scan
+       (40 of 40 shifts, 6,607 flops) pass; clock_tree fails (skew)
+     - own checks
+
+Release 1.4 is therefore not signed off, and release 1.3 stays the
+hand-off.
 
 10.3 Next steps
 ---------------
 
-- Release 1.1's outline for release 1.4 (``DIE_AREA`` and ``CORE_AREA`` in
-  ``flow/mend.mk``): T2's derived die of 5,013,300 um2 is over the locked
-  5,004,080 um2.
-- The repair round stopped on T2's database with a segmentation fault in
-  its antenna repair, after its detailed routing.
-- ``make signoff-mend`` with ``flow/mend.mk``, about 3.5 hours to the GDS
-  at 12 threads by R29's stage times, then sign-off and own checks.
-- The antenna net and the two read-data pins of ``u_table``, if the repair
-  round leaves them.
-- The row ``power_tt`` runs ``--only power,goals``, which cannot measure
-  the locked goal ``die_area_um2``, so it fails whatever the power; it must
-  run the check that measures the die area too.
-- Release 1.3's power recovery on release 1.4's routed database, since
-  release 1.4's standard cells draw 45.05 mW at tt (T2, before the repair
-  round) against release 1.3's 42.61 mW.
-
+- A scripted ECO round on R30's final database for the two misses: a
+  buffer on ``scan_out[3]``'s 3.15 mm wire (the repair round's rebuild of
+  nets over a limit passes over port nets, and its ``repair_design`` left
+  this one), and the clk_core skew of 0.713 ns: four sinks arrive more
+  than 0.6 ns before the latest (3.427 ns), the earliest a register of
+  ``u_writer`` at 2.714 ns on a net of clk_core's trunk, then two
+  ``u_history`` registers and ``u_sb0``'s clock pin at 2.800 to 2.817 ns
+  (R30 section 6), so a delay cell on each of their clock pins is one way;
+  then sign-off.
+- Once signed off, release 1.4 as the hand-off: ``make``, the views and
+  ``make signoff`` built from it, the README's table and the integration
+  tables generated again, and the ECO releases' scripts (1.2's edit and
+  repair rounds, 1.3's power stage) taken out of the build and CI, with the
+  README naming the commit at which they run. Release 2.0's flow starts from
+  release 1.2's final database, which must then come from elsewhere.
+- Release 1.3's power recovery on release 1.4's routed database, since its
+  standard cells draw 44.64 mW at tt (R30) against release 1.3's 42.61 mW.
+- The ECO releases 1.1 to 1.3 keep their IR figures at tt; only release
+  1.4's final database has been judged at ss.

@@ -369,3 +369,13 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - +0.073 ff func, +0.073 ff shift (sign-off subset)
      - 0
      - 0 (router); 1 antenna net
+   * - R30
+     - r30_release14
+     - release 1.4 in release 1.1's outline (``make signoff-mend``): density 0.45 overflowed global routing by 154 at the ADC pins; with 70% of met1's tracks 0 overflow, detailed routing 0 violations, repair round with three antenna rounds (diode names kept apart); sign-off FAIL: 29 passed, failed electrical (``scan_out[3]`` slew 3.053 ns) and record (no row); own clock_tree fails (clk_core skew 0.713 ns); IR at ss 1.17%; 44.639 mW of standard cells at tt
+     - 58,918 placed
+     - 589,580
+     - +0.130 (sign-off)
+     - 0
+     - +0.078 ff func, +0.078 ff shift (sign-off)
+     - 0
+     - 0 (drc, routing, antenna)

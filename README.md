@@ -95,34 +95,35 @@ reports SIGNOFF PASS for it.
   commit `02a01f0`: lock, design, bench with 12 runs, coverage 99.7% of
   lines and 98.9% of branches, mutants 26 of 30 and 20 of 20 control). The
   bench run `mends` holds five parts, each failing on release 1.2's RTL and
-  passing on release 1.4's. Its layout is a new run of the released flow
-  (`make mend`). At the released placement density of 0.50 it stopped in
-  global routing with `GRT-0232` (routing congestion too high) at the ADC
-  pins and near clk_core's tap 3, where release 1.2's netlist also congests
-  when placed by the released flow (R27). At 0.45 (`flow/mend.mk`, trial T2
-  of R29) global routing passed, and T2 was routed in a trial folder to 0
-  detailed-routing violations after five antenna rounds. Sign-off's checks
-  other than bench, equivalence, gate-level simulation, DRC, LVS and frozen
-  ran on T2's routed database before the repair round: setup +0.168 ns at
-  ss, hold +0.073 ns at ff in func and shift, clock-pin slew 122.7 ps,
-  port skew 0.155 ns on clk_core and IR drop at ss 1.17%, 16 checks
-  passed in all; antenna failed on one net into
-  `u_table` (`net14079`, ratio 21,207 against 13,067) and electrical on two
-  `u_table` read-data pins over capacitance (33.06 fF against 27.56 fF at
-  ss). Its die is 5,013,300 um2, over the locked outline of 5,004,080
-  um2, because the flow derived the outline from the new netlist's area
-  instead of taking release 1.1's. The repair round on it stopped with a
-  segmentation fault in its antenna repair. Own checks on the routed
-  database: floorplan 51 of 51, clock trees (clk_core 2.846 to 3.409 ns,
-  skew 0.563 ns), hold and scan (40 of 40 shifts, 6,607 flops) pass,
-  utilization fails on the die. Its whole sign-off is open (`runs/r29_release14.rst`, `runs/r29_t2_routed.png`).
+  passing on release 1.4's. Its layout is a new run of the released flow in
+  release 1.1's outline (`make mend`, flow commit `1bd79f4`, run R30,
+  `runs/r30_release14.rst`), with a placement density of 0.45
+  (`flow/mend.mk`) and 70% of met1's tracks for global routing
+  (`flow/mend_global_route.tcl`). R30's sign-off of its final database
+  (`make signoff-mend`) gave `SIGNOFF FAIL hawkweed_csu_mend (not signed
+  off): 29 passed; failed: electrical, record`: setup +0.130 ns at ss, hold
+  +0.078 ns at ff, clock-pin slew 115.3 ps at tt, port skew 0.342 ns on
+  clk_core at ss, antenna, routing, DRC and LVS clean, gate-level bench,
+  equivalence and frozen (clock trees, logic, pins, outline) pass. The
+  record check fails because `runs/signoff.csv` has no row for release
+  1.4 yet (a whole run with `--record` is due once it passes). Electrical fails on one
+  pin: `scan_out[3]` has a slew of 3.053 ns at ss (limit 1.5 ns) at the end
+  of a 3.15 mm wire from a buffer at x 3,154 um to the pin on the west edge.
+  Of the own checks, clock_tree fails: clk_core's skew is 0.713 ns (limit
+  0.6 ns), from four sinks that arrive early, the earliest a `u_writer`
+  register at 2.714 ns on a trunk net. Floorplan (51 of 51), hold,
+  utilization, four-state and scan (40 of 40 shifts, 6,607 flops) pass, and the die is
+  release 1.1's (5,004,079 um2). Both misses need an ECO round on R30's
+  database (`doc/releases.rst` section 10.3).
 - Static IR drop is a target at ss. Release 1.4's sign-off configuration
-  judges it at ss (1.60 V) and takes the power goal's figure from a run of
-  the power check at tt. On T2's routed database before the repair round
-  the drop at ss is 18.6 mV on each rail (1.17% of 1.60 V, R29, ir check
-  passed). At tt that database's standard cells draw 45.05 mW, over the goal of 38.87 mW and over release
-  1.3's 42.61 mW. No released database has been judged at ss, so the IR
-  figures of the table above are at tt.
+  judges it at ss (1.60 V) with the workload's activity: on R30's final
+  database the drop is 18.7 mV on VDD and 18.8 mV on VSS (1.17% of 1.60
+  V; ir check passed), which leaves the chip grid at most 29 mV at 1.60 V
+  (`doc/integration.rst` section 5). The power goal's figure comes from a
+  run at tt (row `power_tt`): 44.64 mW of standard cells, over the goal of
+  38.87 mW and over release 1.3's 42.61 mW (listed in `signoff/pending`).
+  Releases 1.1 to 1.3 have not been judged at ss, so the IR rows of the
+  table above are at tt.
 - Release 2.0 is not signed off. Its committed structure (gates above
   the leaves, leaves of up to 30 registers, placement with the pins in
   place) was routed as trial T21n in run R28 (`runs/r28_release2_trials.rst`,
