@@ -212,6 +212,11 @@ rows are given below.
    check-floorplan  PASS        106  check_floorplan: 51 passed, 0 failed
    scan             PASS        439  scan: PASS 40 of 40 chain shifts, 6607 flops, 438 s
 
+``make signoff-mend`` then ran the same rows itself after its sign-off
+run (``build/signoff/own_mend.txt``, 123 min for the whole command) with
+the same results: sign-off FAIL, power_tt FAIL, clock_tree FAIL, and
+utilization, hold, four-state, check-floorplan and scan PASS.
+
 The clock-tree check measures clk_core's insertion from 2.714 to 3.427 ns,
 so its skew of 0.713 ns is over the 0.6 ns limit: the trunk's arrivals
 alone spread from 0.615 to 1.130 ns, and the tap-to-leaf stage from 1.154
@@ -253,6 +258,11 @@ Release 1.4 is not signed off. Two targets are missed:
   round's rebuild passes over port nets, and its ``repair_design`` left
   this one.
 - clk_core skew, 0.713 ns against 0.6 ns (own clock_tree).
+
+The settings of ``flow/mend.mk`` and ``flow/mend_global_route.tcl`` were
+found on this netlist and outline only, and the flow ran at 11 threads
+(make's default is 8), so a rebuild at another thread count may not repeat
+this layout exactly.
 
 The layout of the final database is drawn below.
 
