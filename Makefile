@@ -432,6 +432,35 @@ $(STAMPS)/mend.done: $(STAMPS)/mend_route.done $(STAMPS)/eco.sha256
 	$(MEND_ORFS) FLOW_VARIANT=mend_eco do-6_report do-gds
 	touch $@
 
+# A second repair round (variant mend_fix) on the first round's final
+# database and sign-off's extraction of it, with the edits of
+# flow/mend_fix.tcl in place of the round's own repair: buffers on an
+# output port over the slew limit and clk_core's skew at ss. Release 1.4 is
+# the result of this round.
+MEND_FIX_RESULTS    = $(WORK)/results/sky130hd/hawkweed_csu/mend_fix
+MEND_ECO_PARASITICS = build/signoff/mend_eco_parasitics
+
+.PHONY: mend-fix
+mend-fix: mend-source
+	@$(MAKE) --no-print-directory $(STAMPS)/mend_fix.done
+
+$(eval $(call stamp,mend_fix,flow/mend_fix.tcl))
+
+$(STAMPS)/mend_fix.done: $(STAMPS)/mend.done $(STAMPS)/mend_fix.sha256 $(STAMPS)/eco.sha256
+	signoff run $(MEND_SIGNOFF) --only parasitics -D work=$(WORK) -D variant=mend_eco \
+	  --out $(MEND_ECO_PARASITICS) -j $(NUM_CORES)
+	@mkdir -p $(MEND_FIX_RESULTS)
+	rm -f $(MEND_FIX_RESULTS)/6_*
+	CSU_ECO_EDITS=$(CURDIR)/flow/mend_fix.tcl \
+	CSU_ECO_START=$(CURDIR)/$(MEND_ECO_RESULTS)/6_final.odb \
+	CSU_ECO_SPEF_slow=$(CURDIR)/$(MEND_ECO_PARASITICS)/parasitics/ss_100C_1v60.spef \
+	CSU_ECO_SPEF_fast=$(CURDIR)/$(MEND_ECO_PARASITICS)/parasitics/ff_n40C_1v95.spef \
+	CSU_ECO_RESULT=$(CURDIR)/$(MEND_FIX_RESULTS)/6_1_fill.odb \
+	$(MEND_ORFS) FLOW_VARIANT=mend_fix RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(MEND_FIX_RESULTS)/6_1_fill.sdc $(MEND_FIX_RESULTS)/6_final.sdc
+	$(MEND_ORFS) FLOW_VARIANT=mend_fix do-6_report do-gds
+	touch $@
+
 # ----------------------------------------------------------------------------
 # Release 2.0: release 1.2's function with a clock structure for power
 # ----------------------------------------------------------------------------

@@ -123,13 +123,13 @@ MEND_TT_SIGNOFF ?= signoff/hawkweed_csu_mend_tt.toml
 MEND_OWN_TABLE   = build/signoff/own_mend.txt
 MEND_OWN = SIGNOFF=$(MEND_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_mend \
            RESULTS=$(MEND_RESULTS) \
-           OWN_ODB=$(MEND_ECO_RESULTS)/6_final.odb OWN_FLOORPLAN_ODB=$(MEND_ECO_RESULTS)/6_final.odb \
+           OWN_ODB=$(MEND_FIX_RESULTS)/6_final.odb OWN_FLOORPLAN_ODB=$(MEND_FIX_RESULTS)/6_final.odb \
            OWN_LOGS=build/signoff/own_mend OWN_TABLE=$(MEND_OWN_TABLE) \
            OWN_SCAN=build/signoff/scan_mend OWN_SOURCE=$(MEND_SOURCE)
 
 .PHONY: signoff-mend
 signoff-mend:
-	-@$(MAKE) --no-print-directory mend
+	-@$(MAKE) --no-print-directory mend-fix
 	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run power_tt $(OWN_CHECKS)" $(MEND_OWN)
 
 own-checks:
