@@ -14,7 +14,7 @@ Overflow is the global router's final count of tracks over capacity, and DRC
 the detailed router's violations. Cell area excludes the macros (1,804,117
 um2). ``runs/signoff.csv`` holds the figures that ``signoff run --record``
 wrote for the last recorded runs (R18 for release 1.1, R21 for release
-1.2, R25 for release 1.3).
+1.2, R25 for release 1.3, R31 for release 1.4).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -379,3 +379,13 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - +0.078 ff func, +0.078 ff shift (sign-off)
      - 0
      - 0 (drc, routing, antenna)
+   * - R31
+     - r31_release14
+     - release 1.4's second repair round (``make mend-fix``): three buffers on ``scan_out[3]``, seven clk_core balance pads out, four early sinks delayed; sign-off PASS (30 passed, record written); own checks pass but power_tt (goal open); clk_core skew 0.498 ns; IR at ss 1.17%; 44.625 mW of standard cells at tt
+     - 58,917 placed
+     - 589,605
+     - +0.109 (sign-off)
+     - 0
+     - +0.078 ff func, +0.078 ff shift (sign-off)
+     - 0
+     - 0 (drc, routing, antenna); 2 router markers against a non-default rule's spacing

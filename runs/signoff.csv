@@ -15,6 +15,22 @@ hawkweed_csu,setup_slack_ns,0.114596
 hawkweed_csu,synth_cells,48136
 hawkweed_csu,timed_endpoints,22484
 hawkweed_csu,wire_length_um,3.65739e+06
+hawkweed_csu_mend,bench_chirp_cycles,4193
+hawkweed_csu_mend,bench_dropped_chirps,0
+hawkweed_csu_mend,bench_tracker_cycles,73
+hawkweed_csu_mend,cell_area_um2,589605
+hawkweed_csu_mend,core_area_um2,4.87548e+06
+hawkweed_csu_mend,die_area_um2,5.00408e+06
+hawkweed_csu_mend,excepted_endpoints,276
+hawkweed_csu_mend,exceptions,11
+hawkweed_csu_mend,hold_slack_ns,0.077762
+hawkweed_csu_mend,max_delays_ns,10
+hawkweed_csu_mend,period_ns,12.5
+hawkweed_csu_mend,power_mw,117.348
+hawkweed_csu_mend,setup_slack_ns,0.108765
+hawkweed_csu_mend,synth_cells,48573
+hawkweed_csu_mend,timed_endpoints,22927
+hawkweed_csu_mend,wire_length_um,3.8128e+06
 hawkweed_csu_power,bench_chirp_cycles,4193
 hawkweed_csu_power,bench_dropped_chirps,0
 hawkweed_csu_power,bench_tracker_cycles,73
