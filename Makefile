@@ -19,8 +19,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        WORK_HOME=$(CURDIR)/$(WORK) \
        NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place place-global cts route gds eco views early check-floorplan unit-layout power-sources clean FORCE
-all: gds
+.PHONY: all synth floorplan place place-global cts route gds views early check-floorplan unit-layout power-sources clean FORCE
+all: mend-fix
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -140,218 +140,34 @@ mend-place-global: $(STAMPS)/mend_floorplan.done
 	$(MEND_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
 # ----------------------------------------------------------------------------
-# ECO on the routed database
+# Repair round
 # ----------------------------------------------------------------------------
 
-# flow/eco.tcl repairs 6_final.odb of base and writes its result as the
-# fill stage of the flow variant eco, which then gets its own final report,
-# netlist and GDS. Its parasitics at ss and ff come from sign-off's own
-# parasitics check on base, so that the round starts from the slack that
-# sign-off reports. CSU_ECO_EDITS names a Tcl file of edits in place of
-# timing repair.
-ECO_RESULTS    = $(WORK)/results/sky130hd/hawkweed_csu/eco
-ECO_PARASITICS = build/signoff/eco_parasitics
-ECO_INPUTS     = flow/eco.tcl
+# flow/eco.tcl is the repair round on a routed database: timing, slew and
+# antenna repair with the clock trees held, then incremental routing and
+# fill. It runs on sign-off's extraction of its start database, so that the
+# round starts from the slack that sign-off reports. CSU_ECO_EDITS names a
+# Tcl file of edits in place of timing repair.
+ECO_INPUTS = flow/eco.tcl
 
 $(eval $(call stamp,eco,$(ECO_INPUTS)))
 
-eco: $(STAMPS)/eco.done
-
-$(STAMPS)/eco.done: $(STAMPS)/eco.sha256 $(STAMPS)/gds.done
-	signoff run $(SIGNOFF) --only parasitics -D work=$(WORK) -D variant=base \
-	  --out $(ECO_PARASITICS) -j $(NUM_CORES)
-	@mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_*
-	CSU_ECO_START=$(CURDIR)/$(RESULTS)/6_final.odb \
-	CSU_ECO_SPEF_slow=$(CURDIR)/$(ECO_PARASITICS)/parasitics/ss_100C_1v60.spef \
-	CSU_ECO_SPEF_fast=$(CURDIR)/$(ECO_PARASITICS)/parasitics/ff_n40C_1v95.spef \
-	CSU_ECO_RESULT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb \
-	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	touch $@
-
 # ----------------------------------------------------------------------------
-# Peak qualification ECO of release 1.2
+# Release 1.4
 # ----------------------------------------------------------------------------
 
-# The frozen RTL and scripts build release 1.1 above. The change is a patch
-# (eco/qualify/qualify.patch) applied to a copy of the repository's files in
-# the build folder. Its RTL is synthesized as flow variant qualify, for
-# sign-off's equivalence check, and flow/qualify.tcl adds the cells of the
-# change to the repair round's final database of base. The repair round
-# then runs on the edited database as on base.
-QUALIFY_SOURCE      = build/qualify/src
-QUALIFY_DESIGN      = build/qualify/design.json
-QUALIFY_PATCH       = eco/qualify/qualify.patch
-QUALIFY_RESULTS     = $(WORK)/results/sky130hd/hawkweed_csu/qualify
-QUALIFY_SIGNOFF    ?= signoff/hawkweed_csu_qualify.toml
-QUALIFY_PARASITICS  = build/signoff/qualify_parasitics
-QUALIFY_LIB         = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-
-# The patched copy is made first, in a make of its own, because the RTL
-# list of the later stages is read from it.
-.PHONY: qualify qualify-source qualify-synth qualify-edit
-qualify-source: $(QUALIFY_DESIGN)
-qualify qualify-synth qualify-edit: qualify-source
-	@$(MAKE) --no-print-directory $(STAMPS)/$@.done
-$(STAMPS)/qualify-synth.done: $(STAMPS)/qualify_synth.done
-$(STAMPS)/qualify-edit.done: $(QUALIFY_RESULTS)/6_0_edit.odb
-$(STAMPS)/qualify-synth.done $(STAMPS)/qualify-edit.done:
-	@touch $@
-
-# The copy holds every tracked file but eco/ and is rewritten only when one
-# of them or the patch changes.
-$(eval $(call stamp,qualify_source,$(shell git ls-files)))
-
-$(QUALIFY_DESIGN): $(STAMPS)/qualify_source.sha256
-	rm -rf $(QUALIFY_SOURCE)
-	mkdir -p $(QUALIFY_SOURCE)
-	git ls-files -z | grep -zv '^eco/' | xargs -0 cp --parents -t $(QUALIFY_SOURCE)
-	patch -p1 -s -d $(QUALIFY_SOURCE) < $(QUALIFY_PATCH)
-	python3 scripts/qualify_design.py --source $(QUALIFY_SOURCE) --out $@
-
-QUALIFY_RTL = $(shell test -f $(QUALIFY_DESIGN) && python3 -c \
-  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(QUALIFY_DESIGN))
-
-$(STAMPS)/qualify_synth.sha256: $(QUALIFY_DESIGN) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(QUALIFY_RTL) $(SYNTH_INPUTS) | sed 's| $(QUALIFY_SOURCE)/| |' > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "qualify_synth: inputs changed"; fi
-
-$(STAMPS)/qualify_synth.done: $(STAMPS)/qualify_synth.sha256 $(SRAM_VIEWS)
-	$(ORFS) FLOW_VARIANT=qualify VERILOG_FILES="$(abspath $(QUALIFY_RTL))" clean_synth
-	$(ORFS) FLOW_VARIANT=qualify VERILOG_FILES="$(abspath $(QUALIFY_RTL))" synth
-	touch $@
-
-QUALIFY_EDIT_INPUTS = flow/qualify.tcl flow/eco_route.tcl eco/qualify/patch.sv flow/qualify_map.tcl \
-                      scripts/patch_cells.py
-
-$(eval $(call stamp,qualify_edit,$(QUALIFY_EDIT_INPUTS)))
-
-$(QUALIFY_RESULTS)/patch_cells.tcl: $(STAMPS)/qualify_edit.sha256
-	@mkdir -p $(@D)
-	CSU_PATCH=eco/qualify/patch.sv CSU_LIB=$(QUALIFY_LIB) ABC_CLOCK_PERIOD_IN_PS=12500 \
-	CSU_PATCH_NETLIST=$(QUALIFY_RESULTS)/patch.v yosys -q -l $(QUALIFY_RESULTS)/patch.log -c flow/qualify_map.tcl
-	python3 scripts/patch_cells.py $(QUALIFY_RESULTS)/patch.v --out $@
-
-$(QUALIFY_RESULTS)/6_0_edit.odb: $(STAMPS)/qualify_edit.sha256 $(STAMPS)/qualify_synth.done \
-    $(QUALIFY_RESULTS)/patch_cells.tcl $(ECO_RESULTS)/6_final.odb
-	CSU_QUALIFY_START=$(CURDIR)/$(ECO_RESULTS)/6_final.odb \
-	CSU_QUALIFY_CELLS=$(CURDIR)/$(QUALIFY_RESULTS)/patch_cells.tcl \
-	CSU_QUALIFY_SYNTH=$(CURDIR)/$(QUALIFY_RESULTS)/1_2_yosys.v \
-	CSU_QUALIFY_RESULT=$(CURDIR)/$@ \
-	$(ORFS) FLOW_VARIANT=qualify RUN_SCRIPT=$(CURDIR)/flow/qualify.tcl RUN_LOG_NAME_STEM=6_0_qualify run
-
-# The unchanged repair round runs twice, each time from sign-off's
-# extraction of the database before it. The first round sizes and buffers
-# the unsized patch cells and routes about 260 nets again in one
-# incremental session, in which global routing took three of the new long
-# nets across the macro row around the die (R20: guide boxes of 2.8 to
-# 2.9 mm for pins 0.7 to 1.1 mm apart, 5.67 ns of slew at ss) and a
-# resized path missed setup by 0.081 ns after routing. The second round
-# repairs what sign-off's extraction of the first still shows, and routes
-# only the nets that it changes (R21: 59 nets, none taken around). Its
-# repair is flow/qualify_repair.tcl, which keeps the antenna diodes of the
-# nets that it rebuilds.
-QUALIFY_ROUND1_PARASITICS = build/signoff/qualify_parasitics_round1
-
-$(eval $(call stamp,qualify_repair,flow/qualify_repair.tcl))
-
-define qualify_round
-	rm -f $(QUALIFY_RESULTS)/$(3).*
-	CSU_ECO_START=$(CURDIR)/$(QUALIFY_RESULTS)/$(1).odb \
-	CSU_ECO_SPEF_slow=$(CURDIR)/$(2)/parasitics/ss_100C_1v60.spef \
-	CSU_ECO_SPEF_fast=$(CURDIR)/$(2)/parasitics/ff_n40C_1v95.spef \
-	CSU_ECO_RESULT=$(CURDIR)/$(QUALIFY_RESULTS)/$(3).odb \
-	CSU_ECO_EDITS=$(5) \
-	$(ORFS) FLOW_VARIANT=qualify RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(4) run
-endef
-
-$(STAMPS)/qualify_round1.done: $(QUALIFY_RESULTS)/6_0_edit.odb $(STAMPS)/eco.sha256
-	signoff run $(QUALIFY_SIGNOFF) --only parasitics -D work=$(WORK) -D stage=6_0_edit \
-	  --out $(QUALIFY_PARASITICS) -j $(NUM_CORES)
-	$(call qualify_round,6_0_edit,$(QUALIFY_PARASITICS),6_1_round1,6_1_eco)
-	touch $@
-
-$(STAMPS)/qualify.done: $(STAMPS)/qualify_round1.done $(STAMPS)/qualify_repair.sha256
-	signoff run $(QUALIFY_SIGNOFF) --only parasitics -D work=$(WORK) -D stage=6_1_round1 \
-	  --out $(QUALIFY_ROUND1_PARASITICS) -j $(NUM_CORES)
-	rm -f $(QUALIFY_RESULTS)/6_final.*
-	$(call qualify_round,6_1_round1,$(QUALIFY_ROUND1_PARASITICS),6_1_fill,6_2_eco,$(CURDIR)/flow/qualify_repair.tcl)
-	cp $(QUALIFY_RESULTS)/6_1_fill.sdc $(QUALIFY_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=qualify do-6_report do-gds
-	touch $@
-
-# ----------------------------------------------------------------------------
-# Power recovery of release 1.3
-# ----------------------------------------------------------------------------
-
-# flow/power.tcl downsizes cells of release 1.2's final database in one
-# incremental routing session. It reads sign-off's extraction and the
-# workload's activity of that database, from a run of sign-off's parasitics
-# and power checks of its own, so that it never waits for release 1.2's
-# whole sign-off. Sign-off's extraction of the result then shows whether a
-# repair round has anything to do, and the stage ends by comparing every
-# trunk-rule net with release 1.2's.
-POWER_RESULTS      = $(WORK)/results/sky130hd/hawkweed_csu/power
-POWER_SIGNOFF     ?= signoff/hawkweed_csu_power.toml
-POWER_START        = build/signoff/power_start
-POWER_ROUND        = build/signoff/power_round
-POWER_RULE_NETS    = build/signoff/power_rule_nets
-POWER_INPUTS       = flow/power.tcl flow/power_recover.tcl flow/power_repair.tcl flow/eco_route.tcl \
-                     scripts/power/rule_nets.tcl \
-                     scripts/power/compare_rule_nets.py
-
-$(eval $(call stamp,power,$(POWER_INPUTS)))
-
-define power_round
-	CSU_POWER_START=$(CURDIR)/$(1) \
-	CSU_POWER_SPEF_slow=$(CURDIR)/$(2)/parasitics/ss_100C_1v60.spef \
-	CSU_POWER_SPEF_fast=$(CURDIR)/$(2)/parasitics/ff_n40C_1v95.spef \
-	CSU_POWER_ACTIVITY=$(CURDIR)/$(POWER_START)/activity/activity.tcl \
-	CSU_POWER_MODE=$(3) CSU_POWER_RESULT=$(CURDIR)/$(4) \
-	$(ORFS) FLOW_VARIANT=power RUN_SCRIPT=$(CURDIR)/flow/power.tcl RUN_LOG_NAME_STEM=$(5) run
-endef
-
-.PHONY: power
-power: qualify-source
-	@$(MAKE) --no-print-directory $(STAMPS)/power.done
-
-$(STAMPS)/power_start.done: $(STAMPS)/qualify.done
-	signoff run $(QUALIFY_SIGNOFF) --only parasitics,power -D work=$(WORK) \
-	  --out $(POWER_START) -j $(NUM_CORES)
-	touch $@
-
-$(STAMPS)/power_recover.done: $(STAMPS)/power.sha256 $(STAMPS)/power_start.done
-	@mkdir -p $(POWER_RESULTS)
-	rm -f $(POWER_RESULTS)/6_*
-	$(call power_round,$(QUALIFY_RESULTS)/6_final.odb,$(POWER_START),recover,$(POWER_RESULTS)/6_1_recover.odb,6_0_power)
-	touch $@
-
-$(STAMPS)/power.done: $(STAMPS)/power_recover.done
-	signoff run $(POWER_SIGNOFF) --only parasitics -D work=$(WORK) -D stage=6_1_recover \
-	  --out $(POWER_ROUND) -j $(NUM_CORES)
-	rm -f $(POWER_RESULTS)/6_1_fill.* $(POWER_RESULTS)/6_final.*
-	$(call power_round,$(POWER_RESULTS)/6_1_recover.odb,$(POWER_ROUND),repair,$(POWER_RESULTS)/6_1_fill.odb,6_1_power_repair)
-	python3 scripts/power/compare_rule_nets.py --work $(POWER_RULE_NETS) \
-	  $(QUALIFY_RESULTS)/6_final.odb $(POWER_RESULTS)/6_1_fill.odb
-	cp $(POWER_RESULTS)/6_1_fill.sdc $(POWER_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=power do-6_report do-gds
-	touch $@
-
-# ----------------------------------------------------------------------------
-# Function mends of release 1.4
-# ----------------------------------------------------------------------------
-
-# Release 1.4 is release 1.2's function with the mends of eco/mend/mend.patch,
-# applied after release 1.2's patch to a copy of the repository's files. It is
-# a new run of the released flow scripts as flow variant mend, with the
-# placement density of flow/mend.mk, and
-# the released repair round (flow/eco.tcl) then runs on sign-off's extraction
-# of the routed database as flow variant mend_eco.
+# Release 1.4 is the frozen RTL with two patches, applied in order to a copy
+# of the repository's files: release 1.2's peak qualification
+# (eco/qualify/qualify.patch) and release 1.4's mends (eco/mend/mend.patch).
+# It is a run of the released flow scripts as flow variant mend, with the
+# outline and placement density of flow/mend.mk. The repair round
+# (flow/eco.tcl) then runs on sign-off's extraction of the routed database as
+# flow variant mend_eco, and a second round with the edits of
+# flow/mend_fix.tcl as flow variant mend_fix, whose final database is the
+# release.
 MEND_SOURCE      = build/mend/src
 MEND_DESIGN      = build/mend/design.json
+QUALIFY_PATCH    = eco/qualify/qualify.patch
 MEND_PATCH       = eco/mend/mend.patch
 MEND_RESULTS     = $(WORK)/results/sky130hd/hawkweed_csu/mend
 MEND_ECO_RESULTS = $(WORK)/results/sky130hd/hawkweed_csu/mend_eco
@@ -432,11 +248,9 @@ $(STAMPS)/mend.done: $(STAMPS)/mend_route.done $(STAMPS)/eco.sha256
 	$(MEND_ORFS) FLOW_VARIANT=mend_eco do-6_report do-gds
 	touch $@
 
-# A second repair round (variant mend_fix) on the first round's final
-# database and sign-off's extraction of it, with the edits of
-# flow/mend_fix.tcl in place of the round's own repair: buffers on an
-# output port over the slew limit and clk_core's skew at ss. Release 1.4 is
-# the result of this round.
+# The second repair round starts from the first round's final database and
+# sign-off's extraction of it. Its edits buffer an output port over the slew
+# limit and even clk_core's skew at ss.
 MEND_FIX_RESULTS    = $(WORK)/results/sky130hd/hawkweed_csu/mend_fix
 MEND_ECO_PARASITICS = build/signoff/mend_eco_parasitics
 
@@ -462,129 +276,6 @@ $(STAMPS)/mend_fix.done: $(STAMPS)/mend.done $(STAMPS)/mend_fix.sha256 $(STAMPS)
 	touch $@
 
 # ----------------------------------------------------------------------------
-# Release 2.0: release 1.2's function with a clock structure for power
-# ----------------------------------------------------------------------------
-
-# Flow variant release2 (flow/release2/config.mk): release 1.2's synthesized
-# netlist (the qualify variant's synthesis of the patched RTL), the released
-# floorplan with release 1.2's outline and pins read from its final
-# database, the released placement, and a clock stage, balance and
-# global-routing hook of its own. The released scripts are read unchanged,
-# so releases 1.1 to 1.3 keep their stamps. Release 1.2's final database is
-# a prerequisite: its outline and pins are copied, and the sign-off's frozen
-# check compares with it.
-RELEASE2_RESULTS   = $(WORK)/results/sky130hd/hawkweed_csu/release2
-RELEASE2_FLOORPLAN = $(RELEASE2_RESULTS)/frozen_floorplan.tcl
-RELEASE2_DIR       = flow/release2
-
-RELEASE2_ORFS = CSU_FROZEN_FLOORPLAN=$(CURDIR)/$(RELEASE2_FLOORPLAN) \
-  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/$(RELEASE2_DIR)/config.mk \
-  WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=release2 \
-  VERILOG_FILES="$(abspath $(QUALIFY_RTL))"
-
-RELEASE2_FLOORPLAN_INPUTS = $(FLOORPLAN_INPUTS) flow/config.mk $(RELEASE2_DIR)/config.mk \
-                            $(RELEASE2_DIR)/outline.tcl $(RELEASE2_DIR)/floorplan.tcl
-RELEASE2_PLACE_INPUTS     = $(PLACE_INPUTS) $(RELEASE2_DIR)/place_stitch.tcl
-RELEASE2_CTS_INPUTS       = flow/cts.mk $(RELEASE2_DIR)/cts.mk $(RELEASE2_DIR)/clock_tree.tcl \
-                            flow/clock_balance.tcl $(RELEASE2_DIR)/clock_balance.tcl \
-                            $(RELEASE2_DIR)/post_cts.tcl constraints/flow.sdc
-RELEASE2_GRT_INPUTS       = flow/route.mk flow/global_route.tcl $(RELEASE2_DIR)/global_route.tcl
-
-$(eval $(call stamp,release2_place,$(RELEASE2_PLACE_INPUTS)))
-$(eval $(call stamp,release2_cts,$(RELEASE2_CTS_INPUTS)))
-$(eval $(call stamp,release2_grt,$(RELEASE2_GRT_INPUTS)))
-
-.PHONY: release2 release2-floorplan release2-place release2-cts release2-grt
-release2-floorplan release2-place release2-cts release2-grt: qualify-source
-	@$(MAKE) --no-print-directory $(STAMPS)/$(subst -,_,$@).done
-
-# Release 1.2's outline and pins, rewritten only when they change
-$(RELEASE2_FLOORPLAN): $(STAMPS)/qualify.done scripts/release2/floorplan_dump.tcl
-	@mkdir -p $(@D)
-	CSU_ODB=$(QUALIFY_RESULTS)/6_final.odb CSU_OUT=$@.dump \
-	  openroad -no_init -no_splash -exit -threads 1 scripts/release2/floorplan_dump.tcl
-	cmp -s $@.dump $@ && rm $@.dump || mv $@.dump $@
-
-# The floorplan's stamp holds the copied outline and pins too, so it is made
-# after them.
-$(STAMPS)/release2_floorplan.sha256: $(RELEASE2_FLOORPLAN) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(RELEASE2_FLOORPLAN_INPUTS) $< | sed 's| $(RELEASE2_RESULTS)/| |' > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "release2_floorplan: inputs changed"; fi
-
-# Synthesis is release 1.2's: the qualify variant's netlist of the patched
-# RTL with the released settings.
-$(STAMPS)/release2_synth.done: $(STAMPS)/qualify_synth.done
-	@mkdir -p $(RELEASE2_RESULTS)
-	cp $(QUALIFY_RESULTS)/1_synth.odb $(QUALIFY_RESULTS)/1_synth.sdc $(QUALIFY_RESULTS)/1_2_yosys.v \
-	   $(QUALIFY_RESULTS)/1_2_yosys.sdc $(RELEASE2_RESULTS)/
-	touch $@
-
-$(STAMPS)/release2_floorplan.done: $(STAMPS)/release2_floorplan.sha256 $(STAMPS)/release2_synth.done
-	$(RELEASE2_ORFS) do-floorplan
-	touch $@
-
-# Placement as released, without place_pins: the pins stand where release
-# 1.2 has them since the floorplan.
-$(STAMPS)/release2_place.done: $(STAMPS)/release2_place.sha256 $(STAMPS)/release2_floorplan.done
-	$(RELEASE2_ORFS) do-3_1_place_gp_skip_io
-	cp $(RELEASE2_RESULTS)/3_1_place_gp_skip_io.odb $(RELEASE2_RESULTS)/3_2_place_iop.odb
-	$(RELEASE2_ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	touch $@
-
-$(STAMPS)/release2_cts.done: $(STAMPS)/release2_cts.sha256 $(STAMPS)/release2_place.done
-	$(RELEASE2_ORFS) do-cts
-	touch $@
-
-# Global routing ends a trial (doc/releases.rst, section 9), which
-# scripts/release2/trial.py judges.
-$(STAMPS)/release2_grt.done: $(STAMPS)/release2_grt.sha256 $(STAMPS)/release2_cts.done
-	$(RELEASE2_ORFS) do-5_1_grt
-	touch $@
-
-RELEASE2_TRIAL = build/signoff/release2_trial
-.PHONY: release2-trial
-release2-trial: release2-grt
-	python3 scripts/release2/trial.py --odb $(RELEASE2_RESULTS)/5_1_grt.odb --out $(RELEASE2_TRIAL)
-
-$(STAMPS)/release2_route.done: $(STAMPS)/release2_grt.done
-	$(RELEASE2_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	touch $@
-
-# The released repair round (flow/eco.tcl, unchanged) on sign-off's
-# extraction of the routed database, then the final report and GDS.
-RELEASE2_SIGNOFF    ?= signoff/hawkweed_csu_release2.toml
-RELEASE2_PARASITICS  = build/signoff/release2_parasitics
-
-.PHONY: release2-route
-release2-route: qualify-source
-	@$(MAKE) --no-print-directory $(STAMPS)/release2_route.done
-release2: qualify-source
-	@$(MAKE) --no-print-directory $(STAMPS)/release2.done
-
-# The routing step runs without antenna repair (flow/release2/config.mk);
-# after the repair round, flow/release2/antenna.tcl mends the antennas with
-# the trunk-rule nets held.
-$(eval $(call stamp,release2_antenna,$(RELEASE2_DIR)/antenna.tcl))
-
-$(STAMPS)/release2.done: $(STAMPS)/release2_route.done $(STAMPS)/eco.sha256 $(STAMPS)/release2_antenna.sha256
-	signoff run $(RELEASE2_SIGNOFF) --only parasitics -D work=$(WORK) -D stage=5_route \
-	  --out $(RELEASE2_PARASITICS) -j $(NUM_CORES)
-	rm -f $(RELEASE2_RESULTS)/6_*
-	CSU_ECO_START=$(CURDIR)/$(RELEASE2_RESULTS)/5_route.odb \
-	CSU_ECO_SPEF_slow=$(CURDIR)/$(RELEASE2_PARASITICS)/parasitics/ss_100C_1v60.spef \
-	CSU_ECO_SPEF_fast=$(CURDIR)/$(RELEASE2_PARASITICS)/parasitics/ff_n40C_1v95.spef \
-	CSU_ECO_RESULT=$(CURDIR)/$(RELEASE2_RESULTS)/6_1_eco.odb \
-	$(RELEASE2_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	CSU_ECO_START=$(CURDIR)/$(RELEASE2_RESULTS)/6_1_eco.odb \
-	CSU_ECO_RESULT=$(CURDIR)/$(RELEASE2_RESULTS)/6_1_fill.odb \
-	$(RELEASE2_ORFS) RUN_SCRIPT=$(CURDIR)/$(RELEASE2_DIR)/antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna run
-	cp $(RELEASE2_RESULTS)/6_1_fill.sdc $(RELEASE2_RESULTS)/6_final.sdc
-	$(RELEASE2_ORFS) do-6_report do-gds
-	touch $@
-
-# ----------------------------------------------------------------------------
 # Checks on the placed design
 # ----------------------------------------------------------------------------
 
@@ -595,7 +286,7 @@ check-floorplan: place
 	CSU_RESULTS=$(RESULTS) $(if $(FLOORPLAN_ODB),CSU_ODB=$(FLOORPLAN_ODB)) openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # Unit positions, long paths and band crossings of a routed database
-UNIT_ODB ?= $(RESULTS)/6_final.odb
+UNIT_ODB ?= $(FINAL_ODB)
 unit-layout:
 	CSU_ODB=$(UNIT_ODB) openroad -no_init -exit -threads 1 scripts/unit_layout.tcl
 
@@ -620,7 +311,7 @@ fourstate:
 	python3 tests/fourstate/run.py
 
 scan:
-	python3 tests/scan/run.py --odb $(RESULTS)/6_final.odb
+	python3 tests/scan/run.py --odb $(FINAL_ODB)
 
 formal:
 	python3 tests/formal/run.py
@@ -629,18 +320,14 @@ formal:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The final database of release 1.3: the power stage on release 1.2.
-# FINAL_RESULTS=$(QUALIFY_RESULTS) with
-# VIEWS_SIGNOFF=build/signoff/hawkweed_csu_qualify gives release 1.2's
-# views, and FINAL_RESULTS=$(ECO_RESULTS) with
-# VIEWS_SIGNOFF=build/signoff/hawkweed_csu release 1.1's.
-FINAL_RESULTS ?= $(POWER_RESULTS)
+# The final database of release 1.4
+FINAL_RESULTS ?= $(MEND_FIX_RESULTS)
 
 FINAL_ODB     = $(FINAL_RESULTS)/6_final.odb
 FINAL_GDS     = $(FINAL_RESULTS)/6_final.gds
 HANDOFF       = build/handoff
 HANDOFF_WORK  = build/handoff_work
-VIEWS_SIGNOFF ?= build/signoff/hawkweed_csu_power
+VIEWS_SIGNOFF ?= build/signoff/hawkweed_csu_mend
 VIEWS_JOBS    ?= 3
 VIEW_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES    = func shift
@@ -666,7 +353,7 @@ view-files: $(VIEW_FILES) $(VIEW_PORTS)
 # The views are made from the final database as it stands and never start
 # a flow stage, so the database must exist.
 $(FINAL_ODB) $(FINAL_GDS):
-	@echo "views: $@ is missing; build the final database first (make gds, or make eco)"
+	@echo "views: $@ is missing; build the final database first (make mend-fix)"
 	@exit 1
 
 $(HANDOFF_WORK)/database.sha256: $(FINAL_ODB)

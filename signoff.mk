@@ -10,7 +10,7 @@ OWN_TABLE     ?= build/signoff/own.txt
 OWN_THREADS   ?= 2
 OWN_TIMEOUT   ?= 7200
 OWN_SPEF      ?= $(SIGNOFF_OUT)/parasitics
-OWN_ODB       ?= $(ECO_RESULTS)/6_final.odb
+OWN_ODB       ?= $(MEND_FIX_RESULTS)/6_final.odb
 OWN_SCAN      ?= build/signoff/scan
 OWN_SOURCE    ?= .
 
@@ -57,68 +57,13 @@ own_check-floorplan = $(MAKE) --no-print-directory -o place check-floorplan WORK
 # ----------------------------------------------------------------------------
 
 # Every check runs, whatever the one before gave, and the target fails at the
-# end if any row of a table is not PASS. Release 1.1 is judged on the layout
-# of its repair round, release 1.2 on the repair round after the peak
-# qualification edit, release 1.3 on the power stage after it, and release
-# 2.0 on its own implementation of release 1.2's function, each with its own
-# sign-off configuration and table. With make -j4 signoff each release's
-# sign-off runs beside the build of the next. Release 1.4 is judged apart,
-# by make signoff-mend, until its flow routes.
-.PHONY: signoff-base signoff-qualify signoff-power qualify-built
-signoff: signoff-base signoff-qualify signoff-power signoff-release2
-	@echo; cat $(OWN_TABLE) $(QUALIFY_OWN_TABLE) $(POWER_OWN_TABLE) $(RELEASE2_OWN_TABLE)
-	@! tail -q -n +6 $(OWN_TABLE) $(QUALIFY_OWN_TABLE) $(POWER_OWN_TABLE) $(RELEASE2_OWN_TABLE) | grep -qv '^[^ ]* *PASS '
-
-signoff-base: eco
-	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)"
-
-QUALIFY_OWN_TABLE = build/signoff/own_qualify.txt
-QUALIFY_OWN = SIGNOFF=$(QUALIFY_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_qualify \
-              OWN_ODB=$(QUALIFY_RESULTS)/6_final.odb OWN_FLOORPLAN_ODB=$(QUALIFY_RESULTS)/6_final.odb \
-              OWN_LOGS=build/signoff/own_qualify OWN_TABLE=$(QUALIFY_OWN_TABLE) \
-              OWN_SCAN=build/signoff/scan_qualify OWN_SOURCE=$(QUALIFY_SOURCE)
-
-# Release 1.2 is built once, in the parent make, and then judged beside the
-# build of release 1.3, which starts from it.
-qualify-built: eco
-	-@$(MAKE) --no-print-directory qualify
-
-signoff-qualify: qualify-built
-	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)" $(QUALIFY_OWN)
-
-POWER_OWN_TABLE = build/signoff/own_power.txt
-POWER_OWN = SIGNOFF=$(POWER_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_power \
-            OWN_ODB=$(POWER_RESULTS)/6_final.odb OWN_FLOORPLAN_ODB=$(POWER_RESULTS)/6_final.odb \
-            OWN_LOGS=build/signoff/own_power OWN_TABLE=$(POWER_OWN_TABLE) \
-            OWN_SCAN=build/signoff/scan_power OWN_SOURCE=$(QUALIFY_SOURCE)
-
-signoff-power: qualify-built
-	-@$(MAKE) --no-print-directory power
-	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)" $(POWER_OWN)
-
-# Release 2.0 is built beside release 1.3 from release 1.2's final database
-# (its outline and pins), and judged with its own configuration and table.
-# Its utilization and floorplan checks read its own synthesis, floorplan and
-# final database.
-RELEASE2_OWN_TABLE = build/signoff/own_release2.txt
-RELEASE2_OWN = SIGNOFF=$(RELEASE2_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_release2 \
-               RESULTS=$(RELEASE2_RESULTS) \
-               OWN_ODB=$(RELEASE2_RESULTS)/6_final.odb OWN_FLOORPLAN_ODB=$(RELEASE2_RESULTS)/6_final.odb \
-               OWN_LOGS=build/signoff/own_release2 OWN_TABLE=$(RELEASE2_OWN_TABLE) \
-               OWN_SCAN=build/signoff/scan_release2 OWN_SOURCE=$(QUALIFY_SOURCE)
-
-.PHONY: signoff-release2
-signoff-release2: qualify-built
-	-@$(MAKE) --no-print-directory release2
-	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run $(OWN_CHECKS)" $(RELEASE2_OWN)
-
-# Release 1.4 is a new run of the released flow on its own patched copy,
-# judged with its own configuration and table. Its power and IR checks run
-# at ss, and the power goal, defined at tt, comes from a run of
-# hawkweed_csu_mend_tt.toml (row power_tt) with the power check and the
-# checks that measure the other goals' figures (bench for the cycle counts,
-# placement for the die area), since a goal whose figure is not measured
-# fails.
+# end if any row of the table is not PASS. Release 1.4 is judged on the final
+# database of its second repair round with its own configuration and table.
+# Its power and IR checks run at ss, and the power goal, defined at tt, comes
+# from a run of hawkweed_csu_mend_tt.toml (row power_tt) with the power check
+# and the checks that measure the other goals' figures (bench for the cycle
+# counts, placement for the die area), since a goal whose figure is not
+# measured fails.
 MEND_TT_SIGNOFF ?= signoff/hawkweed_csu_mend_tt.toml
 MEND_OWN_TABLE   = build/signoff/own_mend.txt
 MEND_OWN = SIGNOFF=$(MEND_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_mend \
@@ -128,6 +73,9 @@ MEND_OWN = SIGNOFF=$(MEND_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_mend \
            OWN_SCAN=build/signoff/scan_mend OWN_SOURCE=$(MEND_SOURCE)
 
 .PHONY: signoff-mend
+signoff: signoff-mend
+	@! tail -n +6 $(MEND_OWN_TABLE) | grep -qv '^[^ ]* *PASS '
+
 signoff-mend:
 	-@$(MAKE) --no-print-directory mend-fix
 	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run power_tt $(OWN_CHECKS)" $(MEND_OWN)

@@ -831,7 +831,8 @@ not applicable: rebuilt, levels, faults``, with the record check passing.
 ============
 
 The items below are open, each with its next step where one is known.
-Release 1.3 comes first. Release 1.4's open items are in section 10.3.
+Release 1.4, the hand-off, is signed off (R31); its open items are in
+section 10.4. The items of the earlier releases follow.
 
 - Release 1.3 misses its power goal: 42.61 mW of standard cells against
   38.866 mW. Three attempts (section 4.4) show the goal out of reach of
@@ -859,8 +860,8 @@ Release 1.3 comes first. Release 1.4's open items are in section 10.3.
 - The stand-alone hand-off constraints hold this layout's clock latencies,
   so they are valid only for this netlist at their corner, and only OpenSTA
   has read them (``runs/r24_handoff_sdc.rst``).
-- ``doc/integration.rst`` gives release 1.3's figures (R25), with its pin,
-  clock and input-load tables generated from R25's database and sign-off
+- ``doc/integration.rst`` gives release 1.4's figures (R31), with its pin,
+  clock and input-load tables generated from R31's database and sign-off
   run. The driver delay in the models' input arcs was measured again on
   func at ss only (``make driver-table``), not on the other modes and
   corners.
@@ -1018,15 +1019,11 @@ was about 13 minutes (flow and early run in sequence, 12.8 minutes).
 7 Build times
 =============
 
-``make signoff`` runs ``signoff-base`` (release 1.1's sign-off and own
-checks), ``signoff-qualify`` (the release 1.2 build, its sign-off with
-``signoff/hawkweed_csu_qualify.toml`` and the own checks on its database)
-and ``signoff-power`` (the release 1.3 build, its sign-off with
-``signoff/hawkweed_csu_power.toml`` and its own checks). With ``make -j3
-signoff`` each release's sign-off runs beside the build of the next. Their
-tables are ``build/signoff/own.txt``, ``build/signoff/own_qualify.txt`` and
-``build/signoff/own_power.txt``. No clean-checkout run of all three has been
-made yet.
+``make signoff`` builds release 1.4 where its stamps are out of date and
+runs its sign-off (``signoff/hawkweed_csu_mend.toml``), the power row at tt
+and the own checks, whose table is ``build/signoff/own_mend.txt``. The
+targets that built and judged releases 1.1 to 1.3 and 2.0 run at commit
+``325101c`` (section 10.3); their times are kept below.
 ``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``. The stage times of
 R20, R21 and R22 are in their records, and the main ones are given below.
 
@@ -1063,6 +1060,24 @@ R20, R21 and R22 are in their records, and the main ones are given below.
    * - release 1.3 sign-off, 14 cores
      - 66 min
      - R25
+   * - release 1.4 placement, 11 threads
+     - 22 min
+     - R30
+   * - release 1.4 clock stage and global routing, 11 threads
+     - 6 min and 41 min
+     - R30
+   * - release 1.4 detailed routing with antenna repair, 11 threads
+     - 73 min
+     - R30
+   * - release 1.4 first repair round with extraction, report and GDS
+     - 45 min
+     - R30
+   * - release 1.4 second repair round with extraction (``make mend-fix``)
+     - 15 min
+     - R31
+   * - release 1.4 sign-off, 12 cores
+     - 53 min
+     - R31
    * - release 2.0 floorplan and placement (``make release2-place``, 8 threads)
      - 20 min
      - R27
@@ -1107,10 +1122,13 @@ The folders of the repository are listed below.
    * - ``flow/``
      - ORFS configuration (``config.mk`` and the stage files ``place.mk``,
        ``cts.mk``, ``route.mk``) and hook scripts, repair round
-       (``eco.tcl``), release 1.2 edit (``qualify.tcl``,
-       ``qualify_map.tcl``, ``eco_route.tcl``) and its second round's repair
-       (``qualify_repair.tcl``), release 1.3's power stage (``power*.tcl``),
-       and release 2.0's variant in ``flow/release2/``
+       (``eco.tcl``), release 1.4's settings (``mend.mk``,
+       ``mend_global_route.tcl``) and second round's edits
+       (``mend_fix.tcl``); outside the build since release 1.4: release
+       1.2's edit (``qualify.tcl``, ``qualify_map.tcl``, ``eco_route.tcl``)
+       and its second round's repair (``qualify_repair.tcl``), release 1.3's
+       power stage (``power*.tcl``), and release 2.0's variant in
+       ``flow/release2/``
    * - ``eco/qualify/``
      - release 1.2: the patch of RTL, model, testbench and cases, and the
        patch logic (``patch.sv``) that the edit adds
@@ -1325,7 +1343,7 @@ run, since ``repair_antennas`` names new diodes from ``ANTENNA_1`` in each
 session and stops with a segmentation fault on a taken name.
 
 The sign-off configuration is ``signoff/hawkweed_csu_mend.toml``. Its
-``[frozen]`` table compares the repair round with the routed database, and
+``[frozen]`` table compares the final database with the routed one, and
 its power and IR checks run at ss, the corner of the IR drop target.
 ``signoff/hawkweed_csu_mend_tt.toml`` gives the standard-cell power goal,
 which is defined at tt: row ``power_tt`` of ``make signoff-mend`` runs it
@@ -1333,82 +1351,99 @@ with the bench, placement, power and goals checks, so that every goal's
 figure is measured. CI judges release 1.4's RTL and bench and its flow
 through placement (section 6).
 
-R30 built release 1.4 through routing with ``make mend-route
-NUM_CORES=11`` and then ran ``make signoff-mend NUM_CORES=11
-SIGNOFF_CORES=12`` at commit ``1bd79f4``, whose inputs to the stages up to
-routing are those of the first command. Global routing ended without
-overflow, detailed routing with 0 violations and the routing step's antenna
-rounds with no net over the ratio. The repair round raised setup at ss from
-+0.023 to +0.125 ns (its own estimate) and ended its three antenna rounds
-with no net over the ratio. Sign-off's figures are in
-``runs/r30_release14.rst``; the main ones are below.
+R30 built release 1.4 through routing and the first repair round, whose
+sign-off missed two targets: the slew at ``scan_out[3]`` (3.053 ns at ss,
+at the end of a 3.15 mm wire) and clk_core's skew (0.713 ns by the own
+clock-tree check, limit 0.6 ns). ``make mend-fix`` adds a second repair
+round (flow variant ``mend_fix``) on the first round's final database. The
+released round (``flow/eco.tcl``) sources the edits of
+``flow/mend_fix.tcl`` in place of its timing repair: three ``buf_8`` along
+the port's wire, the balance pads of clk_core's seven latest leaves taken
+out, and a ``clkbuf_2`` in front of each of the four earliest sinks, then
+hold repair. The ``[frozen]`` table of the sign-off configuration names
+these 21 clock-tree changes with their reason. R31 built this round and
+judged it (``runs/r31_release14.rst``). The main figures are below.
 
-.. list-table:: Release 1.4 in R30
+.. list-table:: Release 1.4 in R31
    :header-rows: 1
 
    * - Target
      - Limit
-     - Release 1.4 (R30)
+     - Release 1.4 (R31)
      - Check
+   * - Sign-off
+     - SIGNOFF PASS
+     - ``SIGNOFF PASS hawkweed_csu_mend: 30 passed; not applicable:
+       rebuilt, levels, faults, record``
+     - signoff run
    * - Outline
      - 5,004,080 um2
      - 5,004,079 um2 (release 1.1's die)
      - placement, goals
+   * - Setup func at ss / tt / ff
+     - met
+     - +0.109 / +2.501 / +3.543 ns
+     - slack
+   * - Hold func at ss / tt / ff
+     - met
+     - +0.332 / +0.140 / +0.078 ns
+     - slack
    * - Slew and capacitance
      - clean
-     - FAIL: ``scan_out[3]`` 3.053 ns at ss (limit 1.5 ns), at the end of a
-       3.15 mm wire from a ``clkbuf_16`` at x 3,154 um to the pin at x 0
+     - clean (worst slew 1.446 ns at ss on a ``u_table`` address pin)
      - electrical
-   * - Skew
-     - 0.6 ns
-     - FAIL: clk_core 0.713 ns (insertion 2.714 to 3.427 ns), clk_smp
-       0.442 ns
+   * - Insertion delay and skew at ss
+     - 3.5 ns, 0.6 ns
+     - clk_core 2.821 to 3.319 ns (0.498 ns), clk_smp 2.831 to 3.273 ns
+       (0.442 ns), both 0.498 ns
      - own clock_tree
+   * - Port-register skew, func at ss
+     - 0.5 ns on clk_core
+     - 0.168 ns clk_core, 0.072 ns clk_host, 0.242 ns clk_smp
+     - clocks
    * - Static IR drop at ss
      - 3% per rail
-     - 1.17% on VDD and on VSS (18.7 mV and 18.8 mV at 1.60 V)
+     - 1.170% on VDD (18.7 mV), 1.174% on VSS (18.8 mV) at 1.60 V
      - ir
    * - Standard-cell power at tt
      - 38.866 mW
-     - 44.639 mW, goal missed (listed in ``signoff/pending``)
+     - 44.625 mW, goal missed (listed in ``signoff/pending``)
      - power_tt
-   * - Other sign-off checks
-     - pass
-     - ``SIGNOFF FAIL hawkweed_csu_mend (not signed off): 29 passed;
-       failed: electrical, record``: setup +0.130 ns (ss), hold +0.078 ns
-       (ff), clock-pin slew 115.3 ps (tt), port skew 0.342 ns (clk_core,
-       ss), antenna, routing, DRC and LVS clean, gate-level bench,
-       equivalence and frozen pass; record fails, since
-       ``runs/signoff.csv`` has no row for release 1.4
-     - signoff run
    * - Own checks
      - pass
-     - floorplan 51 of 51, hold, utilization, four-state, scan
-       (40 of 40 shifts, 6,607 flops) pass; clock_tree fails (skew)
+     - floorplan 51 of 51, hold (410 um2 of hold buffers), utilization,
+       four-state and scan (40 of 40 shifts, 6,607 flops) pass
      - own checks
 
-Release 1.4 is therefore not signed off, and release 1.3 stays the
-hand-off.
+Release 1.4 is signed off by R31 and is the hand-off. Its standard-cell
+power misses the goal, which stays open as a listed row.
 
-10.3 Next steps
+10.3 Hand-off
+-------------
+
+From release 1.4 on, ``make`` builds release 1.4's GDS (``make mend-fix``),
+``make signoff`` runs ``make signoff-mend``, and ``make views`` writes
+release 1.4's views from R31's final database and sign-off report. The
+scripts of the ECO releases stay in the tree, outside the build and CI:
+release 1.1's repair round on its base flow (``make eco``), release 1.2's
+edit and repair rounds (``flow/qualify*.tcl``, ``eco/qualify/patch.sv``),
+release 1.3's power stage (``flow/power*.tcl``, ``scripts/power/``) and
+release 2.0's variant (``flow/release2/``, ``scripts/release2/``), which
+starts from release 1.2's final database. Their make rules and sign-off
+targets run at commit ``325101c``. ``eco/qualify/qualify.patch`` stays in
+the build, because release 1.4's source applies it first. The frozen RTL
+still runs through the flow stages (``make synth`` to ``make gds``), and CI
+judges its RTL and bench with ``signoff/hawkweed_csu.toml``.
+
+10.4 Next steps
 ---------------
 
-- A scripted ECO round on R30's final database for the two misses: a
-  buffer on ``scan_out[3]``'s 3.15 mm wire (the repair round's rebuild of
-  nets over a limit passes over port nets, and its ``repair_design`` left
-  this one), and the clk_core skew of 0.713 ns: four sinks arrive more
-  than 0.6 ns before the latest (3.427 ns), the earliest a register of
-  ``u_writer`` at 2.714 ns on a net of clk_core's trunk, then two
-  ``u_history`` registers and ``u_sb0``'s clock pin at 2.800 to 2.817 ns
-  (R30 section 6), so a delay cell on each of their clock pins is one way;
-  then sign-off.
-- Once signed off, release 1.4 as the hand-off: ``make``, the views and
-  ``make signoff`` built from it, the README's table and the integration
-  tables generated again, and the ECO releases' scripts (1.2's edit and
-  repair rounds, 1.3's power stage) taken out of the build and CI, with the
-  README naming the commit at which they run. Release 2.0's flow starts from
-  release 1.2's final database, which must then come from elsewhere.
-- Release 1.3's power recovery on release 1.4's routed database, since its
-  standard cells draw 44.64 mW at tt (R30) against release 1.3's 42.61 mW.
+- Release 1.3's power recovery on release 1.4's final database, since its
+  standard cells draw 44.63 mW at tt (R31) against release 1.3's 42.61 mW
+  and the goal of 38.87 mW.
+- Release 2.0's structure on release 1.4's function, whose flow would then
+  start from release 1.4's final database.
 - The ECO releases 1.1 to 1.3 keep their IR figures at tt; only release
   1.4's final database has been judged at ss.
+- The RTL builds at ``LANES = 5`` but its peak search does not end there
+  (a 4-bit bin index against 20 bins), so only 3 and 4 lanes work.
