@@ -303,7 +303,8 @@ clean:
 include signoff.mk
 
 # ----------------------------------------------------------------------------
-# Four-state reset simulation, scan shift simulation and masking proofs
+# Four-state reset simulation, scan shift simulation, masking proofs and
+# access times
 # ----------------------------------------------------------------------------
 
 .PHONY: fourstate scan formal
@@ -315,6 +316,11 @@ scan:
 
 formal:
 	python3 tests/formal/run.py
+
+# Register port access times of release 1.4's RTL at 3 and 4 lanes
+.PHONY: access
+access: mend-source
+	python3 tests/access/run.py --source $(MEND_SOURCE) --out build/access
 
 # ----------------------------------------------------------------------------
 # Hand-off views

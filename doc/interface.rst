@@ -57,27 +57,31 @@ cycle before the next request. ``host_rdata`` has no reset and changes only
 with ``host_ack``, also when ``rst_host_n`` arrives in the cycle in which it
 would load. The bridge accepts a request only while neither clk_host nor
 clk_core is in reset and the previous handshake has fully returned to idle,
-which it does 3 clk_host cycles after ``host_ack`` rises.
+which it does 3 clk_host cycles after ``host_ack`` rises, so the first edge
+that can take the next request is the fourth after the edge that raises
+``host_ack``.
 
 The longest time from the clk_host edge at which the bridge takes
-``host_req`` to the edge that raises ``host_ack`` is given below. The figures
-assume a clk_host period of 20 ns and hold for any phase of clk_host against
-clk_core. A history read waits for at most the 4 x LANES bin reads of a
-peak search, because a read that waits through the last pass dump of a chirp
-is served in the two cycles between that dump and the first bin read. The
-figures are those of the RTL. The delay that the constraints allow on the
-two crossings (at most 10 ns each) can lengthen an access by up to two
-clk_host cycles.
+``host_req`` to the edge that raises ``host_ack`` is given below. The
+figures assume a clk_host period of 20 ns and hold for any phase of clk_host
+against clk_core. A history read waits for at most the 4 x LANES bin reads
+of a peak search, because a read that waits through the last pass dump of a
+chirp is served in the two cycles between that dump and the first bin read.
+The figures are those of the RTL at LANES = 3 and 4 (``make access``, run
+R32). At LANES = 5 the RTL's peak search does not end, because its bin index
+has four bits, so no figure is given for it. The delay that the constraints
+allow on the two crossings (at most 10 ns each) can lengthen an access by up
+to two clk_host cycles.
 
 .. table:: Access time
 
-   ===========================================  ======================  ==================
-   Access                                       Wait in clk_core        Longest
-   ===========================================  ======================  ==================
-   register read or write, table write          none                    6 clk_host cycles
-   table read, history read                     none                    7 clk_host cycles
-   history read behind a peak search            12 cycles (4 x LANES)   14 clk_host cycles
-   ===========================================  ======================  ==================
+   ===========================================  ===================================================  ================================================
+   Access                                       Wait in clk_core                                     Longest
+   ===========================================  ===================================================  ================================================
+   register read or write, table write          none                                                 6 clk_host cycles
+   table read, history read                     none                                                 7 clk_host cycles
+   history read behind a peak search            4 x LANES cycles (12 at LANES = 3, 16 at LANES = 4)  14 clk_host cycles at LANES = 3, 17 at LANES = 4
+   ===========================================  ===================================================  ================================================
 
 2.2 Register map
 ----------------

@@ -593,3 +593,29 @@ for bank 1 in place of bank 0 (frame 4), ``broken9`` drops the lane's first
 flag (frame 15), and ``broken20`` lets the sequencer close the gates at the
 third bin of a chirp (frame 3,092). The proofs do not cover mode shift or
 the macros' timing.
+
+8 Access-time bench
+===================
+
+``tests/access/run.py`` (``make access``) measures the register port's
+access times on release 1.4's RTL (``build/mend/src``) at ``LANES = 3`` and
+4, the figures of the ports and registers document, section 2.1. The bench
+``tests/access/access_tb.sv`` drives the top level under chirp load with
+clk_host at 20.08 and 19.92 ns against clk_core at 12.5 ns. Aimed runs place
+one history read at the start of each pass dump and of the peak search of
+every chirp, with a chirp interval at which clk_host slips 0.08 ns a chirp,
+so that the longest waits fall in every 0.1 ns phase bin. Mixed runs issue
+random register, table and history accesses back to back, stopped and
+while chirps are processed.
+
+The script compares the longest time of every access kind, from the
+clk_host edge that takes ``host_req`` to the edge that raises ``host_ack``,
+and the longest wait in clk_core cycles with its table of expected figures.
+It fails on a simulation error or time-out, a missing access kind, a kind
+or longest wait that misses a phase bin, or a figure that differs. A copy of
+the RTL with one more clk_core flop in the bridge's request crossing made it
+fail on four figures (R32). The bench runs the zero-delay RTL, so the
+crossing delay that the constraints allow is not modelled. The workload
+case is built for three lanes and is used at four lanes only as load. At
+``LANES = 5`` the script has no expected figures and fails, because the
+peak search does not end there.

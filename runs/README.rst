@@ -389,3 +389,13 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - +0.078 ff func, +0.078 ff shift (sign-off)
      - 0
      - 0 (drc, routing, antenna); 2 router markers against a non-default rule's spacing
+   * - R32
+     - r32_access_time
+     - register port access times of release 1.4's RTL at 3 and 4 lanes (``make access``): history read behind a peak search 14 clk_host cycles (wait 12) at 3 lanes, 17 (wait 16) at 4; next request at the fourth edge after ``host_ack``; 5 lanes do not work (peak search does not end)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
