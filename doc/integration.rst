@@ -11,38 +11,49 @@ Hawkweed-CSU integration datasheet
 
 ``hawkweed_csu`` is one flat hard block in sky130hd, a strip of 4,999.28 x
 1,000.96 um between the ADC block on the south and the DSP subsystem on the
-north. It holds seven SRAM macros and 58,106 placed cells (release 1.3, R25)
-and runs at an 80 MHz core clock. Its function and registers are given in the
+north. It holds seven SRAM macros and 58,917 placed cells and runs at an
+80 MHz core clock. Its function and registers are given in the
 Hawkweed-CSU functional specification and in the ports and registers
 document.
 
-Release 1.2 adds the peak qualification (specification, section 8.8): the
-registers ``PEAK_MIN`` (0x01A, read-write) and ``WEAK_COUNT`` (0x01B, read
-only) and the flag ``STATUS[9]``. No port, pin, clock or constraint changes,
-and at the reset value of ``PEAK_MIN`` the block behaves as release 1.1.
-The change is an ECO on release 1.1's final database, so every cell of
-release 1.1 keeps its place (284 cells added, 13 resized, 6 antenna diodes
-moved, none removed; R21).
+This document describes release 1.4, the hand-off. Its function is that of
+release 1.2 with four mends around the resets and the applied correction
+word (``doc/releases.rst`` section 10.1). Release 1.2 added the peak
+qualification (specification, section 8.8), with the registers
+``PEAK_MIN`` (0x01A, read-write) and ``WEAK_COUNT`` (0x01B, read only) and
+the flag ``STATUS[9]``. At the reset value of ``PEAK_MIN`` every chirp is
+qualified and the tracker updates after every chirp as in release 1.1. The
+ports, clocks and constraints are those of release 1.1.
 
-Release 1.3 recovers standard-cell power with the same function, outline,
-pins, clock trees, registers and scan chains as release 1.2 (1,926 cells
-resized in place and 366 antenna diodes added, none moved or removed; R25),
-and ``make views`` builds its views by default.
+Release 1.4 is a new run of the released flow in release 1.1's outline,
+with two repair rounds after routing. Its cells, pin positions, clock
+trees and scan chains are therefore its own. Its figures come from
+run R31 (``runs/r31_release14.rst``), the sign-off of its final database,
+which ended in ``SIGNOFF PASS hawkweed_csu_mend: 30 passed``. Setup and hold
+are met in both modes at every corner, as given below.
 
-This document describes release 1.3. Its figures come from run R25
-(``runs/r25_power.rst``) on the final database of the power stage, except
-where a section names another run: R21 and R22 (release 1.2) or R18 (release
-1.1). Setup and hold are met in both modes at every corner, and the
-clock trees meet their insertion and skew limits at ss. Release 1.3's slack
-against release 1.2's is given in ``doc/releases.rst`` section 4. The views
-of release 1.2 are those of its final database and sign-off run, and those
-of release 1.1 are R18's (``FINAL_RESULTS`` and ``VIEWS_SIGNOFF`` in the
-``Makefile`` select them).
+.. table:: Worst slack at sign-off (R31, ns)
+
+   =====  =====  =======  =======  =======
+   Mode   Check  ss       tt       ff
+   =====  =====  =======  =======  =======
+   func   setup  +0.109   +2.501   +3.543
+   func   hold   +0.332   +0.140   +0.078
+   shift  setup  +15.946  +17.451  +18.072
+   shift  hold   +0.332   +0.140   +0.078
+   =====  =====  =======  =======  =======
+
+In func the worst setup paths at tt and ff start at SRAM read data, and in
+both modes the worst hold paths at ss and tt end at an SRAM data input, so
+those figures are estimates (section 9). Hold buffers and delay cells take
+410 um2, 0.07% of the standard-cell area (own hold check of R31).
 
 ``make views`` writes the hand-off views below into ``build/handoff``. Each
 is made from the final database (``FINAL_RESULTS`` in the ``Makefile``) and
 read back once by the tool that consumes it, and the result goes into
-``build/handoff/release.rst``.
+``build/handoff/release.rst``. Every view of R31's final database reads
+back with PASS. The views of releases 1.1 to 1.3 are made by the
+``Makefile`` of commit ``325101c`` (``doc/releases.rst`` section 10.3).
 
 .. table:: Views
 
@@ -109,25 +120,29 @@ Its worst setup and hold slack must lie within 5 ps of sign-off's
 figures for that mode and corner, and the slack through each data port
 within 5 ps of the slack with the released constraints on the final
 database. A missing file, a message while the file is read, a failed
-session or a missing figure fails the read-back. On release 1.2 the two
-differ by at most 0.000001 ns in both modes at every corner (R24), and on
-release 1.3 by at most 0.000004 ns (R25).
+session or a missing figure fails the read-back. In the views of R31's
+final database the worst setup and hold slack differ from sign-off's by at
+most 0.000001 ns, and the slack through a port by at most 0.000004 ns, in
+both modes at every corner.
 
 2 Pins
 ======
 
 Signal pins are on met2 on the north and south edges (0.14 x 0.485 um, the
-clock pins 0.14 x 1.0 um) and on met3 on the west edge (0.8 x 0.3 um). The
-east edge carries no signal pins. The supply pins are the met5 straps, which
-reach the west and east edges.
+clock pins 0.14 x 1.0 um) and on met3 on the west edge (0.8 x 0.3 um). Of
+the 314 signal pins, 195 are on the north edge, 97 on the south edge and 22
+on the west edge. The east edge carries no signal pins. The supply pins are
+the met5 straps, which reach the west and east edges.
 
 The pins are listed below by edge. The table is generated from the final
-database of run R25 by ``scripts/views/pin_table.tcl`` (``make pin-table``).
-The pins are those of release 1.1, which no later release changed.
-Positions are pin centres along the edge, given as x from the west end on
-the north and south edges and as y from the south end on the west and east
-edges. Every bit of a bus lies between the two positions given, and the LEF
-gives each one.
+database of run R31 by ``scripts/views/pin_table.tcl`` (``make pin-table``).
+Release 1.4 is a new run of the flow, so its pin positions differ from
+those of releases 1.1 to 1.3. The edges, layers and shapes are the same,
+and the three clock pins, which the floorplan script places by name, keep
+their positions. Positions are pin centres along the edge, given as x
+from the west end on the north and south edges and as y from the south end
+on the west and east edges. Every bit of a bus lies between the two
+positions given, and the LEF gives each one.
 
 .. include:: integration_pins.rst
 
@@ -143,36 +158,40 @@ and replaces all three in shift mode through the clock muxes ``u_core_mux``,
 
 The neighbours' clock trees are matched to the block's insertion delay,
 which the specification limits to 3.5 ns at ss on clk_core and clk_smp. The
-insertion delay at every register clock pin in sign-off's timing of R25 is
+insertion delay at every register clock pin in sign-off's timing of R31 is
 given below, midway between the early and the late arrival, so without the
 5% derate. The table is generated from sign-off's timing reports by
 ``scripts/views/clock_table.py`` (``make clock-table``).
 
 .. include:: integration_clocks.rst
 
-At ss the mean of clk_core is 3.00 ns and its latest register 3.24 ns,
-within the neighbours' 3.5 ns, and clk_smp reaches 3.25 ns (R25; release
-1.2, R21: 3.00, 3.24 and 3.24 ns; release 1.1, R18: 2.99, 3.21 and 3.24
-ns). The clock trees are those of release 1.2; their figures moved by up
-to 0.01 ns with the resized cells beside them. With the late arrival and
-the 5% derate, the own clock-tree check of R25 gives 2.925 to 3.401 ns on
-clk_core and 3.041 to 3.372 ns on clk_smp at ss (R21: 2.926 to 3.402 and
-3.052 to 3.367 ns; R18: 2.907 to 3.367 and 3.04 to 3.35 ns). The port budgets of section 4 count from the mean, so the neighbours'
-registers must be clocked at the block's mean arrival given above.
+At ss the mean of clk_core is 2.91 ns and its latest register 3.16 ns,
+within the neighbours' 3.5 ns, and clk_smp reaches 3.12 ns. With the late
+arrival and the 5% derate, the own clock-tree check of R31 gives 2.821 to
+3.319 ns on clk_core and 2.831 to 3.273 ns on clk_smp at ss, a skew of
+0.498 ns over the sinks of both domains.
+
+The port budgets of section 4 count from the mean, so the neighbours'
+registers must be clocked at the block's mean arrival given above. The
+means of release 1.4 lie 0.01 to 0.09 ns before those of release 1.3, and
+trees matched to release 1.3 must be matched again. At ss every port
+register lies within 0.168 ns of the mean on clk_core, 0.242 ns on clk_smp
+and 0.072 ns on clk_host (sign-off's clocks check of R31).
 
 4 Port budgets
 ==============
 
 The budgets below are those of ``constraints/func.sdc`` and
-``constraints/shift.sdc`` with which sign-off timed R18, R21 and R25. Input delays are
+``constraints/shift.sdc`` with which sign-off timed R31. Input delays are
 the time after the clock edge at which the input is valid (max) and until
 which it holds (min). Output delays are the time that the receiver needs
 before the next edge (max) and the negative of its hold time (min). Every
 delay counts from the mean clock arrival at the block's registers, which
 the hand-off constraints include in each delay (section 1). Every
 input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 20 fF.
-The input pins load their driver with 4.7 to 92.4 fF on ``adc_data`` and at
-most 65.9 fF on every other input (func model at ss, R25; table below).
+The input pins load their driver with 4.4 to 217.3 fF on ``adc_data`` and
+at most 155.4 fF (``scan_mode``) on every other input (func model at ss,
+R31, table below).
 
 .. table:: Port budgets in mode func (ns)
 
@@ -200,12 +219,13 @@ and output is timed against clk_scan with a budget of 10 ns (max) and 0 ns
 The timing models turn these paths into arcs at the block's pins. Their
 data-input arcs include the delay of the ``buf_4`` that the constraints
 place at every input. Against a func model at ss written from the same
-constraints without the driving cell (``make driver-table``, on R25's
-database and views), it adds 0.029 to 0.447 ns to the setup arcs and
+constraints without the driving cell (``make driver-table``, on R31's
+database and views), it adds 0.031 to 0.934 ns to the setup arcs and
 takes the same from the hold arcs, the most on the ``adc_data`` bits with
 the largest load. Chip timing that counts its own driver at these pins
 counts this delay twice. The clock ports carry no driver in either model,
-and their insertion arcs are equal in both.
+and their insertion arcs agree to the 0.00001 ns to which the models print
+them.
 
 .. include:: integration_drivers.rst
 
@@ -237,36 +257,37 @@ every 27.14 um), the met1 rails and the met4 rings of the SRAM macros. The
 chip grid must join every strap at both the west and the east edge, because
 the IR analysis of the block fed them there and nowhere else.
 
-The static drop of release 1.3 (R25) at tt with the workload's activity is
-0.976% on VDD and 0.980% on VSS (17.6 mV), worst at ``sb2``, with the strap
-ends as ideal sources. The power behind it is given below in three parts,
-from sign-off's power check at tt with the testbench workload's activity,
-for release 1.3 (R25) and release 1.2 (R22, equal to R21). The SRAMs have no
-characterized power, so the total is an estimate. Release 1.1 draws
-124.4 mW in all (R18).
+The static drop of release 1.4 at ss (1.60 V) with the workload's activity
+is 1.170% on VDD (18.7 mV) and 1.174% on VSS (18.8 mV), worst at ``sb2``
+(``u_buffer.u_sb2.sram``), with the strap ends as ideal sources (sign-off's
+ir check of R31). It rests on the SRAMs' power and is an estimate. The drop
+at tt was not measured on release 1.4.
 
-.. table:: Power at tt
+The block's power is given below in parts, from sign-off's power check with
+the testbench workload's activity at tt (row ``power_tt`` of R31) and at ss
+(the sign-off run of R31, on whose power the drop rests). The SRAMs have no
+characterized power, so the totals are estimates.
 
-   ==============================  =========  =========  ====================================================
-   Part                            1.3 (R25)  1.2 (R22)  What it is
-   ==============================  =========  =========  ====================================================
-   standard cells                  42.61 mW   43.18 mW   sign-off's ``power_mw`` less its ``macro_power_mw``
-   SRAM macros, fixed part         56.0 mW    56.0 mW    the specification's 8 mW for each of the seven
-   SRAM macros, views' own figure  25.34 mW   25.33 mW   clock-pin energy of the typical views, which does
-                                                         not depend on the access (estimate)
-   total                           123.95 mW  124.52 mW  sign-off's ``power_mw``, the sum of the three
-   ==============================  =========  =========  ====================================================
+.. table:: Power of release 1.4 (R31)
 
-The drop in the chip grid up to the strap ends adds to the block's own, so the
-two together must stay within the 3% of the specification, which applies at
-ss: 48 mV at 1.60 V. Release 1.3's own drop has been judged at tt only. On
-release 1.4's final database (R30, sign-off's ir check with the workload's
-activity at ss) the block's own drop is 18.7 mV on VDD and 18.8 mV on VSS
-(1.17% of 1.60 V), which leaves the chip grid at most 29 mV at the strap
-ends at 1.60 V. Release 1.4 is not signed off (release history, section
-10). The SRAMs' fixed 8 mW each
-is counted at 1.60 V too, so their current is about 12% higher than at
-1.80 V.
+   ===============================  =========  =========  ====================================================
+   Part                             tt         ss         What it is
+   ===============================  =========  =========  ====================================================
+   standard cells, clock network    16.66 mW   13.57 mW   sign-off's ``clock_power_mw``
+   standard cells, registers        13.41 mW   10.53 mW   sign-off's ``sequential_power_mw``
+   standard cells, combinational    14.56 mW   11.92 mW   sign-off's ``combinational_power_mw``
+   standard cells                   44.63 mW   36.01 mW   sign-off's ``power_mw`` less its ``macro_power_mw``
+   SRAM macros, fixed part          56.0 mW    56.0 mW    the specification's 8 mW for each of the seven
+   SRAM macros, views' own figure   25.33 mW   25.34 mW   clock-pin energy of the typical views, which does
+                                                          not depend on the access (estimate)
+   total                            125.96 mW  117.35 mW  sign-off's ``power_mw``, standard cells and SRAMs
+   ===============================  =========  =========  ====================================================
+
+The drop in the chip grid up to the strap ends adds to the block's own, so
+the two together must stay within the specification's 3% at ss, which is
+48 mV at 1.60 V. The block's own 18.8 mV leaves the chip grid at most
+29 mV at the strap ends. The SRAMs' fixed 8 mW each is counted at 1.60 V
+too, so their current is about 12% higher than at 1.80 V.
 
 6 Layers and keep-outs
 ======================
@@ -309,12 +330,12 @@ the transfer of the reset state into the other domains.
 
 The resets may be asserted and released in any order, alone or together.
 The effect of each alone is given in section 2.3 of the specification.
-``rst_core_n`` must also return the DSP's applied correction to zero, because
-the block takes the last word as zero after reset. No port accepts a transfer
-while the logic behind it is in reset. A host
-access started in the first clk_host cycle after a reset ends completes
-normally. In shift mode the synchronizer outputs are held inactive, so a
-reset pin held low does not disturb the chains.
+``rst_core_n`` must also return the DSP's applied correction to zero,
+because the block takes the last word as zero after reset. No port accepts
+a transfer while the logic behind it is in reset. A host access started in
+the first clk_host cycle after a reset ends completes normally. In shift
+mode the synchronizer outputs are held inactive, so a reset pin held low
+does not disturb the chains.
 
 8 Scan
 ======
@@ -336,28 +357,27 @@ below.
    ``clk_scan``   shift clock, 40 ns, on the west edge
    =============  ====================================================================
 
-The chains of R25 are listed below (own scan check, ``doc/verification.rst``
-section 5). They are release 1.2's, in which 33 new registers joined chains
-2 and 3; release 1.3 changed no register and no chain.
+The chains of R31 are listed below (own scan check, ``doc/verification.rst``
+section 5). They were stitched in release 1.4's own placement, so their
+lengths and order differ from those of earlier releases.
 
-.. table:: Scan chains (R25, as R21)
+.. table:: Scan chains (R31)
 
    =======  =====  ==============  =========================================
    Chain    Flops  Lockup latches  Clocks
    =======  =====  ==============  =========================================
-   0, 1     809    0               clk_core, in slices of the strip from west to east
-   2        825    0               clk_core, with 16 new registers of ``u_regs``
-   3        826    0               clk_core, with 17 new registers of ``u_sequencer``
-   4 to 6   809    0               clk_core
-   7        810    2               clk_host, then clk_smp, then the clk_core flops
+   0 to 5   826    0               clk_core, in slices of the strip from west to east
+   6        825    0               clk_core, the east end of the strip
+   7        826    2               clk_host, then clk_smp, then the clk_core flops
                                    nearest the front end
    =======  =====  ==============  =========================================
 
 Each hop between clock domains in chain 7 passes a
 ``sky130_fd_sc_hd__dlxtn`` lockup latch, transparent while the launching
 clock is low. No chain ends on the first stage of a synchronizer. The scan
-shift simulation of R25 passed on all eight chains with each reset pin held
-low in turn (40 of 40 chain shifts, 6,506 flops), as did R21's.
+shift simulation of R31 passed on all eight chains with no reset pin held
+low, with each held low in turn and with all three held low (40 of 40 chain
+shifts, 6,607 flops).
 
 Only the shift mode is constrained and signed off, and its hand-off
 constraints are ``sdc/hawkweed_csu_shift_CORNER.sdc`` (section 1). Capture
@@ -382,26 +402,32 @@ and every input pin has an antenna gate area.
 10 Known weaknesses
 ===================
 
-The weaknesses known at R25 are listed below.
+The weaknesses known at R31 are listed below.
 
-- The clock trees keep 0.10 ns of the 3.5 ns insertion limit and 0.12 ns
-  of the 0.6 ns skew limit at ss (clk_core 3.401 ns, skew 0.476 ns; release
-  1.2: 3.402 and 0.476 ns; release 1.1: 3.367 and 0.460 ns). The earliest sinks hang on two-register leaves
-  that the balance on global-routing parasitics cannot slow further.
-- Clock-pin slew at tt is 141.8 ps against the 150 ps limit (release 1.2:
-  142.6 ps; release 1.1: 122 ps), on ``u_regs.peak_min[13]``, a new
-  register of release 1.2.
-- Setup at ss in func keeps 0.125 ns (release 1.2: 0.031 ns; release 1.1:
-  0.115 ns).
-- Release 1.3's standard cells draw 42.61 mW against the goal of 38.87 mW
-  (``doc/releases.rst`` section 4.4).
+- The smallest timing margins are setup at ss in func, on a ``u_tracker``
+  path, and hold at ff in both modes, between lanes 1 and 2 (section 1).
+- The clock trees keep 0.18 ns of the 3.5 ns insertion limit and 0.10 ns
+  of the 0.6 ns skew limit at ss (section 3). The skew rests on 21 changes
+  of the second repair round, which name cells of R30's database and were
+  chosen from a listing of its sink arrivals that is not in the repository.
+- Slew at ss reaches 1.446 ns against the 1.5 ns limit, on ``addr1[3]`` of
+  ``u_table``.
+- Release 1.4's standard cells miss the power goal of 38.87 mW at tt
+  (section 5). The miss is listed in ``signoff/pending``, and the next
+  steps are in ``doc/releases.rst`` section 10.4.
+- Detailed routing of the second repair round left two met1 spacing markers
+  against the wider spacing of the non-default rule of
+  ``clk_smp_tap_3_s_2_clk``, at (2,367.35, 724.10) um. Sign-off's routing
+  and DRC checks pass and do not check that rule.
+- Release 1.4's flow ran at 11 threads (R30 and R31), where make's default
+  is 8, and a rebuild at another thread count may not repeat this layout.
 - The tracker's start time (tau) and beat slope (sigma) enter the
   innovations only as one combination, so only their sum converges.
 - The host bridge's busy guard cannot be observed at the specified clocks.
 - Four mutants that change no output survive, proved masked outside shift
   mode by ``make formal``.
-- The planned size of about 48,100 synthesized cells is above the first
-  estimate of 38,000 placed cells.
+- The block's size (section 1) is above the first estimate of 38,000
+  placed cells.
 - The timing models carry no derate and count the input driver, the
   hand-off constraints hold this layout's clock latencies and were read back
   by OpenSTA only, capture is not timed and no scan DEF is delivered

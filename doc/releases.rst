@@ -12,9 +12,10 @@ Hawkweed-CSU releases
 Hawkweed-CSU is released as one flat hard block in sky130hd. Release 1.1 is
 the block as built from its frozen RTL, and every later release is an ECO on
 the routed database of the one before, up to release 1.3. Release 1.4 is
-built as a new run of the released flow on its patched RTL. A release counts as signed off only
-when the installed ``signoff`` command reports SIGNOFF PASS for it. The
-releases are listed below.
+built as a new run of the released flow on its patched RTL and is the
+hand-off. A release counts as signed off only when the installed
+``signoff`` command reports SIGNOFF PASS for it. The releases are listed
+below.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -40,11 +41,12 @@ releases are listed below.
      - R25
      - not signed off: power goal missed (listed), SIGNOFF OPEN
    * - 1.4
-     - function mends, a new run of the released flow
-     - ``eco/mend/mend.patch``, flow ``1bd79f4``
-     - R30
-     - not signed off: slew at ``scan_out[3]`` and clk_core skew (own
-       check) fail (section 10)
+     - function mends, a new run of the released flow with two repair
+       rounds
+     - ``eco/mend/mend.patch``, flow and sign-off ``6c31d9b``, record
+       ``325101c``
+     - R31
+     - signed off, the hand-off; power goal missed (listed, section 10)
 
 Release 1.1's RTL of commit ``6b24372`` is frozen, and with it the outline:
 a die of 4,999.28 x 1,000.96 um (5,004,079 um2) and a core of 4,979.04 x

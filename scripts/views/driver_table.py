@@ -175,8 +175,10 @@ def main():
             elif kind.startswith("hold"):
                 row["hold"].append(other["arcs"][key] - value)
             elif kind.endswith("clock_tree_path"):
-                # no driver on the clock ports in either model
-                if abs(value - other["arcs"][key]) > 1e-6:
+                # No driver on the clock ports in either model. The models
+                # print 5 decimals, and the two sessions can round one
+                # clock path a unit apart (R31: 2.73836 against 2.73837).
+                if abs(value - other["arcs"][key]) > 1.5e-5:
                     fail(f"{pin}: {kind} {key[2]} differs between the models")
             else:
                 fail(f"{pin}: arc type {kind} not known to this table")
