@@ -943,8 +943,9 @@ runs the model tests, checks the generated cases against their generator and
 runs the four-state reset simulation, while ``signoff run
 signoff/hawkweed_csu.toml --only lock,design,bench,mutants,coverage`` and the
 flow through global placement run beside them. For release 1.4 it makes the
-patched copy (``make mend-source``), runs its model tests, cases and
-four-state simulation, and runs ``signoff run
+patched copy (``make mend-source``), runs its model tests, cases,
+four-state simulation and access-time bench (``tests/access/run.py``), and
+runs ``signoff run
 signoff/hawkweed_csu_mend.toml --only lock,design,bench,mutants,coverage``
 beside the other jobs. The flow through global placement is release 1.4's
 (``make place-global``, flow variant ``mend``). ``signoff run --early`` on
@@ -979,9 +980,9 @@ The threads are pinned for 15 cores as below.
      - 12
      - ``CI_CHECK_THREADS``
 
-``.ci/run`` on commit ``679da5d`` in a clean clone with an empty HOME passed
-13 of 13 steps in 15.2 minutes, niced beside a sign-off run of release 1.2 at
-12 cores (R21).
+``.ci/run`` on commit ``7431302`` in a clean clone with an empty HOME
+passed 15 of 15 steps in 11.8 minutes (708 s) with the threads above, the
+machine otherwise idle.
 
 The parts of CI took the times below. Before is the run on commit
 ``f8cbc4e`` (8 flow threads, sign-off at 4 cores, niced beside run R13).
