@@ -128,3 +128,20 @@ The delay cells and pads were chosen from the arrivals of R30's database
 any other. The two router markers are judged by sign-off's checks alone;
 the non-default rule's spacing is not checked by them. The thread count of
 the round (11) differs from make's default of 8.
+
+5 Repeat at the hand-off commit
+===============================
+
+``make signoff NUM_CORES=11 SIGNOFF_CORES=12`` at commit ``8954d27``, whose
+``make signoff`` is release 1.4's, found every flow stage up to date and
+ran the sign-off, the power row at tt and the own checks again on the same
+final database (65 min in all). The record check now compares the figures
+with the rows of ``runs/signoff.csv`` and passes::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hawkweed_csu_mend: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check gave the same result as above: power_tt FAIL on the power
+goal alone, the other seven PASS (scan 40 of 40 shifts, 6,607 flops).
+``make signoff`` therefore exits with an error while the power goal is
+open.

@@ -74,8 +74,11 @@ reports SIGNOFF PASS for it.
 - Release 1.4 is signed off by R31: `SIGNOFF PASS hawkweed_csu_mend: 30
   passed; not applicable: rebuilt, levels, faults, record`, the run
   `make signoff-mend NUM_CORES=11 SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`
-  at commit `6c31d9b` (`runs/r31_release14.rst`). Every own check passes
-  but the row `power_tt`, whose only miss is the power goal.
+  at commit `6c31d9b` (`runs/r31_release14.rst`), and again by `make
+  signoff` at commit `8954d27` on the same database (`SIGNOFF PASS
+  hawkweed_csu_mend: 31 passed`, the record check comparing every figure
+  with `runs/signoff.csv`). Every own check passes but the row `power_tt`,
+  whose only miss is the power goal, so `make signoff` exits with an error.
 - Open: release 1.4's standard cells draw 44.625 mW at tt against the goal
   of 38.866 mW (the listed row in `signoff/pending`). Release 1.4 is a new
   run of the flow and does not yet carry release 1.3's power recovery, which
