@@ -233,19 +233,27 @@ $(STAMPS)/mend_route.done: $(STAMPS)/mend_route.sha256 $(STAMPS)/mend_cts.done
 	$(MEND_ORFS) do-finish
 	touch $@
 
+# A repair round: flow/eco.tcl on the final database of flow variant $(2)
+# (folder $(3)) and on sign-off's extraction of it by configuration $(1)
+# (folder $(4)), with the settings $(7), as flow variant $(5) (folder $(6))
+# of the ORFS command $(8), whose report and GDS end the round.
+define repair_round
+signoff run $(1) --only parasitics -D work=$(WORK) -D variant=$(2) \
+  --out $(4) -j $(NUM_CORES)
+@mkdir -p $(6)
+rm -f $(6)/6_*
+$(7) \
+CSU_ECO_START=$(CURDIR)/$(3)/6_final.odb \
+CSU_ECO_SPEF_slow=$(CURDIR)/$(4)/parasitics/ss_100C_1v60.spef \
+CSU_ECO_SPEF_fast=$(CURDIR)/$(4)/parasitics/ff_n40C_1v95.spef \
+CSU_ECO_RESULT=$(CURDIR)/$(6)/6_1_fill.odb \
+$(8) FLOW_VARIANT=$(5) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+cp $(6)/6_1_fill.sdc $(6)/6_final.sdc
+$(8) FLOW_VARIANT=$(5) do-6_report do-gds
+endef
+
 $(STAMPS)/mend.done: $(STAMPS)/mend_route.done $(STAMPS)/eco.sha256
-	signoff run $(MEND_SIGNOFF) --only parasitics -D work=$(WORK) -D variant=mend \
-	  --out $(MEND_PARASITICS) -j $(NUM_CORES)
-	@mkdir -p $(MEND_ECO_RESULTS)
-	rm -f $(MEND_ECO_RESULTS)/6_*
-	CSU_ECO_MACRO_ANTENNA=1 \
-	CSU_ECO_START=$(CURDIR)/$(MEND_RESULTS)/6_final.odb \
-	CSU_ECO_SPEF_slow=$(CURDIR)/$(MEND_PARASITICS)/parasitics/ss_100C_1v60.spef \
-	CSU_ECO_SPEF_fast=$(CURDIR)/$(MEND_PARASITICS)/parasitics/ff_n40C_1v95.spef \
-	CSU_ECO_RESULT=$(CURDIR)/$(MEND_ECO_RESULTS)/6_1_fill.odb \
-	$(MEND_ORFS) FLOW_VARIANT=mend_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	cp $(MEND_ECO_RESULTS)/6_1_fill.sdc $(MEND_ECO_RESULTS)/6_final.sdc
-	$(MEND_ORFS) FLOW_VARIANT=mend_eco do-6_report do-gds
+	$(call repair_round,$(MEND_SIGNOFF),mend,$(MEND_RESULTS),$(MEND_PARASITICS),mend_eco,$(MEND_ECO_RESULTS),CSU_ECO_MACRO_ANTENNA=1,$(MEND_ORFS))
 	touch $@
 
 # The second repair round starts from the first round's final database and
@@ -261,18 +269,64 @@ mend-fix: mend-source
 $(eval $(call stamp,mend_fix,flow/mend_fix.tcl))
 
 $(STAMPS)/mend_fix.done: $(STAMPS)/mend.done $(STAMPS)/mend_fix.sha256 $(STAMPS)/eco.sha256
-	signoff run $(MEND_SIGNOFF) --only parasitics -D work=$(WORK) -D variant=mend_eco \
-	  --out $(MEND_ECO_PARASITICS) -j $(NUM_CORES)
-	@mkdir -p $(MEND_FIX_RESULTS)
-	rm -f $(MEND_FIX_RESULTS)/6_*
-	CSU_ECO_EDITS=$(CURDIR)/flow/mend_fix.tcl \
-	CSU_ECO_START=$(CURDIR)/$(MEND_ECO_RESULTS)/6_final.odb \
-	CSU_ECO_SPEF_slow=$(CURDIR)/$(MEND_ECO_PARASITICS)/parasitics/ss_100C_1v60.spef \
-	CSU_ECO_SPEF_fast=$(CURDIR)/$(MEND_ECO_PARASITICS)/parasitics/ff_n40C_1v95.spef \
-	CSU_ECO_RESULT=$(CURDIR)/$(MEND_FIX_RESULTS)/6_1_fill.odb \
-	$(MEND_ORFS) FLOW_VARIANT=mend_fix RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	cp $(MEND_FIX_RESULTS)/6_1_fill.sdc $(MEND_FIX_RESULTS)/6_final.sdc
-	$(MEND_ORFS) FLOW_VARIANT=mend_fix do-6_report do-gds
+	$(call repair_round,$(MEND_SIGNOFF),mend_eco,$(MEND_ECO_RESULTS),$(MEND_ECO_PARASITICS),mend_fix,$(MEND_FIX_RESULTS),CSU_ECO_EDITS=$(CURDIR)/flow/mend_fix.tcl,$(MEND_ORFS))
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Release 1.5
+# ----------------------------------------------------------------------------
+
+# Release 1.5 is release 1.4's function (the same patched source) in a new
+# layout with release 2.0's clock structure (flow variant lean, settings in
+# flow/lean.mk). It starts from release 1.4's placed database: synthesis,
+# floorplan, pins and placement are variant mend's, copied. Its clock stage,
+# global routing and detailed routing run in variant lean, its repair round
+# (flow/eco.tcl with the repair of flow/lean_repair.tcl) on sign-off's
+# extraction of the routed database in variant lean_eco, whose final
+# database is the release.
+LEAN_RESULTS     = $(WORK)/results/sky130hd/hawkweed_csu/lean
+LEAN_ECO_RESULTS = $(WORK)/results/sky130hd/hawkweed_csu/lean_eco
+LEAN_SIGNOFF    ?= signoff/hawkweed_csu_lean.toml
+LEAN_PARASITICS  = build/signoff/lean_parasitics
+
+LEAN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(CURDIR)/flow/lean.mk \
+            WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=lean \
+            VERILOG_FILES="$(abspath $(MEND_RTL))" PLACE_DENSITY=$(MEND_PLACE_DENSITY) \
+            DIE_AREA="$(MEND_DIE_AREA)" CORE_AREA="$(MEND_CORE_AREA)"
+
+LEAN_CTS_INPUTS = $(CTS_INPUTS) flow/lean.mk flow/release2/cts.mk flow/release2/clock_tree.tcl \
+                  flow/release2/clock_balance.tcl flow/release2/post_cts.tcl
+LEAN_GRT_INPUTS = $(ROUTE_INPUTS) flow/mend_global_route.tcl flow/lean_global_route.tcl \
+                  flow/release2/clock_balance.tcl
+
+$(eval $(call stamp,lean_cts,$(LEAN_CTS_INPUTS)))
+$(eval $(call stamp,lean_grt,$(LEAN_GRT_INPUTS)))
+$(eval $(call stamp,lean_eco,flow/lean_repair.tcl flow/mend_fix.tcl))
+
+.PHONY: lean lean-cts lean-grt lean-route
+lean lean-cts lean-grt lean-route: mend-source
+	@$(MAKE) --no-print-directory $(STAMPS)/$(subst -,_,$@).done
+
+# The placed database and what the later stages read of the earlier ones
+$(STAMPS)/lean_cts.done: $(STAMPS)/lean_cts.sha256 $(STAMPS)/mend_place.done
+	@mkdir -p $(LEAN_RESULTS)
+	rm -f $(LEAN_RESULTS)/*
+	cp $(MEND_RESULTS)/1_* $(MEND_RESULTS)/2_* $(MEND_RESULTS)/3_* $(LEAN_RESULTS)/
+	$(LEAN_ORFS) do-cts
+	touch $@
+
+$(STAMPS)/lean_grt.done: $(STAMPS)/lean_grt.sha256 $(STAMPS)/lean_cts.done
+	$(LEAN_ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/lean_route.done: $(STAMPS)/lean_grt.done
+	$(LEAN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LEAN_ORFS) do-finish
+	touch $@
+
+$(STAMPS)/lean.done: $(STAMPS)/lean_route.done $(STAMPS)/eco.sha256 $(STAMPS)/lean_eco.sha256
+	$(call repair_round,$(LEAN_SIGNOFF),lean,$(LEAN_RESULTS),$(LEAN_PARASITICS),lean_eco,$(LEAN_ECO_RESULTS),CSU_ECO_MACRO_ANTENNA=1 CSU_ECO_EDITS=$(CURDIR)/flow/lean_repair.tcl,$(LEAN_ORFS))
 	touch $@
 
 # ----------------------------------------------------------------------------

@@ -70,7 +70,24 @@ MEND_OWN = SIGNOFF=$(MEND_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_mend \
            RESULTS=$(MEND_RESULTS) \
            OWN_ODB=$(MEND_FIX_RESULTS)/6_final.odb OWN_FLOORPLAN_ODB=$(MEND_FIX_RESULTS)/6_final.odb \
            OWN_LOGS=build/signoff/own_mend OWN_TABLE=$(MEND_OWN_TABLE) \
-           OWN_SCAN=build/signoff/scan_mend OWN_SOURCE=$(MEND_SOURCE)
+           OWN_SCAN=build/signoff/scan_mend OWN_SOURCE=$(MEND_SOURCE) \
+           TT_SIGNOFF=$(MEND_TT_SIGNOFF) TT_OUT=build/signoff/hawkweed_csu_mend_tt
+
+# Release 1.5 is judged in the same way on the final database of its repair
+# round, with its own configurations and table.
+LEAN_TT_SIGNOFF ?= signoff/hawkweed_csu_lean_tt.toml
+LEAN_OWN_TABLE   = build/signoff/own_lean.txt
+LEAN_OWN = SIGNOFF=$(LEAN_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_lean \
+           RESULTS=$(LEAN_RESULTS) \
+           OWN_ODB=$(LEAN_ECO_RESULTS)/6_final.odb OWN_FLOORPLAN_ODB=$(LEAN_ECO_RESULTS)/6_final.odb \
+           OWN_LOGS=build/signoff/own_lean OWN_TABLE=$(LEAN_OWN_TABLE) \
+           OWN_SCAN=build/signoff/scan_lean OWN_SOURCE=$(MEND_SOURCE) \
+           TT_SIGNOFF=$(LEAN_TT_SIGNOFF) TT_OUT=build/signoff/hawkweed_csu_lean_tt
+
+.PHONY: signoff-lean
+signoff-lean:
+	-@$(MAKE) --no-print-directory lean
+	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run power_tt $(OWN_CHECKS)" $(LEAN_OWN)
 
 .PHONY: signoff-mend
 signoff: signoff-mend
@@ -109,11 +126,13 @@ own/run:
 
 # The power check and the goals alone, at tt. Its verdict is PARTIAL, so
 # the row passes only if the verdict names nothing failed and nothing open.
+TT_SIGNOFF ?= $(MEND_TT_SIGNOFF)
+TT_OUT     ?= build/signoff/hawkweed_csu_mend_tt
 own/power_tt:
 	@mkdir -p $(OWN_LOGS)
-	@echo "== signoff run $(MEND_TT_SIGNOFF) --only bench,placement,power,goals"
+	@echo "== signoff run $(TT_SIGNOFF) --only bench,placement,power,goals"
 	@start=$$(date +%s); \
-	signoff run $(MEND_TT_SIGNOFF) --only bench,placement,power,goals -D work=$(WORK) --out build/signoff/hawkweed_csu_mend_tt \
+	signoff run $(TT_SIGNOFF) --only bench,placement,power,goals -D work=$(WORK) --out $(TT_OUT) \
 	  -j $(SIGNOFF_CORES) > $(OWN_LOGS)/power_tt.log 2>&1; \
 	verdict=$$(tail -n 1 $(OWN_LOGS)/power_tt.log); \
 	case "$$verdict" in *"failed"*|*"open:"*|*ERROR*|"") result=FAIL ;; "SIGNOFF PARTIAL "*) result=PASS ;; *) result=FAIL ;; esac; \

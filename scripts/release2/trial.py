@@ -5,10 +5,13 @@
 """Figures of a release 2.0 trial database at global routing.
 
     scripts/release2/trial.py --odb DB --out FOLDER [--jobs N]
+        [--signoff CONFIG --define NAME=VALUE ... --reference FOLDER]
 
 1. Activity: sign-off's power check on the trial database (-D stage=STAGE
    of signoff/hawkweed_csu_release2.toml) runs the workload on the trial's
-   own netlist and writes activity/activity.tcl. The check itself then
+   own netlist and writes activity/activity.tcl. --signoff and --define
+   name another configuration and its variables (release 1.5's trials:
+   signoff/hawkweed_csu_lean.toml, variant=lean, stage=5_1_grt). The check itself then
    fails on extraction, since the database has no detailed routes; only
    its activity file is used, and the run must say BENCH PASS.
 2. Power: scripts/power/clock_power.tcl with that activity and parasitics
@@ -64,6 +67,11 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--activity", help="activity.tcl of an earlier run on this same database, in place of step 1")
+    parser.add_argument("--signoff", default=SIGNOFF, help="sign-off configuration of the activity run")
+    parser.add_argument("--define", action="append", default=[],
+                        help="NAME=VALUE for the activity run (default: stage=STAGE)")
+    parser.add_argument("--reference", default=REFERENCE,
+                        help="sign-off run folder whose power check gives the macro views and port loads")
     options = parser.parse_args()
     out = os.path.abspath(options.out)
     os.makedirs(out, exist_ok=True)
@@ -79,7 +87,9 @@ def main():
                 fail(f"no activity file {options.activity}")
             return os.path.abspath(options.activity)
         folder = os.path.join(out, "signoff")
-        run(["signoff", "run", SIGNOFF, "--only", "power", "-D", f"stage={options.stage}",
+        defines = options.define or [f"stage={options.stage}"]
+        run(["signoff", "run", options.signoff, "--only", "power",
+             *[item for define in defines for item in ("-D", define)],
              "--out", folder, "-j", "2"], os.path.join(logs, "activity.log"))
         path = os.path.join(folder, "activity", "activity.tcl")
         bench = os.path.join(folder, "activity", "run.log")
@@ -108,7 +118,7 @@ def main():
     power_out = os.path.join(out, "power")
     if run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4", "scripts/power/clock_power.tcl"],
            os.path.join(logs, "power.log"),
-           {"CSU_ODB": odb, "CSU_SIGNOFF": os.path.join(ROOT, REFERENCE), "CSU_ACTIVITY": activity_path,
+           {"CSU_ODB": odb, "CSU_SIGNOFF": os.path.join(ROOT, options.reference), "CSU_ACTIVITY": activity_path,
             "CSU_PARASITICS": "route", "CSU_THREADS": "4", "CSU_OUT": power_out}) != 0:
         fail(f"power failed (see {logs}/power.log)")
     figures = dict(line.rstrip("\n").split("\t") for line in open(os.path.join(power_out, "summary.txt")))
