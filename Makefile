@@ -282,8 +282,8 @@ $(STAMPS)/mend_fix.done: $(STAMPS)/mend.done $(STAMPS)/mend_fix.sha256 $(STAMPS)
 # floorplan, pins and placement are variant mend's, copied. Its clock stage,
 # global routing and detailed routing run in variant lean, its repair round
 # (flow/eco.tcl with the repair of flow/lean_repair.tcl) on sign-off's
-# extraction of the routed database in variant lean_eco, whose final
-# database is the release.
+# extraction of the routed database in variant lean_eco, and a second round
+# in variant lean_fix, whose final database is the release.
 LEAN_RESULTS     = $(WORK)/results/sky130hd/hawkweed_csu/lean
 LEAN_ECO_RESULTS = $(WORK)/results/sky130hd/hawkweed_csu/lean_eco
 LEAN_SIGNOFF    ?= signoff/hawkweed_csu_lean.toml
@@ -327,6 +327,22 @@ $(STAMPS)/lean_route.done: $(STAMPS)/lean_grt.done
 
 $(STAMPS)/lean.done: $(STAMPS)/lean_route.done $(STAMPS)/eco.sha256 $(STAMPS)/lean_eco.sha256
 	$(call repair_round,$(LEAN_SIGNOFF),lean,$(LEAN_RESULTS),$(LEAN_PARASITICS),lean_eco,$(LEAN_ECO_RESULTS),CSU_ECO_MACRO_ANTENNA=1 CSU_ECO_EDITS=$(CURDIR)/flow/lean_repair.tcl,$(LEAN_ORFS))
+	touch $@
+
+# The second repair round starts from the first round's final database and
+# sign-off's extraction of it. Its edit evens the skew over clk_core and
+# clk_smp at ss (flow/lean_fix.tcl); its final database is the release.
+LEAN_FIX_RESULTS    = $(WORK)/results/sky130hd/hawkweed_csu/lean_fix
+LEAN_ECO_PARASITICS = build/signoff/lean_eco_parasitics
+
+.PHONY: lean-fix
+lean-fix: mend-source
+	@$(MAKE) --no-print-directory $(STAMPS)/lean_fix.done
+
+$(eval $(call stamp,lean_fix,flow/lean_fix.tcl flow/mend_fix.tcl))
+
+$(STAMPS)/lean_fix.done: $(STAMPS)/lean.done $(STAMPS)/lean_fix.sha256 $(STAMPS)/eco.sha256
+	$(call repair_round,$(LEAN_SIGNOFF),lean_eco,$(LEAN_ECO_RESULTS),$(LEAN_ECO_PARASITICS),lean_fix,$(LEAN_FIX_RESULTS),CSU_ECO_EDITS=$(CURDIR)/flow/lean_fix.tcl,$(LEAN_ORFS))
 	touch $@
 
 # ----------------------------------------------------------------------------

@@ -73,20 +73,20 @@ MEND_OWN = SIGNOFF=$(MEND_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_mend \
            OWN_SCAN=build/signoff/scan_mend OWN_SOURCE=$(MEND_SOURCE) \
            TT_SIGNOFF=$(MEND_TT_SIGNOFF) TT_OUT=build/signoff/hawkweed_csu_mend_tt
 
-# Release 1.5 is judged in the same way on the final database of its repair
-# round, with its own configurations and table.
+# Release 1.5 is judged in the same way on the final database of its second
+# repair round, with its own configurations and table.
 LEAN_TT_SIGNOFF ?= signoff/hawkweed_csu_lean_tt.toml
 LEAN_OWN_TABLE   = build/signoff/own_lean.txt
 LEAN_OWN = SIGNOFF=$(LEAN_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_lean \
            RESULTS=$(LEAN_RESULTS) \
-           OWN_ODB=$(LEAN_ECO_RESULTS)/6_final.odb OWN_FLOORPLAN_ODB=$(LEAN_ECO_RESULTS)/6_final.odb \
+           OWN_ODB=$(LEAN_FIX_RESULTS)/6_final.odb OWN_FLOORPLAN_ODB=$(LEAN_FIX_RESULTS)/6_final.odb \
            OWN_LOGS=build/signoff/own_lean OWN_TABLE=$(LEAN_OWN_TABLE) \
            OWN_SCAN=build/signoff/scan_lean OWN_SOURCE=$(MEND_SOURCE) \
            TT_SIGNOFF=$(LEAN_TT_SIGNOFF) TT_OUT=build/signoff/hawkweed_csu_lean_tt
 
 .PHONY: signoff-lean
 signoff-lean:
-	-@$(MAKE) --no-print-directory lean
+	-@$(MAKE) --no-print-directory lean-fix
 	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run power_tt $(OWN_CHECKS)" $(LEAN_OWN)
 
 .PHONY: signoff-mend

@@ -14,7 +14,7 @@ Overflow is the global router's final count of tracks over capacity, and DRC
 the detailed router's violations. Cell area excludes the macros (1,804,117
 um2). ``runs/signoff.csv`` holds the figures that ``signoff run --record``
 wrote for the last recorded runs (R18 for release 1.1, R21 for release
-1.2, R25 for release 1.3, R31 for release 1.4).
+1.2, R25 for release 1.3, R31 for release 1.4, R33 for release 1.5).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -399,3 +399,13 @@ wrote for the last recorded runs (R18 for release 1.1, R21 for release
      - not run
      - not run
      - not run
+   * - R33
+     - r33_release15
+     - release 1.5 (``make lean``, ``make lean-fix``): release 1.4's placement with release 2.0's clock structure and diodes on the trunk-rule loads; global routing 0 overflow with met1 and met3 at 75% and 95%; repair round with ``scan_out[3]`` buffered; second round sizes one clk_smp stage up (skew over both domains 0.635 to 0.543 ns); sign-off PASS (30 passed, record written); own checks pass but power_tt (goal open); 39.573 mW of standard cells at tt
+     - 57,953 placed
+     - 572,992
+     - +0.133 (sign-off)
+     - 0
+     - +0.062 ff func, +0.074 ff shift (sign-off)
+     - 0
+     - 0 (drc, routing, antenna)

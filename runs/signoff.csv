@@ -15,6 +15,22 @@ hawkweed_csu,setup_slack_ns,0.114596
 hawkweed_csu,synth_cells,48136
 hawkweed_csu,timed_endpoints,22484
 hawkweed_csu,wire_length_um,3.65739e+06
+hawkweed_csu_lean,bench_chirp_cycles,4193
+hawkweed_csu_lean,bench_dropped_chirps,0
+hawkweed_csu_lean,bench_tracker_cycles,73
+hawkweed_csu_lean,cell_area_um2,572992
+hawkweed_csu_lean,core_area_um2,4.87548e+06
+hawkweed_csu_lean,die_area_um2,5.00408e+06
+hawkweed_csu_lean,excepted_endpoints,302
+hawkweed_csu_lean,exceptions,11
+hawkweed_csu_lean,hold_slack_ns,0.062267
+hawkweed_csu_lean,max_delays_ns,10
+hawkweed_csu_lean,period_ns,12.5
+hawkweed_csu_lean,power_mw,113.233
+hawkweed_csu_lean,setup_slack_ns,0.133308
+hawkweed_csu_lean,synth_cells,48573
+hawkweed_csu_lean,timed_endpoints,21340
+hawkweed_csu_lean,wire_length_um,3.72883e+06
 hawkweed_csu_mend,bench_chirp_cycles,4193
 hawkweed_csu_mend,bench_dropped_chirps,0
 hawkweed_csu_mend,bench_tracker_cycles,73

@@ -12,7 +12,7 @@ design = "build/mend/design.json"
 
 [vars]
 work    = "build/flow"
-variant = "lean_eco"
+variant = "lean_fix"
 
 [files]
 synth = "$work/results/sky130hd/hawkweed_csu/mend/1_2_yosys.v"
