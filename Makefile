@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan place place-global cts route gds views early check-floorplan unit-layout power-sources clean FORCE
-all: mend-fix
+all: lean-fix
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -124,12 +124,13 @@ $(STAMPS)/gds.done: $(STAMPS)/route.done
 # Placement for CI
 # ----------------------------------------------------------------------------
 
-# Release 1.4's flow through wirelength-driven global placement, then
-# detailed placement alone, which gives the checks on the placed design legal
-# rows and connected supplies. Timing-driven placement and repair_design stay
-# in make mend, because on a placement without buffers they spend most of
-# their time estimating wire parasitics again after each repair (17 minutes
-# in CI). The stamp of the full placement is left as it is.
+# The flow of releases 1.4 and 1.5 through wirelength-driven global
+# placement, then detailed placement alone, which gives the checks on the
+# placed design legal rows and connected supplies. Timing-driven placement
+# and repair_design stay in make mend-place, because on a placement without
+# buffers they spend most of their time estimating wire parasitics again
+# after each repair (17 minutes in CI). The stamp of the full placement is
+# left as it is.
 place-global: mend-source
 	@$(MAKE) --no-print-directory mend-place-global
 
@@ -153,30 +154,26 @@ ECO_INPUTS = flow/eco.tcl
 $(eval $(call stamp,eco,$(ECO_INPUTS)))
 
 # ----------------------------------------------------------------------------
-# Release 1.4
+# Release 1.4's function, synthesis and placement
 # ----------------------------------------------------------------------------
 
 # Release 1.4 is the frozen RTL with two patches, applied in order to a copy
 # of the repository's files: release 1.2's peak qualification
 # (eco/qualify/qualify.patch) and release 1.4's mends (eco/mend/mend.patch).
-# It is a run of the released flow scripts as flow variant mend, with the
-# outline and placement density of flow/mend.mk. The repair round
-# (flow/eco.tcl) then runs on sign-off's extraction of the routed database as
-# flow variant mend_eco, and a second round with the edits of
-# flow/mend_fix.tcl as flow variant mend_fix, whose final database is the
-# release.
+# Its synthesis, floorplan and placement are a run of the released flow
+# scripts as flow variant mend, with the outline and placement density of
+# flow/mend.mk; release 1.5 builds on from there. Release 1.4's own clock
+# stage, routing and repair rounds (variants mend, mend_eco and mend_fix)
+# run at commit f69784c.
 MEND_SOURCE      = build/mend/src
 MEND_DESIGN      = build/mend/design.json
 QUALIFY_PATCH    = eco/qualify/qualify.patch
 MEND_PATCH       = eco/mend/mend.patch
 MEND_RESULTS     = $(WORK)/results/sky130hd/hawkweed_csu/mend
-MEND_ECO_RESULTS = $(WORK)/results/sky130hd/hawkweed_csu/mend_eco
-MEND_SIGNOFF    ?= signoff/hawkweed_csu_mend.toml
-MEND_PARASITICS  = build/signoff/mend_parasitics
 
-.PHONY: mend mend-source mend-synth mend-place mend-route
+.PHONY: mend-source mend-synth mend-place
 mend-source: $(MEND_DESIGN)
-mend mend-synth mend-place mend-route: mend-source
+mend-synth mend-place: mend-source
 	@$(MAKE) --no-print-directory $(STAMPS)/$(subst -,_,$@).done
 
 $(eval $(call stamp,mend_source,$(shell git ls-files)))
@@ -208,8 +205,6 @@ $(STAMPS)/mend_synth.sha256: $(MEND_DESIGN) FORCE
 
 $(eval $(call stamp,mend_floorplan,$(FLOORPLAN_INPUTS) flow/mend.mk))
 $(eval $(call stamp,mend_place,$(PLACE_INPUTS) flow/mend.mk))
-$(eval $(call stamp,mend_cts,$(CTS_INPUTS)))
-$(eval $(call stamp,mend_route,$(ROUTE_INPUTS) flow/mend_global_route.tcl))
 
 $(STAMPS)/mend_synth.done: $(STAMPS)/mend_synth.sha256 $(SRAM_VIEWS)
 	$(MEND_ORFS) clean_synth
@@ -222,15 +217,6 @@ $(STAMPS)/mend_floorplan.done: $(STAMPS)/mend_floorplan.sha256 $(STAMPS)/mend_sy
 
 $(STAMPS)/mend_place.done: $(STAMPS)/mend_place.sha256 $(STAMPS)/mend_floorplan.done
 	$(MEND_ORFS) do-place
-	touch $@
-
-$(STAMPS)/mend_cts.done: $(STAMPS)/mend_cts.sha256 $(STAMPS)/mend_place.done
-	$(MEND_ORFS) do-cts
-	touch $@
-
-$(STAMPS)/mend_route.done: $(STAMPS)/mend_route.sha256 $(STAMPS)/mend_cts.done
-	$(MEND_ORFS) do-route
-	$(MEND_ORFS) do-finish
 	touch $@
 
 # A repair round: flow/eco.tcl on the final database of flow variant $(2)
@@ -251,26 +237,6 @@ $(8) FLOW_VARIANT=$(5) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_e
 cp $(6)/6_1_fill.sdc $(6)/6_final.sdc
 $(8) FLOW_VARIANT=$(5) do-6_report do-gds
 endef
-
-$(STAMPS)/mend.done: $(STAMPS)/mend_route.done $(STAMPS)/eco.sha256
-	$(call repair_round,$(MEND_SIGNOFF),mend,$(MEND_RESULTS),$(MEND_PARASITICS),mend_eco,$(MEND_ECO_RESULTS),CSU_ECO_MACRO_ANTENNA=1,$(MEND_ORFS))
-	touch $@
-
-# The second repair round starts from the first round's final database and
-# sign-off's extraction of it. Its edits buffer an output port over the slew
-# limit and even clk_core's skew at ss.
-MEND_FIX_RESULTS    = $(WORK)/results/sky130hd/hawkweed_csu/mend_fix
-MEND_ECO_PARASITICS = build/signoff/mend_eco_parasitics
-
-.PHONY: mend-fix
-mend-fix: mend-source
-	@$(MAKE) --no-print-directory $(STAMPS)/mend_fix.done
-
-$(eval $(call stamp,mend_fix,flow/mend_fix.tcl))
-
-$(STAMPS)/mend_fix.done: $(STAMPS)/mend.done $(STAMPS)/mend_fix.sha256 $(STAMPS)/eco.sha256
-	$(call repair_round,$(MEND_SIGNOFF),mend_eco,$(MEND_ECO_RESULTS),$(MEND_ECO_PARASITICS),mend_fix,$(MEND_FIX_RESULTS),CSU_ECO_EDITS=$(CURDIR)/flow/mend_fix.tcl,$(MEND_ORFS))
-	touch $@
 
 # ----------------------------------------------------------------------------
 # Release 1.5
@@ -387,7 +353,8 @@ scan:
 formal:
 	python3 tests/formal/run.py
 
-# Register port access times of release 1.4's RTL at 3 and 4 lanes
+# Register port access times of release 1.4's RTL (release 1.5's too) at 3
+# and 4 lanes
 .PHONY: access
 access: mend-source
 	python3 tests/access/run.py --source $(MEND_SOURCE) --out build/access
@@ -396,14 +363,14 @@ access: mend-source
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The final database of release 1.4
-FINAL_RESULTS ?= $(MEND_FIX_RESULTS)
+# The final database of release 1.5
+FINAL_RESULTS ?= $(LEAN_FIX_RESULTS)
 
 FINAL_ODB     = $(FINAL_RESULTS)/6_final.odb
 FINAL_GDS     = $(FINAL_RESULTS)/6_final.gds
 HANDOFF       = build/handoff
 HANDOFF_WORK  = build/handoff_work
-VIEWS_SIGNOFF ?= build/signoff/hawkweed_csu_mend
+VIEWS_SIGNOFF ?= build/signoff/hawkweed_csu_lean
 VIEWS_JOBS    ?= 3
 VIEW_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES    = func shift
@@ -429,7 +396,7 @@ view-files: $(VIEW_FILES) $(VIEW_PORTS)
 # The views are made from the final database as it stands and never start
 # a flow stage, so the database must exist.
 $(FINAL_ODB) $(FINAL_GDS):
-	@echo "views: $@ is missing; build the final database first (make mend-fix)"
+	@echo "views: $@ is missing; build the final database first (make lean-fix)"
 	@exit 1
 
 $(HANDOFF_WORK)/database.sha256: $(FINAL_ODB)

@@ -10,7 +10,7 @@ OWN_TABLE     ?= build/signoff/own.txt
 OWN_THREADS   ?= 2
 OWN_TIMEOUT   ?= 7200
 OWN_SPEF      ?= $(SIGNOFF_OUT)/parasitics
-OWN_ODB       ?= $(MEND_FIX_RESULTS)/6_final.odb
+OWN_ODB       ?= $(LEAN_FIX_RESULTS)/6_final.odb
 OWN_SCAN      ?= build/signoff/scan
 OWN_SOURCE    ?= .
 
@@ -57,24 +57,14 @@ own_check-floorplan = $(MAKE) --no-print-directory -o place check-floorplan WORK
 # ----------------------------------------------------------------------------
 
 # Every check runs, whatever the one before gave, and the target fails at the
-# end if any row of the table is not PASS. Release 1.4 is judged on the final
+# end if any row of the table is not PASS. Release 1.5 is judged on the final
 # database of its second repair round with its own configuration and table.
 # Its power and IR checks run at ss, and the power goal, defined at tt, comes
-# from a run of hawkweed_csu_mend_tt.toml (row power_tt) with the power check
+# from a run of hawkweed_csu_lean_tt.toml (row power_tt) with the power check
 # and the checks that measure the other goals' figures (bench for the cycle
 # counts, placement for the die area), since a goal whose figure is not
-# measured fails.
-MEND_TT_SIGNOFF ?= signoff/hawkweed_csu_mend_tt.toml
-MEND_OWN_TABLE   = build/signoff/own_mend.txt
-MEND_OWN = SIGNOFF=$(MEND_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_mend \
-           RESULTS=$(MEND_RESULTS) \
-           OWN_ODB=$(MEND_FIX_RESULTS)/6_final.odb OWN_FLOORPLAN_ODB=$(MEND_FIX_RESULTS)/6_final.odb \
-           OWN_LOGS=build/signoff/own_mend OWN_TABLE=$(MEND_OWN_TABLE) \
-           OWN_SCAN=build/signoff/scan_mend OWN_SOURCE=$(MEND_SOURCE) \
-           TT_SIGNOFF=$(MEND_TT_SIGNOFF) TT_OUT=build/signoff/hawkweed_csu_mend_tt
-
-# Release 1.5 is judged in the same way on the final database of its second
-# repair round, with its own configurations and table.
+# measured fails. Release 1.4's target (signoff-mend) runs at commit
+# f69784c.
 LEAN_TT_SIGNOFF ?= signoff/hawkweed_csu_lean_tt.toml
 LEAN_OWN_TABLE   = build/signoff/own_lean.txt
 LEAN_OWN = SIGNOFF=$(LEAN_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_lean \
@@ -85,17 +75,12 @@ LEAN_OWN = SIGNOFF=$(LEAN_SIGNOFF) SIGNOFF_OUT=build/signoff/hawkweed_csu_lean \
            TT_SIGNOFF=$(LEAN_TT_SIGNOFF) TT_OUT=build/signoff/hawkweed_csu_lean_tt
 
 .PHONY: signoff-lean
+signoff: signoff-lean
+	@! tail -n +6 $(LEAN_OWN_TABLE) | grep -qv '^[^ ]* *PASS '
+
 signoff-lean:
 	-@$(MAKE) --no-print-directory lean-fix
 	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run power_tt $(OWN_CHECKS)" $(LEAN_OWN)
-
-.PHONY: signoff-mend
-signoff: signoff-mend
-	@! tail -n +6 $(MEND_OWN_TABLE) | grep -qv '^[^ ]* *PASS '
-
-signoff-mend:
-	-@$(MAKE) --no-print-directory mend-fix
-	-@$(MAKE) --no-print-directory own-checks OWN_CHECKS="run power_tt $(OWN_CHECKS)" $(MEND_OWN)
 
 own-checks:
 	@mkdir -p $(OWN_LOGS)
@@ -126,8 +111,8 @@ own/run:
 
 # The power check and the goals alone, at tt. Its verdict is PARTIAL, so
 # the row passes only if the verdict names nothing failed and nothing open.
-TT_SIGNOFF ?= $(MEND_TT_SIGNOFF)
-TT_OUT     ?= build/signoff/hawkweed_csu_mend_tt
+TT_SIGNOFF ?= $(LEAN_TT_SIGNOFF)
+TT_OUT     ?= build/signoff/hawkweed_csu_lean_tt
 own/power_tt:
 	@mkdir -p $(OWN_LOGS)
 	@echo "== signoff run $(TT_SIGNOFF) --only bench,placement,power,goals"
