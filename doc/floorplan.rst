@@ -434,3 +434,36 @@ which the balance on global-routing parasitics cannot slow further, since
 it changes sizes only. R17, balanced with the platform's wire values,
 reached 3.53 ns and a skew of 0.65 ns on the same placement
 (``runs/r17_release.rst``, ``runs/r18_release.rst``).
+
+7.4 Release 1.5
+---------------
+
+Release 1.5, the hand-off, keeps the trunks, taps, trunk rule and clk_scan
+feed above and replaces what stands below each tap
+(``flow/release2/clock_tree.tcl`` with the settings of
+``flow/release2/cts.mk``). Its parts are listed below.
+
+.. table:: Clock tree structure below the tap, release 1.5
+
+   ==================  ===================================================
+   Part                Structure
+   ==================  ===================================================
+   First stage         one level of ``clkbuf_16`` cells beside the tap,
+                       for each group of loads in each band
+   Clock gate          a copy of the gate (``sdlclkp_4``) for each group
+                       of one or two leaves within 30 fF and 80 um
+   Second stage        ``clkbuf_16``, at most 8 leaves of free registers
+                       within 250 um
+   Leaf drivers        ``clkbuf_8`` up to 45 fF and ``clkbuf_16`` above,
+                       for clusters of at most 30 registers, 100 fF and
+                       150 um
+   ==================  ===================================================
+
+Run R33 built 238 gates, 518 leaves and 67 second stages, against 994 gate
+copies below two stages of buffers in the structure of section 7.1. The
+balance (``flow/release2/clock_balance.tcl``) changes sizes before adding
+pads and keeps every leaf at ``clkbuf_4`` or larger within 0.17 ns of
+output slew at ss. A ``diode_2`` stands beside each load of a trunk-rule
+net. On sign-off's extraction the final database of R33 reaches 2.832 to
+3.306 ns on clk_core and 2.993 to 3.374 ns on clk_smp at ss, 0.543 ns over
+both domains.

@@ -11,49 +11,66 @@ Hawkweed-CSU integration datasheet
 
 ``hawkweed_csu`` is one flat hard block in sky130hd, a strip of 4,999.28 x
 1,000.96 um between the ADC block on the south and the DSP subsystem on the
-north. It holds seven SRAM macros and 58,917 placed cells and runs at an
+north. It holds seven SRAM macros and 57,953 placed cells and runs at an
 80 MHz core clock. Its function and registers are given in the
 Hawkweed-CSU functional specification and in the ports and registers
 document.
 
-This document describes release 1.4, the hand-off. Its function is that of
-release 1.2 with four mends around the resets and the applied correction
-word (``doc/releases.rst`` section 10.1). Release 1.2 added the peak
-qualification (specification, section 8.8), with the registers
-``PEAK_MIN`` (0x01A, read-write) and ``WEAK_COUNT`` (0x01B, read only) and
-the flag ``STATUS[9]``. At the reset value of ``PEAK_MIN`` every chirp is
-qualified and the tracker updates after every chirp as in release 1.1. The
-ports, clocks and constraints are those of release 1.1.
+This document describes release 1.5, the hand-off. Its function is that of
+release 1.4, which is release 1.2 with four mends around the resets and the
+applied correction word (``doc/releases.rst`` section 10.1). Release 1.2
+added the peak qualification (specification, section 8.8), with the
+registers ``PEAK_MIN`` (0x01A, read-write) and ``WEAK_COUNT`` (0x01B, read
+only) and the flag ``STATUS[9]``. At the reset value of ``PEAK_MIN`` every
+chirp is qualified and the tracker updates after every chirp as in release
+1.1. The ports, clocks and constraints are those of release 1.1.
 
-Release 1.4 is a new run of the released flow in release 1.1's outline,
-with two repair rounds after routing. Its cells, pin positions, clock
-trees and scan chains are therefore its own. Its figures come from
-run R31 (``runs/r31_release14.rst``), the sign-off of its final database,
-which ended in ``SIGNOFF PASS hawkweed_csu_mend: 30 passed``. Setup and hold
-are met in both modes at every corner, as given below.
+Release 1.5 keeps the synthesis, floorplan, pins and placement of release
+1.4 and gives them the clock structure of release 2.0 (``doc/releases.rst``
+section 11). Each clock gate stands above one or two leaf buffers that
+drive its registers, where release 1.4 copied each gate into every cluster
+of eight registers. The clock trees hold 238 gates, 518 leaf buffers and 67
+second-stage buffers, and a diode stands beside each of the 379 loads of
+the 77 trunk-rule clock nets. Two repair rounds follow routing. The first
+buffers ``scan_out[3]`` with three ``buf_8``, as in release 1.4, and runs
+the usual repair. The second makes one second-stage buffer of clk_smp
+(``clk_smp_stage_4``) a ``clkbuf_4``, which brings the skew over clk_core
+and clk_smp at ss under 0.6 ns, and then repairs hold. ``make lean`` builds
+the block up to the first round, and ``make lean-fix`` runs the second.
+The pin positions, outline and scan chains are those of release 1.4. R33
+rebuilt the placement with release 1.4's flow and did not compare it with
+release 1.4's cell by cell.
 
-.. table:: Worst slack at sign-off (R31, ns)
+The figures of this document come from run R33
+(``runs/r33_release15.rst``), the sign-off of the final database, which
+ended in ``SIGNOFF PASS hawkweed_csu_lean: 30 passed; not applicable:
+rebuilt, levels, faults, record``. Setup and hold are met in both modes at
+every corner, as given below.
+
+.. table:: Worst slack at sign-off (R33, ns)
 
    =====  =====  =======  =======  =======
    Mode   Check  ss       tt       ff
    =====  =====  =======  =======  =======
-   func   setup  +0.109   +2.501   +3.543
-   func   hold   +0.332   +0.140   +0.078
-   shift  setup  +15.946  +17.451  +18.072
-   shift  hold   +0.332   +0.140   +0.078
+   func   setup  +0.133   +2.706   +3.688
+   func   hold   +0.399   +0.160   +0.062
+   shift  setup  +16.066  +17.550  +18.143
+   shift  hold   +0.464   +0.170   +0.074
    =====  =====  =======  =======  =======
 
 In func the worst setup paths at tt and ff start at SRAM read data, and in
-both modes the worst hold paths at ss and tt end at an SRAM data input, so
-those figures are estimates (section 9). Hold buffers and delay cells take
-410 um2, 0.07% of the standard-cell area (own hold check of R31).
+shift the worst hold path at ss ends at an SRAM data input, so those
+figures are estimates (section 9). The worst hold paths of func run from
+``host_wdata`` into the host bridge at ss and tt and end at the output
+``corr_data`` at ff. Hold buffers and delay cells take 240 um2, 0.04% of
+the standard-cell area (own hold check of R33).
 
 ``make views`` writes the hand-off views below into ``build/handoff``. Each
 is made from the final database (``FINAL_RESULTS`` in the ``Makefile``) and
 read back once by the tool that consumes it, and the result goes into
-``build/handoff/release.rst``. Every view of R31's final database reads
-back with PASS. The views of releases 1.1 to 1.3 are made by the
-``Makefile`` of commit ``325101c`` (``doc/releases.rst`` section 10.3).
+``build/handoff/release.rst``. Every view of R33's final database reads
+back with PASS. The views of earlier releases are made by the make rules of
+earlier commits, as given in ``doc/releases.rst`` section 10.3.
 
 .. table:: Views
 
@@ -120,7 +137,7 @@ Its worst setup and hold slack must lie within 5 ps of sign-off's
 figures for that mode and corner, and the slack through each data port
 within 5 ps of the slack with the released constraints on the final
 database. A missing file, a message while the file is read, a failed
-session or a missing figure fails the read-back. In the views of R31's
+session or a missing figure fails the read-back. In the views of R33's
 final database the worst setup and hold slack differ from sign-off's by at
 most 0.000001 ns, and the slack through a port by at most 0.000004 ns, in
 both modes at every corner.
@@ -135,14 +152,15 @@ on the west edge. The east edge carries no signal pins. The supply pins are
 the met5 straps, which reach the west and east edges.
 
 The pins are listed below by edge. The table is generated from the final
-database of run R31 by ``scripts/views/pin_table.tcl`` (``make pin-table``).
-Release 1.4 is a new run of the flow, so its pin positions differ from
-those of releases 1.1 to 1.3. The edges, layers and shapes are the same,
-and the three clock pins, which the floorplan script places by name, keep
-their positions. Positions are pin centres along the edge, given as x
-from the west end on the north and south edges and as y from the south end
-on the west and east edges. Every bit of a bus lies between the two
-positions given, and the LEF gives each one.
+database of run R33 by ``scripts/views/pin_table.tcl`` (``make pin-table``).
+Release 1.5 keeps the pins of release 1.4, and its table gives the same
+positions as release 1.4's. Release 1.4 was a new run of the flow, so these
+positions differ from those of releases 1.1 to 1.3. The edges, layers and
+shapes are the same, and the three clock pins, which the floorplan script
+places by name, keep their positions. Positions are pin centres along the
+edge, given as x from the west end on the north and south edges and as y
+from the south end on the west and east edges. Every bit of a bus lies
+between the two positions given, and the LEF gives each one.
 
 .. include:: integration_pins.rst
 
@@ -158,40 +176,40 @@ and replaces all three in shift mode through the clock muxes ``u_core_mux``,
 
 The neighbours' clock trees are matched to the block's insertion delay,
 which the specification limits to 3.5 ns at ss on clk_core and clk_smp. The
-insertion delay at every register clock pin in sign-off's timing of R31 is
+insertion delay at every register clock pin in sign-off's timing of R33 is
 given below, midway between the early and the late arrival, so without the
 5% derate. The table is generated from sign-off's timing reports by
 ``scripts/views/clock_table.py`` (``make clock-table``).
 
 .. include:: integration_clocks.rst
 
-At ss the mean of clk_core is 2.91 ns and its latest register 3.16 ns,
-within the neighbours' 3.5 ns, and clk_smp reaches 3.12 ns. With the late
-arrival and the 5% derate, the own clock-tree check of R31 gives 2.821 to
-3.319 ns on clk_core and 2.831 to 3.273 ns on clk_smp at ss, a skew of
-0.498 ns over the sinks of both domains.
+At ss the mean of clk_core is 2.92 ns and its latest register 3.15 ns,
+within the neighbours' 3.5 ns, and clk_smp reaches 3.21 ns. With the late
+arrival and the 5% derate, the own clock-tree check of R33 gives 2.832 to
+3.306 ns on clk_core and 2.993 to 3.374 ns on clk_smp at ss, a skew of
+0.543 ns over the sinks of both domains.
 
 The port budgets of section 4 count from the mean, so the neighbours'
 registers must be clocked at the block's mean arrival given above. The
-means of release 1.4 lie 0.01 to 0.09 ns before those of release 1.3, and
-trees matched to release 1.3 must be matched again. At ss every port
-register lies within 0.168 ns of the mean on clk_core, 0.242 ns on clk_smp
-and 0.072 ns on clk_host (sign-off's clocks check of R31).
+clock trees of release 1.5 are new, so trees matched to release 1.4 must be
+matched again to these means. At ss every port register lies within
+0.197 ns of the mean on clk_core, 0.186 ns on clk_smp and 0.044 ns on
+clk_host (sign-off's clocks check of R33).
 
 4 Port budgets
 ==============
 
 The budgets below are those of ``constraints/func.sdc`` and
-``constraints/shift.sdc`` with which sign-off timed R31. Input delays are
+``constraints/shift.sdc`` with which sign-off timed R33. Input delays are
 the time after the clock edge at which the input is valid (max) and until
 which it holds (min). Output delays are the time that the receiver needs
 before the next edge (max) and the negative of its hold time (min). Every
 delay counts from the mean clock arrival at the block's registers, which
 the hand-off constraints include in each delay (section 1). Every
 input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 20 fF.
-The input pins load their driver with 4.4 to 217.3 fF on ``adc_data`` and
-at most 155.4 fF (``scan_mode``) on every other input (func model at ss,
-R31, table below).
+The input pins load their driver with 4.4 to 191.9 fF on ``adc_data`` and
+at most 146.4 fF (``scan_mode``) on every other input (func model at ss,
+R33, table below).
 
 .. table:: Port budgets in mode func (ns)
 
@@ -219,8 +237,8 @@ and output is timed against clk_scan with a budget of 10 ns (max) and 0 ns
 The timing models turn these paths into arcs at the block's pins. Their
 data-input arcs include the delay of the ``buf_4`` that the constraints
 place at every input. Against a func model at ss written from the same
-constraints without the driving cell (``make driver-table``, on R31's
-database and views), it adds 0.031 to 0.934 ns to the setup arcs and
+constraints without the driving cell (``make driver-table``, on R33's
+database and views), it adds 0.032 to 0.844 ns to the setup arcs and
 takes the same from the hold arcs, the most on the ``adc_data`` bits with
 the largest load. Chip timing that counts its own driver at these pins
 counts this delay twice. The clock ports carry no driver in either model,
@@ -257,36 +275,37 @@ every 27.14 um), the met1 rails and the met4 rings of the SRAM macros. The
 chip grid must join every strap at both the west and the east edge, because
 the IR analysis of the block fed them there and nowhere else.
 
-The static drop of release 1.4 at ss (1.60 V) with the workload's activity
-is 1.170% on VDD (18.7 mV) and 1.174% on VSS (18.8 mV), worst at ``sb2``
+The static drop of release 1.5 at ss (1.60 V) with the workload's activity
+is 1.141% on VDD (18.3 mV) and 1.144% on VSS (18.3 mV), worst at ``sb2``
 (``u_buffer.u_sb2.sram``), with the strap ends as ideal sources (sign-off's
-ir check of R31). It rests on the SRAMs' power and is an estimate. The drop
-at tt was not measured on release 1.4.
+ir check of R33). It rests on the SRAMs' power and is an estimate. The drop
+at tt was not measured on release 1.5.
 
 The block's power is given below in parts, from sign-off's power check with
-the testbench workload's activity at tt (row ``power_tt`` of R31) and at ss
-(the sign-off run of R31, on whose power the drop rests). The SRAMs have no
-characterized power, so the totals are estimates.
+the testbench workload's activity at tt (row ``power_tt`` of R33) and at ss
+(the sign-off run of R33, on whose power the drop rests). The SRAMs have no
+characterized power, so the totals are estimates. Release 1.4's standard
+cells drew 44.63 mW at tt (R31).
 
-.. table:: Power of release 1.4 (R31)
+.. table:: Power of release 1.5 (R33)
 
    ===============================  =========  =========  ====================================================
    Part                             tt         ss         What it is
    ===============================  =========  =========  ====================================================
-   standard cells, clock network    16.66 mW   13.57 mW   sign-off's ``clock_power_mw``
-   standard cells, registers        13.41 mW   10.53 mW   sign-off's ``sequential_power_mw``
-   standard cells, combinational    14.56 mW   11.92 mW   sign-off's ``combinational_power_mw``
-   standard cells                   44.63 mW   36.01 mW   sign-off's ``power_mw`` less its ``macro_power_mw``
+   standard cells, clock network    11.68 mW   9.53 mW    sign-off's ``clock_power_mw``
+   standard cells, registers        13.40 mW   10.52 mW   sign-off's ``sequential_power_mw``
+   standard cells, combinational    14.49 mW   11.85 mW   sign-off's ``combinational_power_mw``
+   standard cells                   39.573 mW  31.90 mW   sign-off's ``power_mw`` less its ``macro_power_mw``
    SRAM macros, fixed part          56.0 mW    56.0 mW    the specification's 8 mW for each of the seven
    SRAM macros, views' own figure   25.33 mW   25.34 mW   clock-pin energy of the typical views, which does
                                                           not depend on the access (estimate)
-   total                            125.96 mW  117.35 mW  sign-off's ``power_mw``, standard cells and SRAMs
+   total                            120.91 mW  113.23 mW  sign-off's ``power_mw``, standard cells and SRAMs
    ===============================  =========  =========  ====================================================
 
 The drop in the chip grid up to the strap ends adds to the block's own, so
 the two together must stay within the specification's 3% at ss, which is
-48 mV at 1.60 V. The block's own 18.8 mV leaves the chip grid at most
-29 mV at the strap ends. The SRAMs' fixed 8 mW each is counted at 1.60 V
+48 mV at 1.60 V. The block's own 18.3 mV leaves the chip grid at most
+29.7 mV at the strap ends. The SRAMs' fixed 8 mW each is counted at 1.60 V
 too, so their current is about 12% higher than at 1.80 V.
 
 6 Layers and keep-outs
@@ -357,11 +376,11 @@ below.
    ``clk_scan``   shift clock, 40 ns, on the west edge
    =============  ====================================================================
 
-The chains of R31 are listed below (own scan check, ``doc/verification.rst``
-section 5). They were stitched in release 1.4's own placement, so their
-lengths and order differ from those of earlier releases.
+The chains of R33 are listed below (own scan check, ``doc/verification.rst``
+section 5). They were stitched in the placement of release 1.4, which
+release 1.5 keeps, and their lengths are those of release 1.4.
 
-.. table:: Scan chains (R31)
+.. table:: Scan chains (R33)
 
    =======  =====  ==============  =========================================
    Chain    Flops  Lockup latches  Clocks
@@ -375,7 +394,7 @@ lengths and order differ from those of earlier releases.
 Each hop between clock domains in chain 7 passes a
 ``sky130_fd_sc_hd__dlxtn`` lockup latch, transparent while the launching
 clock is low. No chain ends on the first stage of a synchronizer. The scan
-shift simulation of R31 passed on all eight chains with no reset pin held
+shift simulation of R33 passed on all eight chains with no reset pin held
 low, with each held low in turn and with all three held low (40 of 40 chain
 shifts, 6,607 flops).
 
@@ -402,25 +421,32 @@ and every input pin has an antenna gate area.
 10 Known weaknesses
 ===================
 
-The weaknesses known at R31 are listed below.
+The weaknesses known at R33 are listed below.
 
 - The smallest timing margins are setup at ss in func, on a ``u_tracker``
-  path, and hold at ff in both modes, between lanes 1 and 2 (section 1).
-- The clock trees keep 0.18 ns of the 3.5 ns insertion limit and 0.10 ns
-  of the 0.6 ns skew limit at ss (section 3). The skew rests on 21 changes
-  of the second repair round, which name cells of R30's database and were
-  chosen from a listing of its sink arrivals that is not in the repository.
-- Slew at ss reaches 1.446 ns against the 1.5 ns limit, on ``addr1[3]`` of
+  path, and hold at ff in both modes, at the output ``corr_data[82]`` in
+  func and at a scan input of the ``u_buffer.u_sb3`` read register in shift
+  (section 1).
+- The clock trees keep 0.126 ns of the 3.5 ns insertion limit and 0.057 ns
+  of the 0.6 ns skew limit at ss (section 3). The skew rests on the one
+  change of the second repair round (``clk_smp_stage_4`` made a
+  ``clkbuf_4``), which names a cell of the first round's database and was
+  chosen from a listing of its sink arrivals that is not committed.
+- Slew at ss reaches 1.279 ns against the 1.5 ns limit, on ``addr1[5]`` of
   ``u_table``.
-- Release 1.4's standard cells miss the power goal of 38.87 mW at tt
-  (section 5). The miss is listed in ``signoff/pending``, and the next
-  steps are in ``doc/releases.rst`` section 10.4.
-- Detailed routing of the second repair round left two met1 spacing markers
-  against the wider spacing of the non-default rule of
-  ``clk_smp_tap_3_s_2_clk``, at (2,367.35, 724.10) um. Sign-off's routing
-  and DRC checks pass and do not check that rule.
-- Release 1.4's flow ran at 11 threads (R30 and R31), where make's default
-  is 8, and a rebuild at another thread count may not repeat this layout.
+- Release 1.5's standard cells miss the power goal of 38.87 mW at tt
+  (section 5). The miss is listed in ``signoff/pending``, and
+  the next steps are in ``doc/releases.rst`` section 11.4.
+- Detailed routing of the first repair round left three met1 spacing
+  markers at the trunk-rule nets ``clk_core_tap_3_n_0_clk``, at (1,952.93,
+  597.03) um, and ``clk_core_tap_5_n_4_clk``, at (3,732.98, 765.65) um, and
+  the second round kept them. Sign-off's routing check counts 0 violations
+  and its DRC deck passes. The markers were not analysed further.
+- R33 ran placement and both repair rounds at 11 threads and routing at
+  12, where make's default is 8, and a rebuild at another thread count may
+  not repeat this layout.
+- The RTL builds at ``LANES = 5``, but its peak search does not end there,
+  so only 3 and 4 lanes work.
 - The tracker's start time (tau) and beat slope (sigma) enter the
   innovations only as one combination, so only their sum converges.
 - The host bridge's busy guard cannot be observed at the specified clocks.

@@ -12,8 +12,9 @@ Hawkweed-CSU releases
 Hawkweed-CSU is released as one flat hard block in sky130hd. Release 1.1 is
 the block as built from its frozen RTL, and every later release is an ECO on
 the routed database of the one before, up to release 1.3. Release 1.4 is
-built as a new run of the released flow on its patched RTL and is the
-hand-off. A release counts as signed off only when the installed
+built as a new run of the released flow on its patched RTL. Release 1.5 is
+release 1.4's function and placement with release 2.0's clock structure
+and is the hand-off. A release counts as signed off only when the installed
 ``signoff`` command reports SIGNOFF PASS for it. The releases are listed
 below.
 
@@ -46,7 +47,14 @@ below.
      - ``eco/mend/mend.patch``, flow and sign-off ``6c31d9b``, record
        ``325101c``
      - R31
-     - signed off, the hand-off; power goal missed (listed, section 10)
+     - signed off; power goal missed (listed, section 10)
+   * - 1.5
+     - release 1.4's function and placement with release 2.0's clock
+       structure, two repair rounds
+     - flow, sign-off and record ``f69784c``
+     - R33
+     - signed off, the hand-off; power goal missed by 0.707 mW (listed,
+       section 11)
 
 Release 1.1's RTL of commit ``6b24372`` is frozen, and with it the outline:
 a die of 4,999.28 x 1,000.96 um (5,004,079 um2) and a core of 4,979.04 x
@@ -833,8 +841,8 @@ not applicable: rebuilt, levels, faults``, with the record check passing.
 ============
 
 The items below are open, each with its next step where one is known.
-Release 1.4, the hand-off, is signed off (R31); its open items are in
-section 10.4. The items of the earlier releases follow.
+Release 1.5, the hand-off, is signed off (R33); its open items are in
+section 11.4. The items of the earlier releases follow.
 
 - Release 1.3 misses its power goal: 42.61 mW of standard cells against
   38.866 mW. Three attempts (section 4.4) show the goal out of reach of
@@ -942,13 +950,13 @@ The test command, which CI runs on a clean checkout, is ``bash .ci/run``. It
 runs the model tests, checks the generated cases against their generator and
 runs the four-state reset simulation, while ``signoff run
 signoff/hawkweed_csu.toml --only lock,design,bench,mutants,coverage`` and the
-flow through global placement run beside them. For release 1.4 it makes the
-patched copy (``make mend-source``), runs its model tests, cases,
-four-state simulation and access-time bench (``tests/access/run.py``), and
-runs ``signoff run
-signoff/hawkweed_csu_mend.toml --only lock,design,bench,mutants,coverage``
-beside the other jobs. The flow through global placement is release 1.4's
-(``make place-global``, flow variant ``mend``). ``signoff run --early`` on
+flow through global placement run beside them. For the function of
+releases 1.4 and 1.5 it makes the patched copy (``make mend-source``), runs
+its model tests, cases, four-state simulation and access-time bench
+(``tests/access/run.py``), and runs ``signoff run
+signoff/hawkweed_csu_lean.toml --only lock,design,bench,mutants,coverage``
+beside the other jobs. The flow through global placement is that of
+releases 1.4 and 1.5 (``make place-global``, flow variant ``mend``). ``signoff run --early`` on
 its placed database and the floorplan check follow, and the run ends with a
 line ``ci: N passed, M failed``. Release 1.2's copy is no longer judged in
 CI, because release 1.4's copy holds its patch, tests and cases.
@@ -1022,11 +1030,12 @@ was about 13 minutes (flow and early run in sequence, 12.8 minutes).
 7 Build times
 =============
 
-``make signoff`` builds release 1.4 where its stamps are out of date and
-runs its sign-off (``signoff/hawkweed_csu_mend.toml``), the power row at tt
-and the own checks, whose table is ``build/signoff/own_mend.txt``. The
+``make signoff`` builds release 1.5 where its stamps are out of date and
+runs its sign-off (``signoff/hawkweed_csu_lean.toml``), the power row at tt
+and the own checks, whose table is ``build/signoff/own_lean.txt``. The
 targets that built and judged releases 1.1 to 1.3 and 2.0 run at commit
-``325101c`` (section 10.3); their times are kept below.
+``325101c``, and those of release 1.4 at ``f69784c`` (section 10.3); their
+times are kept below.
 ``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``. The stage times of
 R20, R21 and R22 are in their records, and the main ones are given below.
 
@@ -1081,6 +1090,26 @@ R20, R21 and R22 are in their records, and the main ones are given below.
    * - release 1.4 sign-off, 12 cores
      - 53 min
      - R31
+   * - release 1.4's synthesis, floorplan and placement (``make
+       mend-place``), 11 threads
+     - 18 min
+     - R33
+   * - release 1.5 clock stage and global routing, 11 threads
+     - 4 min and 14 min
+     - R33
+   * - release 1.5 detailed routing with antenna repair, 12 threads
+     - 45 min
+     - R33
+   * - release 1.5 first repair round with extraction, report and GDS
+       (``make lean``), 11 threads
+     - 20 min
+     - R33
+   * - release 1.5 second repair round with extraction (``make lean-fix``)
+     - 11 min
+     - R33
+   * - release 1.5 sign-off, 12 cores, and own checks
+     - 30 min and 13 min
+     - R33
    * - release 2.0 floorplan and placement (``make release2-place``, 8 threads)
      - 20 min
      - R27
@@ -1127,11 +1156,16 @@ The folders of the repository are listed below.
        ``cts.mk``, ``route.mk``) and hook scripts, repair round
        (``eco.tcl``), release 1.4's settings (``mend.mk``,
        ``mend_global_route.tcl``) and second round's edits
-       (``mend_fix.tcl``); outside the build since release 1.4: release
+       (``mend_fix.tcl``, whose port-buffer and placement sections release
+       1.5 reads), release 1.5's settings (``lean.mk``,
+       ``lean_global_route.tcl``) and rounds (``lean_repair.tcl``,
+       ``lean_fix.tcl``), which read release 2.0's clock stage in
+       ``flow/release2/``; outside the build since release 1.4: release
        1.2's edit (``qualify.tcl``, ``qualify_map.tcl``, ``eco_route.tcl``)
        and its second round's repair (``qualify_repair.tcl``), release 1.3's
-       power stage (``power*.tcl``), and release 2.0's variant in
-       ``flow/release2/``
+       power stage (``power*.tcl``), and release 2.0's other hooks in
+       ``flow/release2/`` (outline, floorplan, placement, global routing,
+       antenna rounds)
    * - ``eco/qualify/``
      - release 1.2: the patch of RTL, model, testbench and cases, and the
        patch logic (``patch.sv``) that the edit adds
@@ -1424,29 +1458,184 @@ power misses the goal, which stays open as a listed row.
 10.3 Hand-off
 -------------
 
-From release 1.4 on, ``make`` builds release 1.4's GDS (``make mend-fix``),
-``make signoff`` runs ``make signoff-mend``, and ``make views`` writes
-release 1.4's views from R31's final database and sign-off report. The
-scripts of the ECO releases stay in the tree, outside the build and CI:
-release 1.1's repair round on its base flow (``make eco``), release 1.2's
-edit and repair rounds (``flow/qualify*.tcl``, ``eco/qualify/patch.sv``),
-release 1.3's power stage (``flow/power*.tcl``, ``scripts/power/``) and
-release 2.0's variant (``flow/release2/``, ``scripts/release2/``), which
-starts from release 1.2's final database. Their make rules and sign-off
-targets run at commit ``325101c``. ``eco/qualify/qualify.patch`` stays in
-the build, because release 1.4's source applies it first. The frozen RTL
-still runs through the flow stages (``make synth`` to ``make gds``), and CI
-judges its RTL and bench with ``signoff/hawkweed_csu.toml``.
+Release 1.4 was the hand-off from commit ``abf103b`` until release 1.5
+(section 11). Its clock stage, routing, repair rounds and sign-off target
+(``make mend``, ``make mend-fix``, ``make signoff-mend``) run at commit
+``f69784c``. The scripts of the earlier ECO releases stay in the tree,
+outside the build and CI: release 1.1's repair round on its base flow
+(``make eco``), release 1.2's edit and repair rounds (``flow/qualify*.tcl``,
+``eco/qualify/patch.sv``), release 1.3's power stage (``flow/power*.tcl``,
+``scripts/power/``) and release 2.0's variant (``flow/release2/``,
+``scripts/release2/``), whose make rules run at commit ``325101c``.
+``eco/qualify/qualify.patch`` stays in the build, because release 1.4's
+source applies it first. The frozen RTL still runs through the flow stages
+(``make synth`` to ``make gds``), and CI judges its RTL and bench with
+``signoff/hawkweed_csu.toml``.
 
-10.4 Next steps
+11 Release 1.5
+==============
+
+11.1 Change
+-----------
+
+Release 1.5 is release 1.4's function, unchanged (release 1.2's patch and
+the mend patch, ``build/mend/design.json``), in a new layout whose clock
+structure is release 2.0's (section 9): each clock gate stands above one or
+two leaf buffers, which drive the registers, where release 1.4 copied each
+gate into every cluster of eight of its registers and hung the copies below
+two stages of buffers. Synthesis, floorplan, pins and the placement before
+the clock stage are release 1.4's flow's (variant ``mend``). It is the
+hand-off from commit ``79a6953`` on, and release 1.4 stays signed off by R31.
+
+11.2 Flow and sign-off
+----------------------
+
+``make lean`` copies release 1.4's placed database into flow variant
+``lean`` (``flow/lean.mk``), which takes every released setting and
+replaces hooks only:
+
+- clock stage: release 2.0's ``flow/release2/clock_tree.tcl``,
+  ``clock_balance.tcl`` and ``post_cts.tcl`` with the settings of
+  ``flow/release2/cts.mk``: 238 gates, 518 leaf buffers and 67
+  second-stage buffers on release 1.4's placement;
+- global routing (``flow/lean_global_route.tcl``): release 1.4's hook,
+  release 2.0's balance, met1 at 75% and met3 at 95% of their tracks
+  (release 1.4: 70% and 90%), and a ``diode_2`` beside each of the 379
+  loads of the 77 trunk-rule nets, so that antenna repair, which runs at
+  global routing and after detailed routing as released, never routes those
+  nets again;
+- detailed routing, fill and report as released;
+- the repair round (``flow/eco.tcl``, variant ``lean_eco``) on sign-off's
+  extraction, whose repair (``flow/lean_repair.tcl``) first buffers any
+  output port over the slew limit with the first section of
+  ``flow/mend_fix.tcl`` (three ``buf_8`` on ``scan_out[3]``, 3,158 um from
+  its driver, as in release 1.4), then runs the released repair.
+
+``make lean-fix`` adds a second repair round (variant ``lean_fix``) with one
+edit (``flow/lean_fix.tcl``): the first round's database passed sign-off but
+not the own clock-tree check over both domains (0.635 ns against 0.6 ns),
+because the 36 latest clk_smp sinks hang below one second-stage buffer that
+the balance had made a ``clkbuf_2``; it becomes a ``clkbuf_4``, and hold is
+repaired again. The ``[frozen]`` table of ``signoff/hawkweed_csu_lean.toml``
+names that cell with the reason. ``signoff/hawkweed_csu_lean_tt.toml``
+gives the power goal at tt (row ``power_tt`` of ``make signoff``). R33
+built and judged release 1.5 (``runs/r33_release15.rst``); its main figures
+are below.
+
+.. list-table:: Release 1.5 in R33
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.5 (R33)
+     - Check
+   * - Sign-off
+     - SIGNOFF PASS
+     - ``SIGNOFF PASS hawkweed_csu_lean: 30 passed; not applicable:
+       rebuilt, levels, faults, record``
+     - signoff run
+   * - Outline and pins
+     - 5,004,080 um2
+     - 5,004,079 um2, release 1.4's pins
+     - placement, goals, frozen
+   * - Setup func at ss / tt / ff
+     - met
+     - +0.133 / +2.706 / +3.688 ns
+     - slack
+   * - Hold func at ss / tt / ff
+     - met
+     - +0.399 / +0.160 / +0.062 ns
+     - slack
+   * - Slew and capacitance
+     - clean
+     - clean (worst slew 1.279 ns at ss on a ``u_table`` address pin)
+     - electrical
+   * - Insertion delay and skew at ss
+     - 3.5 ns, 0.6 ns
+     - clk_core 2.832 to 3.306 ns (0.475 ns), clk_smp 2.993 to 3.374 ns
+       (0.382 ns), both 0.543 ns
+     - own clock_tree
+   * - Port-register skew, func at ss
+     - 0.5 ns on clk_core
+     - 0.197 ns clk_core, 0.044 ns clk_host, 0.186 ns clk_smp
+     - clocks
+   * - Clock-pin slew at tt
+     - 150 ps
+     - 122.8 ps
+     - clocks
+   * - Static IR drop at ss
+     - 3% per rail
+     - 1.141% on VDD, 1.144% on VSS (18.3 mV) at 1.60 V
+     - ir
+   * - Standard-cell power at tt
+     - 38.866 mW
+     - 39.573 mW, goal missed (listed in ``signoff/pending``)
+     - power_tt
+   * - Own checks
+     - pass
+     - floorplan 51 of 51, hold (240 um2 of hold cells), utilization,
+       four-state and scan (40 of 40 shifts, 6,607 flops) pass
+     - own checks
+
+Release 1.5 is signed off by R33 and is the hand-off. Its standard cells
+draw 39.573 mW at tt: 5.05 mW less than release 1.4 and 3.04 mW less than
+release 1.3's 42.610 mW, but 0.707 mW over the goal of 38.866 mW, which
+stays a listed row in ``signoff/pending``.
+
+11.3 Power by part
+------------------
+
+Sign-off's power check at tt with the workload's activity (mW):
+
+.. list-table:: Standard-cell power at tt, release 1.4 and release 1.5
+   :header-rows: 1
+
+   * - Part
+     - Release 1.4 (R31)
+     - Release 1.5 (R33)
+   * - Clock network
+     - 16.656
+     - 11.681
+   * - Registers
+     - 13.409
+     - 13.400
+   * - Combinational
+     - 14.561
+     - 14.492
+   * - Standard cells
+     - 44.625
+     - 39.573
+   * - Macros (estimate)
+     - 81.33
+     - 81.33
+   * - Total
+     - 125.96
+     - 120.91
+
+The clock network carries the whole saving: 238 gates switch where 994
+copies did, and the second stages drive 238 gate clock pins and the leaf
+buffers of free registers. Registers and combinational cells draw what
+release 1.4's do within 0.1 mW, since the function, the placement and the
+repair are the same. The miss that is left, 0.707 mW, is about what release
+1.3's data-path recovery saved on release 1.2 (0.574 mW); it has not been
+run on release 1.5.
+
+11.4 Next steps
 ---------------
 
-- Release 1.3's power recovery on release 1.4's final database, since its
-  standard cells draw 44.63 mW at tt (R31) against release 1.3's 42.61 mW
-  and the goal of 38.87 mW.
-- Release 2.0's structure on release 1.4's function, whose flow would then
-  start from release 1.4's final database.
-- The ECO releases 1.1 to 1.3 keep their IR figures at tt; only release
-  1.4's final database has been judged at ss.
+- Release 1.3's data-path recovery (``flow/power*.tcl``) on release 1.5's
+  final database, towards the goal's last 0.707 mW.
+- The second repair round names one cell of the first round's database,
+  chosen from a listing of its sink arrivals that is not committed, as
+  release 1.4's second round did; the clock balance on global-routing
+  parasitics leaves the second stage of a late subtree too small for the
+  extracted wires, and the balance does not yet take both domains together.
+- The first repair round's detailed routing left three met1 spacing
+  markers at the trunk-rule nets ``clk_core_tap_3_n_0_clk`` and
+  ``clk_core_tap_5_n_4_clk``, which the round holds as special nets;
+  sign-off's routing and DRC checks pass, and the markers were not
+  analysed further (R33 section 5).
+- The ECO releases 1.1 to 1.3 keep their IR figures at tt; only releases
+  1.4 and 1.5 have been judged at ss.
 - The RTL builds at ``LANES = 5`` but its peak search does not end there
   (a 4-bit bin index against 20 bins), so only 3 and 4 lanes work.

@@ -144,7 +144,12 @@ log reads::
 ``scan_out[3]`` has the same far driver as in release 1.4 (the placement is
 the same), and gets the same three ``buf_8`` from release 1.4's section,
 read from ``flow/mend_fix.tcl``. Two antenna rounds after detailed routing
-left 0 nets over the ratio.
+left 0 nets over the ratio. The round's detailed routing left three met1
+spacing markers between data or leaf nets and the trunk-rule nets
+``clk_core_tap_3_n_0_clk`` (at 1,952.9, 597.0 um) and
+``clk_core_tap_5_n_4_clk`` (at 3,733.0, 765.6 um), which the repair round
+holds as special nets; sign-off's routing check counts 0 violations and
+its DRC deck passes (section 8).
 
 6 First sign-off and the skew over both domains
 ===============================================
@@ -264,7 +269,10 @@ only on the power goal, which is listed in ``signoff/pending``.
 10 Not checked
 ==============
 
-The placement was not compared with R30's; the stages ran at 11 and 12
+The three met1 markers of the first round's detailed routing
+(section 5), which the second round kept, were judged by sign-off's
+routing and DRC checks alone and not analysed further. The placement was
+not compared with R30's; the stages ran at 11 and 12
 threads, where make's default is 8, and a rebuild at another count has not
 been compared. The second round's cell was chosen from a listing that is
 not committed, and its edit names a cell of this run's database and stops
@@ -272,3 +280,10 @@ the round on any other. The balance on global-routing parasitics left a
 second stage too small for its extracted wires, which this run mended by
 hand rather than in the balance. Release 1.3's data-path recovery, which
 saved 0.574 mW on release 1.2, was not run on release 1.5.
+
+``duplicates`` finds the released repair's five commands of ``flow/eco.tcl``
+again in ``flow/lean_repair.tcl``, and the section reader ``csu_section`` in
+``flow/lean_repair.tcl``, ``flow/lean_fix.tcl`` and two files of
+``flow/release2/``. They are left as they are, since moving them into a
+shared file would change the inputs of the signed-off rounds and rebuild
+them.
