@@ -988,9 +988,9 @@ The threads are pinned for 15 cores as below.
      - 12
      - ``CI_CHECK_THREADS``
 
-``.ci/run`` on commit ``7431302`` in a clean clone with an empty HOME
-passed 15 of 15 steps in 11.8 minutes (708 s) with the threads above, the
-machine otherwise idle.
+``.ci/run`` on commit ``79a6953``, whose CI judges release 1.5's
+configurations, in a clean clone with an empty HOME passed 15 of 15 steps
+in 6.9 minutes (414 s) with the threads above, beside no other run.
 
 The parts of CI took the times below. Before is the run on commit
 ``f8cbc4e`` (8 flow threads, sign-off at 4 cores, niced beside run R13).
