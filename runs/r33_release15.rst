@@ -287,3 +287,19 @@ again in ``flow/lean_repair.tcl``, and the section reader ``csu_section`` in
 ``flow/release2/``. They are left as they are, since moving them into a
 shared file would change the inputs of the signed-off rounds and rebuild
 them.
+
+11 Repeat at the hand-off commit
+================================
+
+``make signoff NUM_CORES=11 SIGNOFF_CORES=12`` at commit ``39a0afc``, whose
+``make signoff`` is release 1.5's, found every flow stage up to date and
+ran the sign-off, the power row at tt and the own checks again on the same
+final database (38 min in all). The record check compares the figures with
+the rows of ``runs/signoff.csv`` and passes::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hawkweed_csu_lean: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check gave the same result as in section 9: power_tt FAIL on the
+power goal alone, the other seven PASS. ``make signoff`` therefore exits
+with an error while the power goal is open.

@@ -74,7 +74,10 @@ reports SIGNOFF PASS for it.
   passed; not applicable: rebuilt, levels, faults, record`, the run `make
   signoff-lean NUM_CORES=11 SIGNOFF_CORES=12 SIGNOFF_ARGS=--record` on the
   final database of `make lean-fix` (`runs/r33_release15.rst`), whose
-  configuration was committed with its record rows at `f69784c`. Every own
+  configuration was committed with its record rows at `f69784c`, and again
+  by `make signoff` at commit `39a0afc` on the same database (`SIGNOFF PASS
+  hawkweed_csu_lean: 31 passed`, the record check comparing every figure
+  with `runs/signoff.csv`). Every own
   check passes but the row `power_tt`, whose only miss is the power goal,
   so `make signoff` exits with an error.
 - Open: release 1.5's standard cells draw 39.573 mW at tt against the goal
